@@ -1,0 +1,434 @@
+Interface
+=========
+
+The engine (module ``pre_top``) has two clocks, a weight-load stream and a
+weight output stream on the core clock ``clk``, and an AHB-Lite register
+port on the fabric clock ``hclk``. The two clocks are asynchronous. All
+inputs are sampled and all outputs driven on the rising edge of their clock.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - core reset, active low, synchronous
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 500 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - fabric reset, active low, synchronous
+   * - ``ld_valid``
+     - in
+     - 1
+     - clk
+     - load beat valid
+   * - ``ld_ready``
+     - out
+     - 1
+     - clk
+     - load beat accepted when high with ``ld_valid``
+   * - ``ld_data``
+     - in
+     - 128
+     - clk
+     - one SRAM word
+   * - ``wo_valid``
+     - out
+     - 1
+     - clk
+     - output word valid
+   * - ``wo_ready``
+     - in
+     - 1
+     - clk
+     - output word accepted when high with ``wo_valid``
+   * - ``wo_data``
+     - out
+     - 32
+     - clk
+     - one weight, imaginary part in [31:16], real part in [15:0]
+   * - ``wo_last``
+     - out
+     - 1
+     - clk
+     - the last word of a re-projection
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - hclk
+     - AHB-Lite slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - hclk
+     - byte address within the engine's 4 KB window
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - hclk
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - hclk
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - hclk
+     - transfer size; only 32-bit transfers are accepted
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - hclk
+     - burst type, not used
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - hclk
+     - protection, not used
+   * - ``ahb_hmastlock``
+     - in
+     - 1
+     - hclk
+     - locked transfer, not used
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - hclk
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - hclk
+     - the previous transfer on the bus has ended
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - hclk
+     - this slave's transfer has ended
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - hclk
+     - error response
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - hclk
+     - read data
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - interrupt, active high level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 160
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 160
+     -
+     - scan chain outputs
+
+Scan chains 16t to 16t+15 run inside tile t (t = 0 to 7), chains 128 to 151
+are the top's ``clk`` chains and chains 152 to 159 its ``hclk`` chains. In
+functional mode ``scan_en`` is low and ``scan_in`` is ignored.
+
+Register map
+------------
+
+Registers are 32 bits wide and word aligned. A transfer of another size,
+or to an address not listed, gets a two-cycle ERROR response and has no
+effect. Unused bits read as zero and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:0
+     - 0x50524531
+     - identifies the engine
+   * - 0x004
+     - ``COMMAND``
+     - WO
+     - 1:0
+     -
+     - bit 0 START, bit 1 LOAD; other values do nothing
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 5:0
+     - see below
+     - bit 0 BUSY, bit 1 RUN, bit 2 LOAD, bit 3 REFUSED, bit 4 CORE_RESET, bit 5 DONE
+   * - 0x00C
+     - ``NSB``
+     - RW
+     - 5:0
+     - 32
+     - subbands per polarization, legal 1 to 32
+   * - 0x010
+     - ``MUTE``
+     - RW
+     - 31:0
+     - 0
+     - bit 16p + q mutes port q of polarization p
+   * - 0x014
+     - ``REG_DIAG``
+     - RW
+     - 16:0
+     - 0x02000
+     - regularization diagonal, Q5.13 (reset value 0.25)
+   * - 0x018
+     - ``LOAD_TABLE``
+     - RW
+     - 0
+     - 0
+     - 0 steering table, 1 weight table
+   * - 0x01C
+     - ``LOAD_START``
+     - RW
+     - 10:0
+     - 0
+     - first word of a load
+   * - 0x020
+     - ``LOAD_COUNT``
+     - RW
+     - 11:0
+     - 0
+     - number of words of a load
+   * - 0x024
+     - ``IRQ_STATUS``
+     - RW1C
+     - 1:0
+     - 0
+     - bit 0 DONE (a command completed), bit 1 REFUSED (a command or write was refused)
+   * - 0x028
+     - ``IRQ_ENABLE``
+     - RW
+     - 1:0
+     - 0
+     - ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+   * - 0x02C
+     - ``ROW_CYCLES``
+     - RO
+     - 15:0
+     - 0
+     - longest interval between two rows of one solve in the last run
+   * - 0x030
+     - ``SOLVE_CYCLES``
+     - RO
+     - 15:0
+     - 0
+     - longest solve of the last run
+   * - 0x034
+     - ``REPROJ_CYCLES``
+     - RO
+     - 19:0
+     - 0
+     - cycles of ``clk`` from the start of the last run to its last output word
+   * - 0x100 + 4p
+     - ``HEADROOM0`` to ``HEADROOM31``
+     - RW
+     - 31:0
+     - 0xFFFFFFFF
+     - PA headroom of port p mod 16 of polarization p div 16, Q8.24
+
+``ROW_CYCLES``, ``SOLVE_CYCLES`` and ``REPROJ_CYCLES`` count ``clk`` cycles
+and are written when a run ends; they keep their value through a reset of
+``hclk`` alone and clear on a reset of ``clk``. A solve's cycles run from its
+first row entering the tiles to the next solve's first row, and for the last
+solve of a run to the end of its write-back. Cycles in which the engine is
+stalled count too.
+
+STATUS
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - BUSY
+     - a command is in progress, or the core is in reset, or the core has
+       not yet seen the end of the last command; commands and configuration
+       writes are refused
+   * - 1
+     - RUN
+     - the core is running a re-projection
+   * - 2
+     - LOAD
+     - the core is taking a load
+   * - 3
+     - REFUSED
+     - the last command or configuration write was refused; cleared by the
+       next accepted one
+   * - 4
+     - CORE_RESET
+     - ``rst_n`` is asserted, or was within the last few cycles
+   * - 5
+     - DONE
+     - the last command completed; cleared by the next accepted one
+
+BUSY is set in the cycle in which a command is accepted, so a STATUS read
+right after a START or LOAD write returns BUSY.
+
+Commands
+--------
+
+A write of ``COMMAND`` with bit 0 set is START, with bit 1 set is LOAD.
+With both bits set the write is refused. A command is accepted only when
+BUSY is low, and START only when ``NSB`` is 1 to 32. LOAD is accepted only
+when ``LOAD_COUNT`` is at least 1 and ``LOAD_START + LOAD_COUNT`` is at most
+the table's size (1,536 words for steering, 1,024 for weights). A refused
+command sets REFUSED in STATUS and in ``IRQ_STATUS`` and changes nothing
+else.
+
+A write of ``NSB``, ``MUTE``, ``REG_DIAG``, ``LOAD_TABLE``, ``LOAD_START``,
+``LOAD_COUNT`` or a ``HEADROOM`` register while BUSY is high is refused in
+the same way: the register keeps its value. ``IRQ_STATUS`` and
+``IRQ_ENABLE`` can be written at any time.
+
+An accepted command is passed to the core by a four-phase handshake. The
+core captures the configuration registers into its own registers when it
+sees the request, then raises ``ld_ready`` (LOAD) or starts the solves
+(START). When the command completes, the core acknowledges, BUSY falls and
+DONE is set in STATUS and ``IRQ_STATUS``. A LOAD completes when its last
+word has been written; a START when the last output word has been accepted.
+
+Weight-load stream
+------------------
+
+``ld_ready`` is high only while a LOAD is in progress and not all of its
+words have been taken. It is low in either reset, during a run, and after
+the last word. Each beat with ``ld_valid`` and ``ld_ready`` high writes
+``ld_data`` to the next word, starting at ``LOAD_START``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Word index f
+     - SRAM
+     - Content of one word
+   * - steering (0)
+     - 0 to 1,535
+     - S(f div 256), address f mod 256
+     - samples of ports 4q to 4q+3 of direction n of subband group g,
+       where f = 192g + 4n + q
+   * - weights (1)
+     - 0 to 1,023
+     - W(f div 256), address f mod 256
+     - layers 0 to 3 of one port, where W(2p + s mod 2) word
+       16(s div 2) + port holds subband s of polarization p
+
+Within a 128-bit word, element i (port 4q + i, or layer i) lies in bits
+32i+31 to 32i, with the imaginary part in the upper 16 bits. Subband s
+uses steering group s div 4. The steering table is shared by both
+polarizations.
+
+Weight output stream
+--------------------
+
+A run with NSB = N sends 128N words: for polarization 0 then 1, for
+subband 0 to N-1, for port 0 to 15, for layer 0 to 3, the scaled new
+weight (see the arithmetic chapter). ``wo_last`` is high with the last
+word. ``wo_valid`` stays high and ``wo_data`` and ``wo_last`` stay
+unchanged until the word is accepted. ``wo_ready`` may be held low for any
+time; the engine then stalls, and the results are the same as without
+back-pressure.
+
+Polarization 0's words are sent during polarization 1's solves at one word
+every 32 cycles; polarization 1's words follow its last solve at up to one
+word a cycle.
+
+Resets
+------
+
+Each reset is synchronous to its own clock and must be held low for at
+least 16 cycles of that clock with the clock running. Both may be asserted
+together or alone, at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - aborts a run or load; ``ld_ready`` and ``wo_valid`` are low from the
+       first edge of the reset on and until a new command; SRAM contents are
+       kept (a load or write-back in progress leaves a part written);
+       STATUS shows CORE_RESET, and BUSY until the core is out of reset; a
+       command in flight ends without DONE, and is never started again
+   * - ``hresetn`` alone
+     - returns the registers to their reset values and clears IRQ_STATUS;
+       a run or load in progress continues to its end; STATUS shows BUSY
+       until the core has finished it; no command is started by the reset
+   * - both
+     - the engine is idle after both resets end
+
+No port accepts a transfer while the logic behind it is in reset: during
+``rst_n`` ``ld_ready`` is low and ``wo_valid`` is low; during ``hresetn``
+``ahb_hreadyout`` is high and ``ahb_hresp`` low, and transfers are ignored.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - START or LOAD while BUSY
+     - refused, REFUSED set
+   * - configuration write while BUSY
+     - refused, register unchanged
+   * - START and LOAD in one write
+     - refused
+   * - a load and the solves on one steering SRAM
+     - cannot meet, since a LOAD is refused during a run
+   * - write-back and the next solve's weight reads
+     - cannot meet: consecutive solves use different weight SRAMs
+   * - output reads of W0 and W1 and the solves of polarization 1
+     - cannot meet: the solves use W2 and W3
+   * - a write of ``IRQ_STATUS`` and a new interrupt in the same cycle
+     - the new interrupt is kept
+   * - a reset of one clock and a command in flight
+     - the command ends; after a ``clk`` reset it has no DONE
