@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it. Each finding below has its failing
+case, its severity, the fix now in the specification and the test or run
+that covers it. The runs are those of the top-level testbench (verification
+chapter) unless named otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Back-substitution moves at least 152 items between tiles. At one a
+       cycle it takes 165 to 181 cycles, and a solve reaches 3,477 to 3,500.
+     - blocks the solve target
+     - The hub drives the idle row feed as a second broadcast, each tile
+       keeps the reciprocals of its own diagonal, and the array chapter
+       gives the beat schedule. Budget 150 cycles.
+     - ``workload``: SOLVE_CYCLES; array testbench: back-substitution cycles
+   * - DR-2
+     - Back-pressure during polarization 1's solves froze the engine on
+       every refusal, adding about 64 cycles a solve.
+     - blocks the solve target
+     - 8-word output FIFO on the ungated clock, polarization 0 paced at one
+       word every 32 cycles, stall only at the FIFO's mark, figures taken
+       on unstalled runs.
+     - ``workload`` figures; ``stalls`` with long refusals
+   * - DR-3
+     - The stall froze the output stage that must drain to release it, so
+       the same word was accepted again and the stall never fell.
+     - blocks requirement 6
+     - FIFO, output register, stall registers, synchronizers and reset
+       registers run on the ungated clock.
+     - ``stalls``: a refusal in every phase of the output
+   * - DR-4
+     - An SRAM read in flight at the freeze was lost, since the holding
+       register was gated and the macro drives X while disabled.
+     - blocks requirement 6
+     - Read data is captured on the edge after every read, stalled or not,
+       and ``ce_in`` is low during the stall.
+     - ``stalls``: freezes on every read slot of a row
+   * - DR-5
+     - A toggle start was taken on a reset of one domain, a STATUS read
+       right after START showed idle, and a configuration write raced the
+       capture.
+     - blocks the reset requirements
+     - Four-phase handshake, BUSY on the ``hclk`` side from request to
+       acknowledged completion, commands and writes refused while busy,
+       reset states crossing both ways.
+     - ``resets``, ``regs``
+   * - DR-6
+     - The load target was captured only at START, and nothing stopped a
+       load during a run.
+     - blocks bit-exact loads
+     - A load is a command of its own; ``ld_ready`` only after its capture,
+       low after the count, during a run and in either reset.
+     - ``loads``; the crossing check of sign-off
+   * - DR-7
+     - Clock gates closed by the stall or a schedule decode kept reset
+       from reaching their banks.
+     - blocks reset and requirement 6
+     - Every clock gate's enable is the unit's enable and not the stall,
+       or the reset. Minimum reset length covers the stall, reset and
+       crossing pipelines.
+     - four-state check; gate simulation from random and all-ones starts
+   * - DR-8
+     - Choosing ``ROT_NMUL`` by cell count alone could pick 3, which
+       doubles the row interval.
+     - blocks the solve target
+     - 5 is the plan; 3 is taken only if nearer 27,000 cells by more than
+       the difference between the two counts.
+     - synthesis record of the tile at 5 and 3 (runs record)
+   * - DR-9
+     - Write-back of one solve and the next solve's weight reads met on one
+       single-port SRAM.
+     - costs margin
+     - Even subbands in W0 and W2, odd in W1 and W3, and the row builder
+       one row ahead.
+     - collision assertion in every SRAM wrapper, active in every run
+   * - DR-10
+     - The platform's SRAM model ORs writes, so a reload and write-back gave
+       wrong contents in the project's own simulations.
+     - costs margin
+     - The project's own model of the macro (plain write, X on a disabled
+       read).
+     - ``loads``: steering reload; a second run on the written-back weights
+   * - DR-11
+     - Start and end of a re-projection were given 48 cycles, about half
+       of what they need.
+     - minor
+     - Restated at 100 cycles.
+     - ``reproj``: REPROJ_CYCLES
+   * - DR-12
+     - NSB had no legal range; 0 wrapped to 63 solves.
+     - minor
+     - NSB 1 to 32; other values refused.
+     - ``regs``: NSB 0, 1 and 33
+   * - DR-13
+     - The holding register of an SRAM read moved on at a frozen edge
+       while its reader was frozen, so the reader resumed with the next
+       word (weight words held for four cycles, output words at one a
+       cycle).
+     - blocks requirement 6
+     - A read completing at a frozen edge goes to a skid register, and the
+       holding register loads it at the first unfrozen edge.
+     - ``stalls``; row-builder unit test with a random freeze pattern
+
+Notes that need no fix but bound the design: tile 0's boundary unit starts
+operations in consecutive cycles, so it accepts one every cycle; the
+running target value reaches tile l+4 a few cycles before step 8 needs it;
+and the step latency has no margin beyond 20 cycles.
