@@ -122,8 +122,11 @@ The seed table has 96 entries::
    SEED[i] = floor(1024 * sqrt(128 / (i + 0.5)) + 0.5)     for i = 32 to 127
 
 ``model/seed_table.py`` prints it. Step 9 is one Newton-Raphson step on
-1/sqrt(M) with M = u / 2^N. The relative error of ``y`` is below 2^-13 over
-the whole range, so c and s are good to their last bit or one off.
+1/sqrt(M) with M = u / 2^N. Over every 18-bit ``m``, which covers every
+index and both widths, the relative error of ``y`` lies between -9.93e-5
+and +3.41e-5 (at most 2^-13.30), and over 200,000 random rotations c and s
+stay within 0.88 LSB of their exact values, as measured by
+``model/rsqrt_error.py``.
 
 Rotation
 --------
@@ -159,13 +162,18 @@ Written out by component::
    re(e') = rs(c*re(e) - re(s)*re(F) + im(s)*im(F), 12, 18)
    im(e') = rs(c*im(e) - re(s)*im(F) - im(s)*re(F), 12, 18)
 
-The ten real products of one element rotation may be formed in any
-arrangement (the three-multiplier complex product included), since each
-sum is exact before its one rounding. The row element ``x[k]`` itself is
+The twelve real products of one element rotation may be formed in any
+arrangement, the three-multiplier complex product included (ten products
+in all), since each sum is exact before its one rounding. The row element ``x[k]`` itself is
 dropped after step k.
 
 A solve starts from ``R = lambda * I`` and ``Z = 0``, and applies the 48
 direction rows in order n = 0 to 47, each with steps k = 0 to 15.
+
+The diagonal saturates once lambda^2 plus the power of its column over the
+rows passes the Q5.13 range (about 16^2). The rotation is then no longer
+consistent and the result departs from the least-squares fit, so
+``REG_DIAG`` should stay below about 12 with full-scale steering.
 
 Back-substitution
 -----------------

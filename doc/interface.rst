@@ -213,7 +213,7 @@ effect. Unused bits read as zero and are ignored on write.
      - RW
      - 16:0
      - 0x02000
-     - regularization diagonal, Q5.13 (reset value 0.25)
+     - regularization diagonal, Q5.13 (reset value 1.0)
    * - 0x018
      - ``LOAD_TABLE``
      - RW
