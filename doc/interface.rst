@@ -165,9 +165,12 @@ functional mode ``scan_en`` is low and ``scan_in`` is ignored.
 Register map
 ------------
 
-Registers are 32 bits wide and word aligned. A transfer of another size,
-or to an address not listed, gets a two-cycle ERROR response and has no
-effect. Unused bits read as zero and are ignored on write.
+Registers are 32 bits wide and word aligned. Every transfer of 32 bits to a
+listed address completes with no wait state and an OKAY response. A transfer
+of another size, or to an address that is not listed or not word aligned,
+gets a two-cycle ERROR response and has no effect. IDLE and BUSY transfers
+are ignored. Unused bits read as zero and are ignored on write, writes to
+read-only registers are ignored, and ``COMMAND`` reads as zero.
 
 .. list-table::
    :header-rows: 1
@@ -269,11 +272,12 @@ effect. Unused bits read as zero and are ignored on write.
      - 0xFFFFFFFF
      - PA headroom of port p mod 16 of polarization p div 16, Q8.24
 
-``ROW_CYCLES``, ``SOLVE_CYCLES`` and ``REPROJ_CYCLES`` count ``clk`` cycles
-and are written when a run ends; they keep their value through a reset of
-``hclk`` alone and clear on a reset of ``clk``. A solve's cycles run from its
-first row entering the tiles to the next solve's first row, and for the last
-solve of a run to the end of its write-back. Cycles in which the engine is
+``ROW_CYCLES``, ``SOLVE_CYCLES`` and ``REPROJ_CYCLES`` count ``clk`` cycles.
+They are written in the cycle in which a run's DONE is set, so a run that
+ends without DONE leaves them unchanged. They keep their value through a
+reset of ``hclk`` alone and clear on a reset of ``clk``. A solve's cycles
+run from its first row entering the tiles to the next solve's first row,
+and for the last solve of a run to the end of its write-back. Cycles in which the engine is
 stalled count too.
 
 STATUS
@@ -302,13 +306,15 @@ STATUS
        next accepted one
    * - 4
      - CORE_RESET
-     - ``rst_n`` is asserted, or was within the last few cycles
+     - ``rst_n`` is asserted, or was within the last four ``hclk`` cycles
    * - 5
      - DONE
      - the last command completed; cleared by the next accepted one
 
 BUSY is set in the cycle in which a command is accepted, so a STATUS read
-right after a START or LOAD write returns BUSY.
+right after a START or LOAD write returns BUSY. BUSY falls within six
+``hclk`` cycles of DONE. RUN and LOAD follow the core within four ``hclk``
+cycles.
 
 Commands
 --------
@@ -338,8 +344,11 @@ Weight-load stream
 
 ``ld_ready`` is high only while a LOAD is in progress and not all of its
 words have been taken. It is low in either reset, during a run, and after
-the last word. Each beat with ``ld_valid`` and ``ld_ready`` high writes
-``ld_data`` to the next word, starting at ``LOAD_START``:
+the last word. In a reset of ``hclk`` it is low from four ``clk`` cycles
+after the first edge at which ``hresetn`` is low until at most four ``clk``
+cycles after the first edge at which it is high again. Each beat with
+``ld_valid`` and ``ld_ready`` high writes ``ld_data`` to the next word,
+starting at ``LOAD_START``:
 
 .. list-table::
    :header-rows: 1
@@ -395,18 +404,24 @@ together or alone, at any time.
      - aborts a run or load; ``ld_ready`` and ``wo_valid`` are low from the
        first edge of the reset on and until a new command; SRAM contents are
        kept (a load or write-back in progress leaves a part written);
-       STATUS shows CORE_RESET, and BUSY until the core is out of reset; a
+       STATUS shows CORE_RESET and BUSY until at most four ``hclk`` cycles
+       after the reset, and a command written while they show is refused; a
        command in flight ends without DONE, and is never started again
    * - ``hresetn`` alone
      - returns the registers to their reset values and clears IRQ_STATUS;
-       a run or load in progress continues to its end; STATUS shows BUSY
-       until the core has finished it; no command is started by the reset
+       a run in progress continues to its end, and a load in progress pauses
+       while ``ld_ready`` is low and then continues to its end; STATUS shows
+       BUSY until the core has finished it, and the command ends without
+       DONE; no command is started by the reset
    * - both
      - the engine is idle after both resets end
 
 No port accepts a transfer while the logic behind it is in reset: during
 ``rst_n`` ``ld_ready`` is low and ``wo_valid`` is low; during ``hresetn``
 ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and transfers are ignored.
+A write whose data phase ends at an edge where ``hresetn`` is low has no
+effect. A transfer whose address phase is sampled at the first edge after
+``hresetn`` rises is taken normally.
 
 Requests that meet
 ------------------
@@ -431,4 +446,7 @@ Requests that meet
    * - a write of ``IRQ_STATUS`` and a new interrupt in the same cycle
      - the new interrupt is kept
    * - a reset of one clock and a command in flight
-     - the command ends; after a ``clk`` reset it has no DONE
+     - the command ends without DONE
+   * - a START or LOAD accepted in the last cycle before ``hresetn``
+     - the command may start or not, with the configuration of its
+       acceptance, and ends without DONE

@@ -210,7 +210,7 @@ bank. The clock gates' test enable is ``scan_en``.
 Both resets are synchronous. Each crosses to the other domain as a
 registered "in reset" flag through a two-flop synchronizer. The minimum
 reset length of 16 cycles covers the stall registers (2), the reset
-registers (2) and a round trip of the crossing (about 10 ``clk`` cycles for
+registers (2) and a round trip of the crossing (about 12 ``clk`` cycles for
 the ``hclk`` side to see the core reset and drop its request).
 
 Command crossing
@@ -346,10 +346,13 @@ command.
      - 16, 16, 20
      - from ``pre_seq``, written when a run ends
 
-The hclk side of ``pre_cdc`` meets ``pre_regs`` only. ``pre_load`` has the
+``pre_cdc`` also gives ``fabric_reset``, the ``hclk`` reset as seen in
+``clk``, which pauses a load. Its ``hclk`` side meets ``pre_regs`` only.
+``pre_load`` has the
 ports ``cmd_load``, ``cfg_load_table``, ``cfg_load_start``,
 ``cfg_load_count``, ``ld_valid``, ``ld_data``, ``ld_ready``,
-``load_active``, ``load_done`` and one SRAM write request (``wr_valid``,
+``load_active``, ``load_done``, ``frozen``, ``fabric_reset`` and one SRAM
+write request (``wr_valid``,
 ``wr_sram[3:0]``, ``wr_addr[7:0]``, ``wr_data[127:0]``).
 
 Every SRAM requester presents at most one request a cycle (``req_valid``,
