@@ -1,0 +1,71 @@
+# the team's tools: synthesis, layout, equivalence and simulation commands for the Makefile
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1; $(EQUIV_TOOL) --version 2>&1 | head -1)
+
+# every tool must answer, or the checks fail before they start
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
+
+HOOK_DIR := $(CURDIR)/tools/hooks
+export HOOK_DIR
+
+# $(call synthesize,LEVEL): the synthesis script, with the run record as the verdict
+define synthesize
+	$(SYNTH_TOOL) --run-record $(BUILD)/$(1)/synth/run.json tools/synth.tcl \
+	  > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" $(BUILD)/$(1)/synth/synth.log
+endef
+
+# scan inputs stay open until the chains are stitched
+LAYOUT_ALLOW_1_floorplan := STA-9701
+LAYOUT_ALLOW_2_power_grid := STA-9701
+# the tiles' timing views cannot see that the top ties tile_id
+LAYOUT_ALLOW_pre_top := STA-3793
+layout_allow = $(subst $(space),$(comma),$(strip $(LAYOUT_ALLOW_$(1)) $(LAYOUT_ALLOW_$(2))))
+
+# $(call layout,LEVEL,SCRIPT,STAGE): one stage of the layout in a session of its own; it fails on
+# what it would otherwise drop or guess, such as a constraint that matches nothing
+define layout
+	$(LAYOUT_TOOL) -threads $(NUM_THREADS) -no_splash -exit -log $(BUILD)/$(1)/logs/$(3).log \
+	  --run-record $(BUILD)/$(1)/logs/$(3).run.json --no-guess $(if $(call layout_allow,$(1),$(3)),--allow $(call layout_allow,$(1),$(3))) $(2) > /dev/null \
+	  || { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# $(call equivalence,LEVEL,NETLIST,RTL FILES,CLOCKS): the netlist through global placement against the RTL;
+# scan is held off and the scan outputs are compared on neither side
+define equivalence
+	rm -rf $(BUILD)/$(1)/equiv && mkdir -p $(BUILD)/$(1)/equiv/ref $(BUILD)/$(1)/equiv/net
+	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SS_LIBS) $(SRAM_LIB),--lib $(lib)) $(foreach box,$(EQUIV_BOXES_$(1)),--blackbox $(box)) \
+	  --remove-port scan_out --threads $(NUM_THREADS) -o $(BUILD)/$(1)/equiv/ref/ref.v \
+	  --findings $(BUILD)/$(1)/equiv/ref/findings.txt $(3) > $(BUILD)/$(1)/equiv/ref.log 2>&1
+	tools/remove_port.py $(2) $(BUILD)/$(1)/equiv/net/net.v scan_out
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['ref/ref.v', 'ref/ref.v.boxes']" \
+	  "  - ['net/net.v', 'ref/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS) $(SRAM_LIB),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(subst $(space),$(comma) ,$(4))]" \
+	  "constants: {scan_en: 0}" \
+	  "$(if $(word 2,$(4)),control_rule: off)" \
+	  "hints: ['stages']" \
+	  "threads: $(NUM_THREADS)" \
+	  "budget_wall_s: 1200" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'equiv.log'" > $(BUILD)/$(1)/equiv/job.yaml
+	cd $(realpath $(BUILD))/$(1)/equiv && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
+	  || { tail -20 run.log; exit 1; }
+	tail -3 $(BUILD)/$(1)/equiv/run.log
+endef
+comma := ,
+space := $(subst ,, )
