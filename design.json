@@ -1,0 +1,20 @@
+{
+  "top": "pre_top",
+  "files": ["rtl/common/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {"top": "pre_top_tb", "files": ["tb/pre_top_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/specification.rst",
+  "model": "model/pre_model.py",
+  "macros": ["fakeram_256x128", "qr_tile"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/pre_top_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

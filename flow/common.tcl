@@ -1,0 +1,83 @@
+set design $::env(DESIGN)
+set stage_dir $::env(STAGE_DIR)
+set platform $::env(PLATFORM_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/$design.tcl
+
+proc corner_libraries {corner} {
+  set libdir $::platform/lib/NLDM
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      lappend files $libdir/asap7sc7p5t_[format $group $vt $corner]
+    }
+  }
+  foreach macro $::macro_views {
+    lappend files [dict get $macro lib_$corner]
+  }
+  return $files
+}
+
+proc read_views {{corner SS}} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $::macro_views {
+    read_lef [dict get $macro lef]
+  }
+  foreach lib [corner_libraries $corner] {
+    read_liberty $lib
+  }
+}
+
+proc read_stage {name {corner SS}} {
+  read_views $corner
+  read_db $::stage_dir/$name.odb
+  read_sdc $::env(FLOW_SDC)
+  source $::platform/setRC.tcl
+}
+
+proc save_stage {name} {
+  write_db $::stage_dir/$name.odb
+  write_def $::stage_dir/$name.def
+}
+
+proc run_hook {name} {
+  set file $::env(HOOK_DIR)/$name.tcl
+  if {[file exists $file]} {
+    source $file
+  }
+}
+
+# stops the stage on a failed check, so that make keeps no database
+proc require {condition message} {
+  if {![uplevel 1 [list expr $condition]]} {
+    puts "FLOW ERROR: $message"
+    puts stderr "FLOW ERROR: $message"
+    exit 1
+  }
+}
+
+# every block lies fixed inside the core, on the placement grid, in a legal orientation and clear of the others
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    require {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "macro $name is not fixed"
+    require {[$inst getOrient] in {R0 MX MY R180}} "macro $name is turned [$inst getOrient]"
+    require {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} "macro $name leaves the core"
+    require {([$box xMin] - [$core xMin]) % $site_width == 0 && ([$box yMin] - [$core yMin]) % $row_height == 0} "macro $name is off the site grid"
+    foreach {other xl yl xh yh} $boxes {
+      require {[$box xMax] <= $xl || [$box xMin] >= $xh || [$box yMax] <= $yl || [$box yMin] >= $yh} "macros $name and $other overlap"
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}

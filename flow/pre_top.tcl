@@ -1,0 +1,49 @@
+set tile_views $::env(TILE_VIEWS)
+set sram_lib $platform/lib/NLDM/fakeram_256x128.lib
+set macro_views [list \
+  [dict create lef $platform/lef/fakeram_256x128.lef lib_SS $sram_lib lib_TT $sram_lib lib_FF $sram_lib] \
+  [dict create lef $tile_views/qr_tile.lef lib_SS $tile_views/qr_tile_SS.lib lib_TT $tile_views/qr_tile_TT.lib lib_FF $tile_views/qr_tile_FF.lib]]
+
+# floorplan: a 2:1 box less its north-east quarter, with H = 3A + 2 channels + 2 margins;
+# channels and margins are whole rows and whole sites (0.27 um and 0.054 um)
+set channel 11.88
+set margin 4.05
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 1.08
+
+# tiles in the west square, by grid slot {column row} and orientation, with the pin corner toward the hub
+set tile_slots {
+  u_tile_0 {0 0 R0}
+  u_tile_1 {1 0 R0}
+  u_tile_2 {2 0 MY}
+  u_tile_3 {2 1 MY}
+  u_tile_4 {2 2 R180}
+  u_tile_5 {1 2 MX}
+  u_tile_6 {0 2 MX}
+  u_tile_7 {0 1 R0}
+}
+
+# SRAMs in the south-east arm, in pairs whose pins face a 16 um gap, tops along the notch edge
+set sram_pairs {{0 1} {2 3} {4 5} {6 7} {8 9}}
+set sram_gap 16.2
+
+# pins by edge; an edge with a range is limited to it, in um from the die's lower left corner
+set pin_layer_horizontal {M4 M6}
+set pin_layer_vertical {M5 M7}
+
+# power grid
+set mesh_width 1.6
+set mesh_pitch 20.0
+
+# scan: 24 chains on clk and 8 on hclk, of at most 250 flops
+set scan_chains {clk {128 151} hclk {152 159}}
+set scan_max_length 250
+set scan_not_last {*stage1*}
+
+# placement
+set place_density 0.60
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set setup_margin 0

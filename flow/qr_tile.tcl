@@ -1,0 +1,28 @@
+# floorplan
+set core_utilization 0.60
+set die_step 1.08
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins on the north and east edges, in the half of each next to the north-east corner
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_edges {top right}
+set pin_edge_share 0.5
+
+# power grid
+set power_pin_layer M6
+
+# scan: 16 chains of at most 250 flops, all on clk
+set scan_chains {clk {0 15}}
+set scan_max_length 250
+set scan_not_last {*stage1*}
+
+# placement
+set place_density 0.65
+set routing_layers M2-M6
+set setup_margin 0
+set clock_routing_layers M4-M6
+
+set macro_views {}

@@ -1,0 +1,53 @@
+include = "signoff/qr_tile.limits.toml"
+design = "designs/qr_tile.json"
+
+[files]
+synth = "build/qr_tile/synth/synth.v"
+def = "build/qr_tile/4_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qr_tile_shift.sdc"]
+
+# the testbench drives the whole engine, whose SRAMs need the project's model
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after the first placement"
+
+# port budgets of the tile, derived from the top's broadcast, row-feed and stall paths in the
+# constraints chapter; every port is driven and loaded alike
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rf_*", "bc_*", "stall_in", "tile_id*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["po_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
