@@ -37,8 +37,8 @@ set pin_layer_vertical {M5 M7}
 set mesh_width 1.6
 set mesh_pitch 20.0
 
-# scan: 24 chains on clk and 8 on hclk, of at most 250 flops
-set scan_chains {clk {128 151} hclk {152 159}}
+# scan: 40 chains on clk and 8 on hclk, of at most 250 flops
+set scan_chains {clk {128 167} hclk {168 175}}
 set scan_max_length 250
 set scan_not_last {*stage1*}
 
