@@ -149,17 +149,17 @@ Ports
      - scan shift enable; also the clock gates' test enable
    * - ``scan_in``
      - in
-     - 176
+     - 240
      -
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 176
+     - 240
      -
      - scan chain outputs
 
-Scan chains 16t to 16t+15 run inside tile t (t = 0 to 7), chains 128 to 167
-are the top's ``clk`` chains and chains 168 to 175 its ``hclk`` chains. In
+Scan chains 24t to 24t+23 run inside tile t (t = 0 to 7), chains 192 to 231
+are the top's ``clk`` chains and chains 232 to 239 its ``hclk`` chains. In
 functional mode ``scan_en`` is low and ``scan_in`` is ignored.
 
 Register map

@@ -37,8 +37,8 @@ set pin_layer_vertical {M5 M7}
 set mesh_width 1.6
 set mesh_pitch 20.0
 
-# scan: 40 chains on clk and 8 on hclk, of at most 250 flops
-set scan_chains {clk {128 167} hclk {168 175}}
+# scan: 40 chains on clk and 8 on hclk, of at most 250 flops, after the tiles' 192
+set scan_chains {clk {192 231} hclk {232 239}}
 set scan_max_length 250
 set scan_not_last {*stage1*}
 

@@ -14,8 +14,8 @@ set pin_edge_share 0.5
 # power grid
 set power_pin_layer M6
 
-# scan: 16 chains of at most 250 flops, all on clk
-set scan_chains {clk {0 15}}
+# scan: 24 chains of at most 250 flops, all on clk
+set scan_chains {clk {0 23}}
 set scan_max_length 250
 set scan_not_last {*stage1*}
 

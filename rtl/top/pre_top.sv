@@ -29,12 +29,12 @@ module pre_top (
   output logic         irq,
 
   input  logic         scan_en,
-  input  logic [175:0] scan_in,
-  output logic [175:0] scan_out
+  input  logic [239:0] scan_in,
+  output logic [239:0] scan_out
 );
 
   // the top's own chains are stitched in layout
-  assign scan_out[175:128] = '0;
+  assign scan_out[239:192] = '0;
 
   // register port and clock crossing
   logic          start_accepted;
@@ -250,13 +250,14 @@ module pre_top (
   logic [127:0] hub_data;
 
   logic         rf_valid;
-  logic [4:0]   rf_tag;
+  logic [11:0]  rf_tag;
   logic [35:0]  rf_data;
   logic         bc_valid;
-  logic [63:0]  bc_data;
+  logic [11:0]  bc_tag;
+  logic [41:0]  bc_data;
   logic [7:0]   po_valid;
-  logic [63:0]  po_tag;
-  logic [511:0] po_data;
+  logic [111:0] po_tag;
+  logic [335:0] po_data;
 
   pre_hub u_hub (
     .clk        (clk),
@@ -278,6 +279,7 @@ module pre_top (
     .rf_tag     (rf_tag),
     .rf_data    (rf_data),
     .bc_valid   (bc_valid),
+    .bc_tag     (bc_tag),
     .bc_data    (bc_data),
     .po_valid   (po_valid),
     .po_tag     (po_tag),
@@ -300,13 +302,14 @@ module pre_top (
     .rf_tag   (rf_tag),
     .rf_data  (rf_data),
     .bc_valid (bc_valid),
+    .bc_tag   (bc_tag),
     .bc_data  (bc_data),
     .po_valid (po_valid[0]),
-    .po_tag   (po_tag[7:0]),
-    .po_data  (po_data[63:0]),
+    .po_tag   (po_tag[13:0]),
+    .po_data  (po_data[41:0]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[15:0]),
-    .scan_out (scan_out[15:0])
+    .scan_in  (scan_in[23:0]),
+    .scan_out (scan_out[23:0])
   );
 
   qr_tile u_tile_1 (
@@ -318,13 +321,14 @@ module pre_top (
     .rf_tag   (rf_tag),
     .rf_data  (rf_data),
     .bc_valid (bc_valid),
+    .bc_tag   (bc_tag),
     .bc_data  (bc_data),
     .po_valid (po_valid[1]),
-    .po_tag   (po_tag[15:8]),
-    .po_data  (po_data[127:64]),
+    .po_tag   (po_tag[27:14]),
+    .po_data  (po_data[83:42]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[31:16]),
-    .scan_out (scan_out[31:16])
+    .scan_in  (scan_in[47:24]),
+    .scan_out (scan_out[47:24])
   );
 
   qr_tile u_tile_2 (
@@ -336,13 +340,14 @@ module pre_top (
     .rf_tag   (rf_tag),
     .rf_data  (rf_data),
     .bc_valid (bc_valid),
+    .bc_tag   (bc_tag),
     .bc_data  (bc_data),
     .po_valid (po_valid[2]),
-    .po_tag   (po_tag[23:16]),
-    .po_data  (po_data[191:128]),
+    .po_tag   (po_tag[41:28]),
+    .po_data  (po_data[125:84]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[47:32]),
-    .scan_out (scan_out[47:32])
+    .scan_in  (scan_in[71:48]),
+    .scan_out (scan_out[71:48])
   );
 
   qr_tile u_tile_3 (
@@ -354,13 +359,14 @@ module pre_top (
     .rf_tag   (rf_tag),
     .rf_data  (rf_data),
     .bc_valid (bc_valid),
+    .bc_tag   (bc_tag),
     .bc_data  (bc_data),
     .po_valid (po_valid[3]),
-    .po_tag   (po_tag[31:24]),
-    .po_data  (po_data[255:192]),
+    .po_tag   (po_tag[55:42]),
+    .po_data  (po_data[167:126]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[63:48]),
-    .scan_out (scan_out[63:48])
+    .scan_in  (scan_in[95:72]),
+    .scan_out (scan_out[95:72])
   );
 
   qr_tile u_tile_4 (
@@ -372,13 +378,14 @@ module pre_top (
     .rf_tag   (rf_tag),
     .rf_data  (rf_data),
     .bc_valid (bc_valid),
+    .bc_tag   (bc_tag),
     .bc_data  (bc_data),
     .po_valid (po_valid[4]),
-    .po_tag   (po_tag[39:32]),
-    .po_data  (po_data[319:256]),
+    .po_tag   (po_tag[69:56]),
+    .po_data  (po_data[209:168]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[79:64]),
-    .scan_out (scan_out[79:64])
+    .scan_in  (scan_in[119:96]),
+    .scan_out (scan_out[119:96])
   );
 
   qr_tile u_tile_5 (
@@ -390,13 +397,14 @@ module pre_top (
     .rf_tag   (rf_tag),
     .rf_data  (rf_data),
     .bc_valid (bc_valid),
+    .bc_tag   (bc_tag),
     .bc_data  (bc_data),
     .po_valid (po_valid[5]),
-    .po_tag   (po_tag[47:40]),
-    .po_data  (po_data[383:320]),
+    .po_tag   (po_tag[83:70]),
+    .po_data  (po_data[251:210]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[95:80]),
-    .scan_out (scan_out[95:80])
+    .scan_in  (scan_in[143:120]),
+    .scan_out (scan_out[143:120])
   );
 
   qr_tile u_tile_6 (
@@ -408,13 +416,14 @@ module pre_top (
     .rf_tag   (rf_tag),
     .rf_data  (rf_data),
     .bc_valid (bc_valid),
+    .bc_tag   (bc_tag),
     .bc_data  (bc_data),
     .po_valid (po_valid[6]),
-    .po_tag   (po_tag[55:48]),
-    .po_data  (po_data[447:384]),
+    .po_tag   (po_tag[97:84]),
+    .po_data  (po_data[293:252]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[111:96]),
-    .scan_out (scan_out[111:96])
+    .scan_in  (scan_in[167:144]),
+    .scan_out (scan_out[167:144])
   );
 
   qr_tile u_tile_7 (
@@ -426,13 +435,14 @@ module pre_top (
     .rf_tag   (rf_tag),
     .rf_data  (rf_data),
     .bc_valid (bc_valid),
+    .bc_tag   (bc_tag),
     .bc_data  (bc_data),
     .po_valid (po_valid[7]),
-    .po_tag   (po_tag[63:56]),
-    .po_data  (po_data[511:448]),
+    .po_tag   (po_tag[111:98]),
+    .po_data  (po_data[335:294]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[127:112]),
-    .scan_out (scan_out[127:112])
+    .scan_in  (scan_in[191:168]),
+    .scan_out (scan_out[191:168])
   );
 
   // write-back
