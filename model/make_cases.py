@@ -283,6 +283,11 @@ def generate(out_root):
         describe(name, config, run, saturations)
         if name == "extremes_sat":
             check_extremes_sat(saturations)
+        if name == "workload":
+            # a second run on the written-back weights shows that write-back replaces words
+            run2, saturations = run_model(config, steer, run.weights_after)
+            write_case(os.path.join(out_root, name), config, steer, run.weights_after, run2, suffix="2")
+            describe("workload second run", config, run2, saturations)
 
     # reload runs twice with the same configuration, the second time on the second table
     rng = random.Random(SEED + len(cases))
@@ -303,12 +308,13 @@ def compare(reference, candidate):
             other = os.path.join(reference, os.path.relpath(os.path.join(directory, name), candidate))
             if not os.path.exists(other) or not filecmp.cmp(os.path.join(directory, name), other, shallow=False):
                 differences.append(other)
-    for directory, _, files in os.walk(reference):
-        for name in files:
-            path = os.path.join(directory, name)
-            if path != os.path.join(reference, "README.rst") and \
-                    not os.path.exists(os.path.join(candidate, os.path.relpath(path, reference))):
-                differences.append(path)
+    # other generators' folders sit beside these cases and are not compared
+    for case in sorted(os.listdir(candidate)):
+        for directory, _, files in os.walk(os.path.join(reference, case)):
+            for name in files:
+                path = os.path.join(directory, name)
+                if not os.path.exists(os.path.join(candidate, os.path.relpath(path, reference))):
+                    differences.append(path)
     return differences
 
 
