@@ -54,13 +54,13 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 1000 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
-# scan chains: 0 to 151 on clk, 152 to 159 on hclk
+# scan chains: 0 to 231 on clk, 232 to 239 on hclk
 set core_scan_in {}
 set core_scan_out {}
 set fabric_scan_in {}
 set fabric_scan_out {}
-for {set chain 0} {$chain < 160} {incr chain} {
-  if {$chain < 152} {
+for {set chain 0} {$chain < 240} {incr chain} {
+  if {$chain < 232} {
     lappend core_scan_in scan_in\[$chain\]
     lappend core_scan_out scan_out\[$chain\]
   } else {

@@ -64,11 +64,11 @@ Top-level ports
      - ``hclk``
      - 1,000 ps
      - registered at the pin
-   * - ``scan_in``, ``scan_out`` 0 to 151
+   * - ``scan_in``, ``scan_out`` 0 to 231
      - ``clk``
      - 300 ps
      - chains of the tiles and of the top's ``clk`` logic
-   * - ``scan_in``, ``scan_out`` 152 to 159
+   * - ``scan_in``, ``scan_out`` 232 to 239
      - ``hclk``
      - 300 ps
      - chains of the register port

@@ -1,6 +1,7 @@
 module pre_load (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         frozen,
   input  logic         fabric_reset,
@@ -32,8 +33,16 @@ module pre_load (
   logic        take;
   logic        issue;
 
+  // the pin's own reset closes the port at the first edge of a core reset, one edge
+  // before the rest of the unit sees it
+  logic port_reset;
+
+  always_ff @(posedge clk) begin
+    port_reset <= !port_rst_n;
+  end
+
   // paused while frozen and in fabric reset
-  assign ld_ready = open & !frozen & !fabric_reset;
+  assign ld_ready = open & !frozen & !fabric_reset & !port_reset;
   assign take = ld_valid & ld_ready;
   assign issue = pending & !frozen;
   assign wr_valid = issue;

@@ -1,6 +1,7 @@
 module pre_out (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
   input  logic              frozen,
   input  logic              run_start,
@@ -199,6 +200,7 @@ module pre_out (
   pre_out_fifo u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .port_rst_n (port_rst_n),
     .scan_en   (scan_en),
     .push      (scaled_valid & ~frozen),
     .push_data (scaled_data),

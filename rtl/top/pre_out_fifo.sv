@@ -1,6 +1,7 @@
 module pre_out_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        push,
   input  logic [31:0] push_data,
@@ -78,13 +79,14 @@ module pre_out_fifo (
 
   cg_clock_gate u_valid_gate (
     .clk         (clk),
-    .enable      (pop | accept | ~rst_n),
+    .enable      (pop | accept | ~port_rst_n),
     .test_enable (scan_en),
     .gated_clk   (valid_clk)
   );
 
+  // the pin's own reset clears the output at the first edge of a core reset
   always_ff @(posedge valid_clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       wo_valid <= 1'b0;
       wo_last <= 1'b0;
     end else if (pop) begin

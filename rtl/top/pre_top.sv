@@ -36,6 +36,14 @@ module pre_top (
   // the top's own chains are stitched in layout
   assign scan_out[239:192] = '0;
 
+  // core reset register: the units take rst_n one edge late, so the raw pin reaches only the
+  // port registers, the crossing's reset flag and this register, and not some 10,000 flops
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // register port and clock crossing
   logic          start_accepted;
   logic          load_accepted;
@@ -166,7 +174,7 @@ module pre_top (
 
   pre_seq u_seq (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
     .stall_req  (stall_req),
     .stall_q    (stall_q),
@@ -199,7 +207,8 @@ module pre_top (
 
   pre_load u_load (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (unit_rst_n),
+    .port_rst_n     (rst_n),
     .scan_en        (scan_en),
     .frozen         (frozen),
     .fabric_reset   (fabric_reset),
@@ -224,7 +233,7 @@ module pre_top (
 
   pre_rowbuild u_rowbuild (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
     .frozen     (frozen),
     .run_start  (run_start),
@@ -261,7 +270,7 @@ module pre_top (
 
   pre_hub u_hub (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
     .frozen     (frozen),
     .reg_diag   (cfg_reg_diag),
@@ -286,7 +295,7 @@ module pre_top (
     .po_data    (po_data)
   );
 
-  // the tiles take their reset from a register, as every tile port comes from a flop
+  // the tiles take their reset from a register of their own, as every tile port comes from a flop
   logic tile_rst_n;
 
   always_ff @(posedge clk) begin
@@ -453,7 +462,7 @@ module pre_top (
 
   pre_wb u_wb (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .frozen    (frozen),
     .run_start (run_start),
@@ -487,7 +496,7 @@ module pre_top (
 
   pre_power u_power (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n),
     .scan_en       (scan_en),
     .frozen        (frozen),
     .run_start     (run_start),
@@ -510,7 +519,8 @@ module pre_top (
 
   pre_out u_out (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .frozen        (frozen),
     .run_start     (run_start),
@@ -545,7 +555,7 @@ module pre_top (
   localparam logic [9:0] REACH [REQUESTERS] = '{10'h3FF, 10'h3FF, 10'h3C0, 10'h3C0};
 
   for (genvar k = 0; k < REQUESTERS; k++) begin : g_reach
-    request_reach : assert property (@(posedge clk) disable iff (!rst_n) req_valid[k] |-> REACH[k][req_sram[4*k +: 4]])
+    request_reach : assert property (@(posedge clk) disable iff (!unit_rst_n) req_valid[k] |-> REACH[k][req_sram[4*k +: 4]])
       else $error("requester %0d names SRAM %0d, which it cannot reach", k, req_sram[4*k +: 4]);
   end
 
@@ -560,7 +570,7 @@ module pre_top (
       .REQUESTERS (REQUESTERS)
     ) u_sram (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (unit_rst_n),
       .frozen    (frozen),
       .req_hit   (hit),
       .req_we    (req_we),

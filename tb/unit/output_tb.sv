@@ -20,6 +20,9 @@ module output_tb;
 
   logic clk;
   logic rst_n;
+  logic port_rst_n;
+
+  assign port_rst_n = rst_n;
   logic scan_en;
 
   initial clk = 1'b0;

@@ -193,6 +193,7 @@ module regs_tb;
   pre_load u_load (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (rst_n),
     .scan_en        (scan_en),
     .frozen         (frozen),
     .fabric_reset   (fabric_reset),
