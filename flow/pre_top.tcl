@@ -39,6 +39,7 @@ set mesh_pitch 20.0
 
 # scan: 40 chains on clk and 8 on hclk, of at most 250 flops, after the tiles' 192
 set scan_chains {clk {192 231} hclk {232 239}}
+set tile_chains 24
 set scan_max_length 250
 set scan_not_last {*stage1*}
 

@@ -98,7 +98,7 @@ set south {}
 foreach name $tiles {
   regexp {u_tile_([0-7])} $name -> index
   set row [lindex [dict get $tile_slots u_tile_$index] 1]
-  for {set chain [expr {16 * $index}]} {$chain < 16 * $index + 16} {incr chain} {
+  for {set chain [expr {$tile_chains * $index}]} {$chain < $tile_chains * ($index + 1)} {incr chain} {
     if {$row == 0} {
       lappend south scan_in\[$chain\] scan_out\[$chain\]
     } else {
