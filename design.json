@@ -1,6 +1,6 @@
 {
   "top": "pre_top",
-  "files": ["rtl/common/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv"],
+  "files": ["rtl/tile/qr_schedule_pkg.sv", "rtl/common/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},

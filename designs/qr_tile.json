@@ -1,6 +1,6 @@
 {
   "top": "qr_tile",
-  "files": ["rtl/common/*.sv", "rtl/tile/*.sv"],
+  "files": ["rtl/tile/qr_schedule_pkg.sv", "rtl/common/*.sv", "rtl/tile/*.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
