@@ -45,7 +45,7 @@ chapter) unless named otherwise.
      - blocks requirement 6
      - Read data is captured on the edge after every read, stalled or not,
        and ``ce_in`` is low during the stall.
-     - ``stalls``: freezes on every read slot of a row
+     - row-builder unit test: a freeze at every phase of a row; ``stalls``
    * - DR-5
      - A toggle start was taken on a reset of one domain, a STATUS read
        right after START showed idle, and a configuration write raced the

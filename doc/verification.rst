@@ -1,0 +1,231 @@
+Verification
+============
+
+The engine is verified at its ports by the top-level testbench
+``pre_top_tb``, which is written from the interface, specification and
+arithmetic chapters and not from the RTL. The engine stands once in the
+bench, as ``dut``, and the bench never reaches inside it. Every output word
+is compared with the reference model's cases in ``tests/cases``, which the
+bench reads with ``$readmemh``. The bench runs under Verilator at sign-off,
+once for each run below, and each run ends with the line ``BENCH PASS`` or
+``BENCH FAIL``. A four-state check of its own (``xcheck_tb``) runs in the
+simulator. The units of the tile and the top have unit testbenches of their
+own, which are not described here.
+
+Bench
+-----
+
+``clk`` runs at the period given by ``+period_ns`` (1.0 ns at sign-off, so
+the workload run also gives the power activity at the target clock).
+``hclk`` runs at 2.0 ns. Its first edge falls 13 ps + 37.1 ps x (seed mod
+23) after time zero, so no ``hclk`` edge meets a ``clk`` edge and the phase
+moves with the seed. Every input changes at the falling edge of its own
+clock and every output is sampled at the rising edge. Both resets are low
+from time zero in every run. Every reset that the bench applies is held for
+exactly 16 edges of its clock, the minimum of the interface chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Function
+   * - AHB-Lite master
+     - a queue of transfers with pipelined address and data phases,
+       wait states, other sizes, IDLE and BUSY transfers, transfers without
+       ``ahb_hsel``, and address phases held by another slave's
+       ``ahb_hready``
+   * - load source
+     - the words of a LOAD from a case table, with random gaps in
+       ``ld_valid``; outside a load it drives ``ld_valid`` high with random
+       data, which must never be taken
+   * - output checker
+     - compares each accepted word with the expected word and counts the
+       words of a run
+   * - back-pressure
+     - ``wo_ready`` always high, held low from a given word on, or the
+       random pattern of the stalls runs
+   * - watchdog
+     - ends a run that outlasts its limit with ``BENCH FAIL``
+
+Random choices come from the bench's own generator, seeded by ``+seed``,
+so a run repeats whatever seed the simulator uses. ``+cases=FOLDER`` reads
+the cases from another folder, which is how a changed expected word is
+shown to fail each run. All runs together are held under 40 s of processor
+time in Verilator, since gate simulation and the mutants repeat them.
+
+Checks in every run
+-------------------
+
+These checks are made at every edge once the first reset has acted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Source
+   * - ``ld_ready`` and ``wo_valid`` are low after every ``clk`` edge in
+       reset
+     - interface chapter, Resets
+   * - ``ahb_hreadyout`` is high and ``ahb_hresp`` low after every ``hclk``
+       edge in reset
+     - interface chapter, Resets
+   * - while a word is refused, ``wo_valid`` stays high and ``wo_data`` and
+       ``wo_last`` keep their values
+     - interface chapter, Weight output stream
+   * - every accepted word equals the expected word, ``wo_last`` is high
+       with the last word only, and no word is accepted outside a run
+     - arithmetic chapter, and interface chapter, Weight output stream
+   * - a load word is taken only while words of the current LOAD remain,
+       so ``ld_ready`` is low before the command, after the last word, in
+       reset and during a run
+     - interface chapter, Weight-load stream
+   * - an ERROR response has its two cycles (``ahb_hreadyout`` low, then
+       high, with ``ahb_hresp`` high in both), and no transfer waits more
+       than 16 cycles
+     - interface chapter, Register map
+   * - STATUS read in the transfer after a START or LOAD shows BUSY, and
+       the next read shows DONE and REFUSED clear
+     - interface chapter, STATUS
+   * - after a run or a load, STATUS is exactly DONE (with REFUSED where the
+       run saw a refusal)
+     - interface chapter, Commands
+
+A failure prints one line with the time and, for an output word, the word
+index, the expected and the received word. A run stops after 10 failures.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Checks
+     - Covers
+   * - ``+test=workload``
+     - ``workload`` (NSB 4)
+     - The full tables are loaded, the last steering load ending at the
+       table's end. Eight solves run unstalled and every word is checked.
+       The run prints ``FIGURE row_interval``, ``FIGURE solve_cycles`` and
+       ``FIGURE reproj_cycles`` from ROW_CYCLES, SOLVE_CYCLES and
+       REPROJ_CYCLES, and the cycles measured from the START write's
+       acceptance to the last word, which must lie within 32 cycles above
+       REPROJ_CYCLES.
+     - requirement 1 (throughput), DR-1, DR-2
+   * - ``+test=reproj``
+     - ``reproj`` (NSB 32)
+     - 64 solves run unstalled, every word is checked, and the run prints
+       ``FIGURE reproj_cycles``.
+     - requirement 1, DR-11
+   * - ``+test=stalls +seed=1`` and ``+seed=2``
+     - ``workload``
+     - Polarization 0's words, which leave during polarization 1's solves,
+       meet one refusal of 3,000 cycles half way. Between ready stretches
+       of 100 to 600 cycles they also meet refusals of 300 to 1,000 cycles
+       that outlast the FIFO, short refusals of 5 to 150 cycles that it
+       absorbs, and groups of three single accepted words, each followed by
+       a refusal. Polarization 1's words meet a random pattern. The first
+       two words, the last word of polarization 0, the first two of
+       polarization 1 and the last two are refused for 20 to 90 cycles.
+       Every word is compared with the unstalled result, and SOLVE_CYCLES
+       must exceed 4,000, which shows that a solve was frozen. A second run
+       on the weights written back by the first follows, with the boundary
+       refusals and polarization 1's pattern only.
+     - requirement 6, DR-2, DR-3, DR-4, DR-10, DR-13
+   * - ``+test=resets`` and ``+test=resets +seed=2``
+     - ``reload`` (NSB 1)
+     - ``rst_n`` alone is applied during the solves (STATUS shows BUSY and
+       CORE_RESET during it, and a STATUS read and a START follow in the
+       first cycles after), during a load, and with a word waiting in the
+       output register. ``hresetn`` alone is applied during the solves and
+       during the output. Transfers during it are ignored, the first STATUS
+       read after it shows BUSY, a START is refused, the registers hold
+       their reset values and the run completes word for word. ``hresetn``
+       alone during a load lets the load complete. Both resets together
+       during a run and during a load leave the engine idle. ``rst_n`` is
+       asserted in each of the 32 ``clk`` cycles after a two-word LOAD is
+       accepted and in each of the 20 after a START, and ``hresetn`` from
+       the edge that ends a LOAD write's data phase through the 15 ``hclk``
+       cycles after it, each followed by a working load. A full checked
+       run, with the tables reloaded first, follows each reset case and the
+       sweeps. The seed moves the reset points and the ``hclk`` phase.
+     - DR-5, DR-7, the reset requirements
+   * - ``+test=loads``
+     - ``reload``
+     - ``ld_ready`` is low before any command. LOAD is refused with a count
+       of 0, past either table's end and from beyond it, and during a load
+       and a run. Loads end exactly at each table's end. Partial loads with
+       gaps follow a ``rst_n``, an ``hresetn`` and both, with random words
+       loaded next to the words in use. A run follows, then a reload of the
+       whole steering table with ``steer2.hex`` and a second run on the
+       written-back weights (``expect2.hex``).
+     - DR-6, DR-10
+   * - ``+test=regs``
+     - ``reload``
+     - Every register's reset value is read. Every RW field is written with
+       ones, zeros and a random value, and writes to RO registers are
+       ignored. Twelve unlisted addresses and every other size get ERROR
+       with no effect, and IDLE, BUSY and unselected transfers are ignored.
+       An address phase held by another slave is taken once. COMMAND values
+       without bit 0 or 1 do nothing, START and LOAD together and NSB 0, 33
+       and 63 are refused, and an accepted write clears REFUSED. ``irq``
+       follows each IRQ_ENABLE bit and each IRQ_STATUS bit clears on a
+       write of 1. A write clearing DONE is swept over 40 cycles around a
+       load's completion, and DONE is never lost unseen. Every
+       configuration write is refused while BUSY, and the IRQ registers
+       are written while BUSY. The run at NSB 1 is checked, and the cycle
+       counters are kept through ``hresetn`` and cleared by ``rst_n``.
+     - DR-5, DR-12
+   * - ``+test=extremes``
+     - ``extremes_a``, ``extremes_b0``, ``extremes_b1``, ``extremes_sat``,
+       ``headroom``
+     - Each case is loaded and run, and every word is checked.
+     - requirement 2
+
+The second run of the stalls runs uses the ``workload`` case's
+``expect2.hex``, the output of the same configuration and steering table on
+``weights_after.hex``. A missing or short case file fails the run.
+
+Four-state check
+----------------
+
+``xcheck_tb`` starts the engine from unknown values in every register and
+memory, holds both resets for exactly 16 cycles from time zero, and checks
+that ``ld_ready`` and ``wo_valid`` are low, and ``ahb_hreadyout`` high and
+``ahb_hresp`` low, after the first edge in reset. From the end of the
+resets on, ``ld_ready``, ``wo_valid``, ``wo_last``, ``ahb_hreadyout``,
+``ahb_hresp`` and ``irq`` must be known at every edge, through an ID and
+STATUS read, a two-word LOAD and a refused command. It prints ``XCHECK
+PASS`` or ``XCHECK FAIL`` and fails with ``$error``. Gate simulation from
+random and all-ones starts is part of sign-off.
+
+Limits
+------
+
+These parts of the specification are not checked, because the text leaves
+the outcome open or the ports cannot reach them:
+
+* DONE after a command that an ``hresetn`` alone interrupted. The bench
+  prints STATUS and checks only that BUSY and RUN fall.
+* The value read from COMMAND. The bench checks only the OKAY response.
+* DONE in the STATUS read right after a START or LOAD. Only BUSY is
+  stated for that read, so DONE is checked in the read after it.
+* A START in the first cycle after ``rst_n`` or after both resets may be
+  refused while the core is still seen in reset. The bench accepts either
+  outcome and checks the run that follows, or the refusal.
+* A freeze on every read slot of a row (DR-4). The bench cannot see the
+  row schedule, so it cannot place a freeze on a chosen read. A freeze
+  starts where a push of polarization 0's paced words brings the FIFO to
+  its mark, so the freezes of a run fall on the few points of a row that
+  the pacing meets. Each single accepted word of the stalls runs gives one
+  more freeze. Freezes on every read of the output stage are reached in
+  polarization 1's output. The row builder's reads under a random freeze
+  pattern are left to its unit testbench.
+* ``hresetn`` in each cycle of a START's crossing. A START that the core
+  has taken then runs to its end, which is too long for the time budget,
+  so the sweep uses LOAD for ``hresetn`` and both commands for ``rst_n``.
+* The random start state of the RTL runs is the simulator's. The sign-off
+  gate simulation repeats every run from random and all-ones starts.
+* Scan is held off (``scan_en`` low). The scan shift simulation covers the
+  chains.
