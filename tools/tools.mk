@@ -69,3 +69,13 @@ define equivalence
 endef
 comma := ,
 space := $(subst ,, )
+
+# four-state check: no control output of pre_top is unknown after both resets
+XCHECK_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+check-xcheck:
+	mkdir -p $(BUILD)/xcheck
+	printf '%s\n' $(RTL_TOP) models/fakeram_256x128.sv tb/xcheck_tb.sv > $(BUILD)/xcheck/files.f
+	$(SIM_TOOL) sim -f $(BUILD)/xcheck/files.f -v $(XCHECK_CELLS) -nospecify --top xcheck_tb --timescale 1ns/1ps \
+	  --threads 2 > $(BUILD)/xcheck/run.log 2>&1 || { tail -20 $(BUILD)/xcheck/run.log; exit 1; }
+	tail -1 $(BUILD)/xcheck/run.log | grep -q "^XCHECK PASS" || { tail -20 $(BUILD)/xcheck/run.log; exit 1; }
+	@echo "four-state check passes"
