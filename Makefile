@@ -169,11 +169,11 @@ check-floorplan-fault: $(TILE)/$(CHECK_STAGE).odb
 
 # the test command: sources and bench, the tile through global placement, its proof, both levels'
 # constraints and the tile's floorplan
-check: check-tools check-design equiv-qr_tile check-early
+check: check-tools check-design check-xcheck equiv-qr_tile check-early
 	$(MAKE) --no-print-directory check-floorplan-qr_tile check-floorplan-fault CHECK_STAGE=3_global_place
 
 check-design:
-	signoff run signoff/pre_top.toml --only lock,design,bench --out $(BUILD)/signoff/pre_top.check
+	signoff run signoff/pre_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pre_top.check
 
 check-early: $(TILE)/3_global_place.odb $(TOP)/synth/synth.v
 	signoff run signoff/qr_tile.toml --early $(TILE)/3_global_place.def --out $(BUILD)/signoff/qr_tile.early
