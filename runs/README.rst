@@ -31,6 +31,39 @@ did not reach that stage.
      - -
      - see record
      - -
+   * - ``placement`` (raw reset)
+     - pre_top
+     - 5d15773
+     - placement
+     - -79.3
+     - -20,047
+     - -
+     - -
+     - -
+     - 33,215 synthesized
+     - 72,862
+   * - ``placement``
+     - qr_tile
+     - 23e7669
+     - placement
+     - +61.5
+     - 0
+     - -
+     - -
+     - -
+     - 26,828 placed
+     - 3,917
+   * - ``placement``
+     - pre_top
+     - 23e7669
+     - placement
+     - +38.1
+     - 0
+     - -
+     - -
+     - -
+     - 62,358 placed
+     - 72,837
 
 Records
 -------
@@ -38,3 +71,4 @@ Records
 .. toctree::
 
    trial_synthesis
+   placement
