@@ -288,7 +288,9 @@ Cycle budget
 
 The targets are 64, 3,500 and 230,000 cycles. Each cycle of step latency
 costs 16 cycles a solve, so the solve target is missed at a step latency
-of 21. The measured figures are in the runs record.
+of 21. The built array measures a step latency of 17, back-substitution
+in 158 cycles and a solve interval of 3,426 cycles at the top (array
+chapter and runs record).
 
 ``ROT_NMUL`` is 5, the only value at which these targets hold. At 3 an
 element rotation takes 4 cycles, a row 128 and a solve about 6,600.
