@@ -4,7 +4,7 @@ Constraints
 Each level has one SDC file for each mode, in ``constraints/``. The files
 are written in ps and fF, the units of the ASAP7 libraries. Port budgets
 count from the mean clock arrival at the level's registers
-(``at_mean_arrival`` of the sign-off helper), so they stay valid once the
+(``at_mean_arrival`` of the sign-off command's SDC procedures), so they stay valid once the
 clock tree is built.
 
 Modes and clocks
