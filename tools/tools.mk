@@ -24,6 +24,15 @@ endef
 # scan inputs stay open until the chains are stitched
 LAYOUT_ALLOW_1_floorplan := STA-9701
 LAYOUT_ALLOW_2_power_grid := STA-9701
+# the fast corner's libraries lack a few arcs of the slow ones (XOR and XNOR A to Y); timing takes the rest
+# (STA-1122); with both corners loaded, reports that name no corner take the first (STA-1556)
+# the router holds no density rule of the technology LEF, which the DRC deck checks (DRT-9890)
+# the routed repair looks for antenna rules, which the kit has none of (ANT-9700)
+LAYOUT_ALLOW_5_cts := STA-1122 STA-1556
+LAYOUT_ALLOW_6_route := STA-1122 STA-1556 DRT-9890
+LAYOUT_ALLOW_7_final := STA-1122 STA-1556 DRT-9890
+LAYOUT_ALLOW_8_eco := STA-1122 STA-1556 DRT-9890 ANT-9700
+LAYOUT_ALLOW_views_FF := STA-1122
 # the tiles' timing views cannot see that the top ties tile_id
 LAYOUT_ALLOW_pre_top := STA-3793
 layout_allow = $(subst $(space),$(comma),$(strip $(LAYOUT_ALLOW_$(1)) $(LAYOUT_ALLOW_$(2))))
