@@ -1,4 +1,4 @@
-NUM_THREADS ?= 6
+NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
@@ -9,11 +9,12 @@ export NUM_THREADS PLATFORM_DIR
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top views-qr_tile pictures equiv-qr_tile check check-design check-early check-floorplan-fault clean
+.PHONY: all signoff own-checks check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-early check-floorplan-fault clean
 
 all: tile top
 
 include tools/tools.mk
+-include tools/scan.mk tools/flat.mk
 
 # sources: packages first, then every module file present
 rtl_files = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
@@ -27,7 +28,8 @@ SS_LIBS := $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
 
-FLOW_COMMON := flow/common.tcl flow/content_sum.sh tools/tools.mk
+# the stages' inputs: the make include only starts the tools, while the hooks shape the results
+FLOW_COMMON := flow/common.tcl flow/content_sum.sh $(sort $(wildcard tools/hooks/*.tcl))
 sum = flow/content_sum.sh $(1) $(2) -- $(TOOL_VERSIONS) $(3)
 
 $(BUILD)/%/logs:
@@ -77,17 +79,57 @@ $(TILE)/4_place.odb: $(TILE)/sums/4_place.sum
 
 place-qr_tile: $(TILE)/4_place.odb
 
-# qr_tile: placed views for the top, timed without the driving cells, which would enter every arc
+# qr_tile: clock tree, routing and finish
+$(TILE)/sums/5_cts.sum: $(TILE)/4_place.odb FORCE
+	@$(call sum,$@,$(TILE_FLOW) flow/cts.tcl $<)
+$(TILE)/5_cts.odb: $(TILE)/sums/5_cts.sum
+	$(TILE_ENV) $(call layout,qr_tile,flow/cts.tcl,5_cts)
+
+$(TILE)/sums/6_route.sum: $(TILE)/5_cts.odb FORCE
+	@$(call sum,$@,$(TILE_FLOW) flow/route.tcl $<)
+$(TILE)/6_route.odb: $(TILE)/sums/6_route.sum
+	$(TILE_ENV) $(call layout,qr_tile,flow/route.tcl,6_route)
+
+$(TILE)/sums/7_final.sum: $(TILE)/6_route.odb FORCE
+	@$(call sum,$@,$(TILE_FLOW) flow/finish.tcl $<)
+$(TILE)/7_final.odb: $(TILE)/sums/7_final.sum
+	$(TILE_ENV) $(call layout,qr_tile,flow/finish.tcl,7_final)
+$(TILE)/7_final.def $(TILE)/7_final.v $(TILE)/7_final.spef: $(TILE)/7_final.odb
+
+$(TILE)/sums/8_eco.sum: $(TILE)/7_final.odb FORCE
+	@$(call sum,$@,$(TILE_FLOW) flow/eco.tcl tools/hooks/8_eco.tcl $<)
+$(TILE)/8_eco.odb: $(TILE)/sums/8_eco.sum
+	$(TILE_ENV) $(call layout,qr_tile,flow/eco.tcl,8_eco)
+$(TILE)/8_eco.def $(TILE)/8_eco.v $(TILE)/8_eco.spef: $(TILE)/8_eco.odb
+
+# GDS: the cells' own layouts merged into the routed DEF
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define stream
+	klayout -b -r flow/stream_gds.py -rd in_def=$(1) -rd top=$(2) -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS) $(3)" -rd cells="$(KIT_GDS)" -rd blocks="$(4)" -rd empty="$(5)" > $(@D)/logs/stream_gds.log 2>&1 \
+	  || { tail -20 $(@D)/logs/stream_gds.log; exit 1; }
+	tail -1 $(@D)/logs/stream_gds.log
+endef
+
+$(TILE)/8_eco.gds: $(TILE)/8_eco.odb flow/stream_gds.py
+	$(call stream,$(TILE)/8_eco.def,qr_tile,,,)
+
+cts-qr_tile: $(TILE)/5_cts.odb
+route-qr_tile: $(TILE)/6_route.odb
+final-qr_tile: $(TILE)/8_eco.odb $(TILE)/8_eco.gds
+
+# qr_tile: routed views for the top, timed without the driving cells, which would enter every arc
 $(TILE)/views/view.sdc: constraints/qr_tile_func.sdc
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(TILE)/sums/views.sum: $(TILE)/4_place.odb $(TILE)/views/view.sdc FORCE
-	@$(call sum,$@,$(TILE_FLOW) flow/tile_views.tcl $(TILE)/4_place.odb $(TILE)/views/view.sdc)
+$(TILE)/sums/views.sum: $(TILE)/8_eco.odb $(TILE)/views/view.sdc FORCE
+	@$(call sum,$@,$(TILE_FLOW) flow/views.tcl $(TILE)/8_eco.odb $(TILE)/8_eco.spef $(TILE)/views/view.sdc)
 $(TILE)/views/qr_tile_SS.lib: $(TILE)/sums/views.sum
-	VIEW_CORNER=SS VIEW_SDC=$(TILE)/views/view.sdc $(TILE_ENV) $(call layout,qr_tile,flow/tile_views.tcl,views_SS)
-	VIEW_CORNER=TT VIEW_SDC=$(TILE)/views/view.sdc $(TILE_ENV) $(call layout,qr_tile,flow/tile_views.tcl,views_TT)
-	VIEW_CORNER=FF VIEW_SDC=$(TILE)/views/view.sdc $(TILE_ENV) $(call layout,qr_tile,flow/tile_views.tcl,views_FF)
+	VIEW_CORNER=SS VIEW_SDC=$(TILE)/views/view.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_SS)
+	VIEW_CORNER=TT VIEW_SDC=$(TILE)/views/view.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_TT)
+	VIEW_CORNER=FF VIEW_SDC=$(TILE)/views/view.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_FF)
 $(TILE)/views/qr_tile.lef $(TILE)/views/qr_tile_TT.lib $(TILE)/views/qr_tile_FF.lib: $(TILE)/views/qr_tile_SS.lib
 
 views-qr_tile: $(TILE)/views/qr_tile_SS.lib
@@ -116,7 +158,7 @@ synth-pre_top: $(TOP)/synth/synth.v
 
 # pre_top: layout through placement, on the placed tile's views
 TOP_ENV = DESIGN=pre_top STAGE_DIR=$(CURDIR)/$(TOP) FLOW_SDC=constraints/pre_top_func.sdc SYNTH_NETLIST=$(TOP)/synth/synth.v TILE_VIEWS=$(CURDIR)/$(TILE)/views
-TOP_FLOW := $(FLOW_COMMON) flow/pre_top.tcl constraints/pre_top_func.sdc $(TILE)/views/qr_tile.lef $(TILE)/views/qr_tile_SS.lib
+TOP_FLOW := $(FLOW_COMMON) flow/pre_top.tcl constraints/pre_top_func.sdc $(TILE)/views/qr_tile.lef $(TILE)/views/qr_tile_SS.lib $(TILE)/views/qr_tile_FF.lib
 
 $(TOP)/sums/1_floorplan.sum: $(TOP)/synth/synth.v $(TILE)/views/qr_tile_SS.lib FORCE
 	@$(call sum,$@,$(TOP_FLOW) flow/top_floorplan.tcl flow/scan_swap.tcl $<)
@@ -139,14 +181,82 @@ $(TOP)/4_place.odb: $(TOP)/sums/4_place.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/place.tcl,4_place)
 
 place-pre_top: $(TOP)/4_place.odb
+
+# pre_top: clock tree, routing and finish, on the routed tile's views
+# the SRAM has one timing view; a run-time copy under its own library name serves the fast corner
+$(TOP)/views/fakeram_256x128_FF.lib: $(SRAM_LIB)
+	mkdir -p $(@D)
+	sed 's/^library *( *fakeram_256x128 *)/library(fakeram_256x128_fast)/' $< > $@
+	grep -q "library(fakeram_256x128_fast)" $@
+
+$(TOP)/sums/5_cts.sum: $(TOP)/4_place.odb $(TOP)/views/fakeram_256x128_FF.lib FORCE
+	@$(call sum,$@,$(TOP_FLOW) flow/cts.tcl flow/top_clock_before.tcl flow/top_clock_after.tcl $(TILE)/views/qr_tile_FF.lib $<)
+$(TOP)/5_cts.odb: $(TOP)/sums/5_cts.sum
+	$(TOP_ENV) $(call layout,pre_top,flow/cts.tcl,5_cts)
+
+$(TOP)/sums/6_route.sum: $(TOP)/5_cts.odb FORCE
+	@$(call sum,$@,$(TOP_FLOW) flow/route.tcl $<)
+$(TOP)/6_route.odb: $(TOP)/sums/6_route.sum
+	$(TOP_ENV) $(call layout,pre_top,flow/route.tcl,6_route)
+
+$(TOP)/sums/7_final.sum: $(TOP)/6_route.odb FORCE
+	@$(call sum,$@,$(TOP_FLOW) flow/finish.tcl $<)
+$(TOP)/7_final.odb: $(TOP)/sums/7_final.sum
+	$(TOP_ENV) $(call layout,pre_top,flow/finish.tcl,7_final)
+$(TOP)/7_final.def $(TOP)/7_final.v $(TOP)/7_final.spef: $(TOP)/7_final.odb
+
+$(TOP)/sums/8_eco.sum: $(TOP)/7_final.odb FORCE
+	@$(call sum,$@,$(TOP_FLOW) flow/eco.tcl tools/hooks/8_eco.tcl $<)
+$(TOP)/8_eco.odb: $(TOP)/sums/8_eco.sum
+	$(TOP_ENV) $(call layout,pre_top,flow/eco.tcl,8_eco)
+$(TOP)/8_eco.def $(TOP)/8_eco.v $(TOP)/8_eco.spef: $(TOP)/8_eco.odb
+
+# the fakeram views have no layout in the kit, so they stay empty in the GDS
+$(TOP)/8_eco.gds: $(TOP)/8_eco.odb $(TILE)/8_eco.gds flow/stream_gds.py
+	$(call stream,$(TOP)/8_eco.def,pre_top,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE)/views/qr_tile.lef,$(TILE)/8_eco.gds,fakeram_256x128)
+
+cts-pre_top: $(TOP)/5_cts.odb
+route-pre_top: $(TOP)/6_route.odb
+final-pre_top: $(TOP)/8_eco.odb $(TOP)/8_eco.gds
 top: place-pre_top $(TOP)/pre_top_placed.png
 
-# pictures of the placed levels, named as the runs record keeps them
-PICTURES := $(TILE)/qr_tile_placed.png $(TOP)/pre_top_placed.png
-$(PICTURES): %_placed.png: $$(dir $$*)4_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(<:.odb=.def) PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(findstring pre_top,$@),0.4,0.1) \
+# pre_top: routed views for the level above, as the tile's
+$(TOP)/views/view.sdc: constraints/pre_top_func.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(TOP)/sums/views.sum: $(TOP)/8_eco.odb $(TOP)/views/view.sdc FORCE
+	@$(call sum,$@,$(TOP_FLOW) flow/views.tcl $(TOP)/8_eco.odb $(TOP)/8_eco.spef $(TOP)/views/view.sdc)
+$(TOP)/views/pre_top_SS.lib: $(TOP)/sums/views.sum
+	VIEW_CORNER=SS VIEW_SDC=$(TOP)/views/view.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_SS)
+	VIEW_CORNER=TT VIEW_SDC=$(TOP)/views/view.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_TT)
+	VIEW_CORNER=FF VIEW_SDC=$(TOP)/views/view.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_FF)
+$(TOP)/views/pre_top.lef $(TOP)/views/pre_top_TT.lib $(TOP)/views/pre_top_FF.lib: $(TOP)/views/pre_top_SS.lib
+
+views-pre_top: $(TOP)/views/pre_top_SS.lib
+
+# hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+HANDOFF := $(BUILD)/handoff
+handoff-%: $$(BUILD)/$$*/8_eco.gds $$(BUILD)/$$*/views/$$*_SS.lib
+	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
+	cp $(BUILD)/$*/8_eco.gds $(HANDOFF)/$*/$*.gds
+	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*_TT.lib $(BUILD)/$*/views/$*_FF.lib $(HANDOFF)/$*/
+	cp $(BUILD)/$*/8_eco.v $(HANDOFF)/$*/$*.v
+	cp $(BUILD)/$*/8_eco.spef $(HANDOFF)/$*/$*.spef
+	cp constraints/$*_func.sdc constraints/$*_shift.sdc $(HANDOFF)/$*/
+	ls $(HANDOFF)/$*
+
+handoff: handoff-qr_tile handoff-pre_top
+
+# pictures of the placed and routed levels, named as the runs record keeps them
+PICTURES := $(TILE)/qr_tile_placed.png $(TOP)/pre_top_placed.png $(TILE)/qr_tile_routed.png $(TOP)/pre_top_routed.png
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(findstring pre_top,$@),0.4,0.1) \
 	  PICTURE_LEFS="$(if $(findstring pre_top,$@),$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE)/views/qr_tile.lef)" \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/logs/picture.log 2>&1
+$(filter %_placed.png,$(PICTURES)): %_placed.png: $$(dir $$*)4_place.odb
+	$(call picture,$(<:.odb=.def))
+$(filter %_routed.png,$(PICTURES)): %_routed.png: $$(dir $$*)8_eco.odb
+	$(call picture,$(<:.odb=.def))
 
 pictures: $(PICTURES)
 
@@ -166,6 +276,20 @@ check-floorplan-fault: $(TILE)/$(CHECK_STAGE).odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/flow/fault/check.log 2>&1
 	grep -q "^FAIL  pin_sides" $(BUILD)/flow/fault/check.log
 	@echo "floorplan check fails on a misplaced pin, as it must"
+
+# sign-off of every level, from a clean checkout through GDS: the command on each level, the tile first,
+# then the project's own checks on the routed levels; every step runs, and any failure fails the target
+signoff: final-qr_tile views-qr_tile final-pre_top views-pre_top pictures handoff
+	@status=0; \
+	signoff run signoff/qr_tile.toml --out $(BUILD)/signoff/qr_tile || status=1; \
+	signoff run signoff/pre_top.toml --out $(BUILD)/signoff/pre_top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: CHECK_STAGE := 8_eco
+own-checks: SCAN_NETLIST_qr_tile := $(TILE)/8_eco.v
+own-checks: SCAN_NETLIST_pre_top := $(TOP)/8_eco.v
+own-checks: check-floorplan-qr_tile check-floorplan-pre_top check-scan-qr_tile check-scan-pre_top flat-timing-SS flat-timing-FF
 
 # the test command: sources and bench, the tile through global placement, its proof, both levels'
 # constraints and the tile's floorplan

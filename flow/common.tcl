@@ -4,6 +4,17 @@ set platform $::env(PLATFORM_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/$design.tcl
 
+# cells that crowd the pins, and flops without a scan twin, are never added by repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+
+# fillers and decaps of each threshold, since a gap takes the implant of its neighbours
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
 proc corner_libraries {corner} {
   set libdir $::platform/lib/NLDM
   set files {}
@@ -18,7 +29,7 @@ proc corner_libraries {corner} {
   return $files
 }
 
-proc read_views {{corner SS}} {
+proc read_views {{corners SS}} {
   read_lef $::platform/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
     read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -26,15 +37,29 @@ proc read_views {{corner SS}} {
   foreach macro $::macro_views {
     read_lef [dict get $macro lef]
   }
-  foreach lib [corner_libraries $corner] {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [corner_libraries $corners] {
+      read_liberty $lib
+    }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [corner_libraries $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
   }
+  set_dont_use $::dont_use
 }
 
-proc read_stage {name {corner SS}} {
-  read_views $corner
+# behind the tree, the port budgets follow the clock's mean arrival, so the tree is marked built first
+proc read_stage {name {corners SS}} {
+  read_views $corners
   read_db $::stage_dir/$name.odb
   read_sdc $::env(FLOW_SDC)
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
 }
 

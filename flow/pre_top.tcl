@@ -1,13 +1,13 @@
 set tile_views $::env(TILE_VIEWS)
 set sram_lib $platform/lib/NLDM/fakeram_256x128.lib
 set macro_views [list \
-  [dict create lef $platform/lef/fakeram_256x128.lef lib_SS $sram_lib lib_TT $sram_lib lib_FF $sram_lib] \
+  [dict create lef $platform/lef/fakeram_256x128.lef lib_SS $sram_lib lib_TT $sram_lib lib_FF $stage_dir/views/fakeram_256x128_FF.lib] \
   [dict create lef $tile_views/qr_tile.lef lib_SS $tile_views/qr_tile_SS.lib lib_TT $tile_views/qr_tile_TT.lib lib_FF $tile_views/qr_tile_FF.lib]]
 
 # floorplan: a 2:1 box less its north-east quarter, with H = 3A + 2 channels + 2 margins;
 # channels and margins are whole rows and whole sites (0.27 um and 0.054 um)
-set channel 11.88
-set margin 4.05
+set channel 10.8
+set margin 4.32
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -29,6 +29,10 @@ set tile_slots {
 set sram_pairs {{0 1} {2 3} {4 5} {6 7} {8 9}}
 set sram_gap 16.2
 
+# pairs packed east, halo to halo, so that the hub's wires into the arm turn south through a corridor
+# west of the first SRAM (8.8 um) rather than a 4 um strip
+set sram_corridor 8.6
+
 # pins by edge; an edge with a range is limited to it, in um from the die's lower left corner
 set pin_layer_horizontal {M4 M6}
 set pin_layer_vertical {M5 M7}
@@ -48,3 +52,20 @@ set place_density 0.60
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set setup_margin 0
+
+# clock tree: a root buffer in the middle slot, SRAM clock pins on the register tree, sinks' slew held
+# under 40 ps at SS so that routing detours keep it under the 60 ps limit at TT, hold repaired
+# at the fast corner with a margin for flat timing
+set cts_before top_clock_before.tcl
+set cts_after top_clock_after.tcl
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 30
+set cts_max_skew 30
+set cts_options {-max_sink_slew 40}
+set hold_margin 10
+set timing_corners {SS FF}
+
+# routing
+set route_adjustment 0.25

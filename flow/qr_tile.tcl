@@ -26,3 +26,16 @@ set setup_margin 0
 set clock_routing_layers M4-M6
 
 set macro_views {}
+
+# clock tree: LVT buffers, hold repaired at the fast corner with a margin for flat timing
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 30
+set cts_max_skew 30
+set cts_options {}
+set hold_margin 10
+set timing_corners {SS FF}
+
+# routing and finish
+set route_adjustment 0.25

@@ -26,7 +26,23 @@ set core [list $low $low [expr {$width - $low}] $low [expr {$width - $low}] [exp
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# tiles: a ring of eight in the west square, the middle slot left to the hub
+# tiles: a ring of eight in the west square, the middle slot left to the hub; each corner goes on the
+# placement grid and, after its flip, onto the M4 and M5 tracks of its pins (0.048 um from 0.012), so a
+# flipped copy takes the other half-pitch
+proc on_grid {value grid pitch flipped} {
+  set step [expr {round($grid * 1000)}]
+  set track [expr {round($pitch * 1000)}]
+  set want [expr {$flipped ? $track / 2 : 0}]
+  set best ""
+  foreach k [list [expr {int(floor($value * 1000 / $step))}] [expr {int(ceil($value * 1000 / $step))}]] {
+    for {set n [expr {$k - 8}]} {$n <= $k + 8} {incr n} {
+      set candidate [expr {$n * $step}]
+      if {$candidate % $track != $want} continue
+      if {$best eq "" || abs($candidate - $value * 1000) < abs($best - $value * 1000)} { set best $candidate }
+    }
+  }
+  return [expr {$best / 1000.0}]
+}
 set tiles [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "qr_tile"} continue
   $inst getName
@@ -35,12 +51,13 @@ require {[llength $tiles] == 8} "found [llength $tiles] tiles"
 foreach name $tiles {
   regexp {u_tile_([0-7])} $name -> index
   lassign [dict get $tile_slots u_tile_$index] column row orient
-  set x [expr {$margin + $column * ($side + $channel)}]
-  set y [expr {$margin + $row * ($side + $channel)}]
+  set x [on_grid [expr {$margin + $column * ($side + $channel)}] 0.054 0.048 [expr {$orient in {MY R180}}]]
+  set y [on_grid [expr {$margin + $row * ($side + $channel)}] 0.27 0.048 [expr {$orient in {MX R180}}]]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }
 
-# SRAMs: steering first, nearest the hub, then weights; left of each pair mirrored, so both face the gap
+# SRAMs: steering first, nearest the hub, then weights; left of each pair mirrored, so both face the gap;
+# their M4 pins go on the tracks, as the tiles' do
 set srams [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
   $inst getName
@@ -51,12 +68,16 @@ set sram_width [um [$sram_master getWidth]]
 set sram_height [um [$sram_master getHeight]]
 set pair_width [expr {2 * $sram_width + $sram_gap}]
 set pairs [llength $sram_pairs]
-set pair_space [expr {($height - $margin - $pairs * $pair_width) / ($pairs - 1)}]
-require {$pair_space >= 2 * $macro_halo} "the SRAM pairs do not fit the arm"
+set pair_space [expr {2 * $macro_halo}]
+set corridor [expr {$height - $margin - $pairs * $pair_width - ($pairs - 1) * $pair_space}]
+require {$corridor >= $sram_corridor} "the SRAM pairs leave [format %.2f $corridor] um at the arm's west end"
 set site 0.054
 set row_height 0.27
 set y [expr {$low + floor(($half - $margin - $sram_height - $low) / $row_height) * $row_height}]
-set x $height
+set top_y $y
+set y [on_grid $y $row_height 0.048 0]
+if {$y > $top_y} { set y [expr {$y - 2.16}] }
+set x [expr {$height + $corridor}]
 foreach pair $sram_pairs {
   lassign $pair left right
   set left_x [expr {$low + floor(($x - $low) / $site) * $site}]
