@@ -36,12 +36,29 @@ module pre_top (
   // the top's own chains are stitched in layout
   assign scan_out[239:192] = '0;
 
-  // core reset register: the units take rst_n one edge late, so the raw pin reaches only the
-  // port registers, the crossing's reset flag and this register, and not some 10,000 flops
+  // core reset registers: rst_n is registered once here and again in a copy for each unit, so the
+  // raw pin reaches only the port registers, the crossing's reset flag and this register, and no
+  // reset net spans the die in one cycle
   logic unit_rst_n;
+  logic seq_rst_n;
+  logic load_rst_n;
+  logic rowbuild_rst_n;
+  logic hub_rst_n;
+  logic wb_rst_n;
+  logic power_rst_n;
+  logic out_rst_n;
+  logic sram_rst_n;
 
   always_ff @(posedge clk) begin
     unit_rst_n <= rst_n;
+    seq_rst_n <= unit_rst_n;
+    load_rst_n <= unit_rst_n;
+    rowbuild_rst_n <= unit_rst_n;
+    hub_rst_n <= unit_rst_n;
+    wb_rst_n <= unit_rst_n;
+    power_rst_n <= unit_rst_n;
+    out_rst_n <= unit_rst_n;
+    sram_rst_n <= unit_rst_n;
   end
 
   // register port and clock crossing
@@ -174,7 +191,7 @@ module pre_top (
 
   pre_seq u_seq (
     .clk        (clk),
-    .rst_n      (unit_rst_n),
+    .rst_n      (seq_rst_n),
     .scan_en    (scan_en),
     .stall_req  (stall_req),
     .stall_q    (stall_q),
@@ -207,7 +224,7 @@ module pre_top (
 
   pre_load u_load (
     .clk            (clk),
-    .rst_n          (unit_rst_n),
+    .rst_n          (load_rst_n),
     .port_rst_n     (rst_n),
     .scan_en        (scan_en),
     .frozen         (frozen),
@@ -233,7 +250,7 @@ module pre_top (
 
   pre_rowbuild u_rowbuild (
     .clk        (clk),
-    .rst_n      (unit_rst_n),
+    .rst_n      (rowbuild_rst_n),
     .scan_en    (scan_en),
     .frozen     (frozen),
     .run_start  (run_start),
@@ -270,7 +287,7 @@ module pre_top (
 
   pre_hub u_hub (
     .clk        (clk),
-    .rst_n      (unit_rst_n),
+    .rst_n      (hub_rst_n),
     .scan_en    (scan_en),
     .frozen     (frozen),
     .reg_diag   (cfg_reg_diag),
@@ -462,7 +479,7 @@ module pre_top (
 
   pre_wb u_wb (
     .clk       (clk),
-    .rst_n     (unit_rst_n),
+    .rst_n     (wb_rst_n),
     .scan_en   (scan_en),
     .frozen    (frozen),
     .run_start (run_start),
@@ -496,7 +513,7 @@ module pre_top (
 
   pre_power u_power (
     .clk           (clk),
-    .rst_n         (unit_rst_n),
+    .rst_n         (power_rst_n),
     .scan_en       (scan_en),
     .frozen        (frozen),
     .run_start     (run_start),
@@ -519,7 +536,7 @@ module pre_top (
 
   pre_out u_out (
     .clk           (clk),
-    .rst_n         (unit_rst_n),
+    .rst_n         (out_rst_n),
     .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .frozen        (frozen),
@@ -555,7 +572,7 @@ module pre_top (
   localparam logic [9:0] REACH [REQUESTERS] = '{10'h3FF, 10'h3FF, 10'h3C0, 10'h3C0};
 
   for (genvar k = 0; k < REQUESTERS; k++) begin : g_reach
-    request_reach : assert property (@(posedge clk) disable iff (!unit_rst_n) req_valid[k] |-> REACH[k][req_sram[4*k +: 4]])
+    request_reach : assert property (@(posedge clk) disable iff (!sram_rst_n) req_valid[k] |-> REACH[k][req_sram[4*k +: 4]])
       else $error("requester %0d names SRAM %0d, which it cannot reach", k, req_sram[4*k +: 4]);
   end
 
@@ -570,7 +587,7 @@ module pre_top (
       .REQUESTERS (REQUESTERS)
     ) u_sram (
       .clk       (clk),
-      .rst_n     (unit_rst_n),
+      .rst_n     (sram_rst_n),
       .frozen    (frozen),
       .req_hit   (hit),
       .req_we    (req_we),
