@@ -3,7 +3,8 @@ design = "designs/qr_tile.json"
 
 [files]
 synth = "build/qr_tile/synth/synth.v"
-def = "build/qr_tile/4_place.def"
+def = "build/qr_tile/8_eco.def"
+gds = "build/qr_tile/8_eco.gds"
 
 [[mode]]
 name = "func"
@@ -51,3 +52,10 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# the low tag bits carry the row and column that the schedule already knows; only the tile's
+# assertions read them, to check that the stream and the static schedule agree
+[[allow]]
+what = "unread_input"
+names = ["bc_tag[0]", "bc_tag[1]", "bc_tag[2]", "bc_tag[3]", "bc_tag[4]", "bc_tag[5]", "bc_tag[6]", "bc_tag[7]", "bc_tag[8]", "rf_tag[0]", "rf_tag[1]", "rf_tag[2]", "rf_tag[3]"]
+reason = "tag bits read only by the tile's assertions, which compare the stream with the static schedule"
