@@ -1660,6 +1660,42 @@ module pre_top_tb;
     end
   endtask
 
+  // test: scales
+
+  // every port of both polarizations is scaled
+  task automatic test_scales();
+    string names [4] = '{"scales_a", "scales_b", "scales_c", "scales_d"};
+    watchdog(80000.0);
+    initial_reset();
+    foreach (names[index]) begin
+      read_case(names[index]);
+      configure_case();
+      write_then_read_headroom();
+      load_needed(case_nsb);
+      full_run(case_nsb, 0, names[index]);
+    end
+  endtask
+
+  // a read in the transfer right after a write of the same HEADROOM returns the new value
+  task automatic write_then_read_headroom();
+    logic [31:0] data;
+    logic [31:0] ignored;
+    logic error;
+    int write_id;
+    int read_id;
+    for (int port = 0; port < 32; port++) begin
+      write_id = issue(1, ADDR_HEADROOM + 12'(4 * port), ~config_data[3 + port]);
+      read_id = issue(0, ADDR_HEADROOM + 12'(4 * port), 0);
+      write_id = issue(1, ADDR_HEADROOM + 12'(4 * port), config_data[3 + port]);
+      wait_transfer(read_id, data, error);
+      if (error !== 1'b0 || data !== ~config_data[3 + port]) begin
+        fail($sformatf("HEADROOM%0d read right after its write: %08h, expected %08h",
+                       port, data, ~config_data[3 + port]));
+      end
+      wait_transfer(write_id, ignored, error);
+    end
+  endtask
+
   // runs
 
   initial begin
@@ -1672,6 +1708,7 @@ module pre_top_tb;
       "loads":    test_loads();
       "regs":     test_regs();
       "extremes": test_extremes();
+      "scales":   test_scales();
       default:    fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();
