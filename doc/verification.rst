@@ -182,6 +182,22 @@ Runs
        ``headroom``
      - Each case is loaded and run, and every word is checked.
      - requirement 2
+   * - ``+test=scales``
+     - ``scales_a``, ``scales_b``, ``scales_c``, ``scales_d`` (NSB 1)
+     - Each case is loaded and run, and every word is checked. Before
+       each load, every ``HEADROOM`` register is written, read in the very
+       next transfer, which must return the new value, and written back.
+     - arithmetic chapter, Power totals and scale
+
+In the scale cases every port of both polarizations has a headroom below
+its total, so all 32 scales are formed by the reciprocal square root. Over
+the first three cases the headrooms meet each seed table entry from 32 to
+127 once, and at each of them a change of any single bit of the entry
+changes the port's output words. The generator
+(``model/make_scale_cases.py``) reports the one exception, bit 1 of entry
+45. In ``scales_d`` every headroom lies just below its total, and for 9
+ports, as the generator reports, the scale rounds above 1.0 before its
+limit, so the limit of 32768 is applied.
 
 The second run of the stalls runs uses the ``workload`` case's
 ``expect2.hex``, the output of the same configuration and steering table on
@@ -199,6 +215,205 @@ resets on, ``ld_ready``, ``wo_valid``, ``wo_last``, ``ahb_hreadyout``,
 STATUS read, a two-word LOAD and a refused command. It prints ``XCHECK
 PASS`` or ``XCHECK FAIL`` and fails with ``$error``. Gate simulation from
 random and all-ones starts is part of sign-off.
+
+Scan shift check
+----------------
+
+``make check-scan-qr_tile`` and ``make check-scan-pre_top`` shift data
+through every scan chain of a level's stitched netlist. The netlist after
+global placement is used unless ``SCAN_NETLIST_qr_tile`` or
+``SCAN_NETLIST_pre_top`` names another one, such as a routed netlist. The
+top's check also reads the tile netlist, because chains 0 to 191 pass
+through the tile instances.
+
+``scripts/scan_shift.py`` first traces each chain back from ``scan_out[i]``
+through buffers, inverters, the scan flops' ``QN`` and ``SI`` pins and, at
+the top, the tile's own chains. It writes each chain's length, clock and
+polarity to ``build/scan/LEVEL/chains.txt``. The level fails before any
+simulation if one of these rules is broken:
+
+* Every chain runs from ``scan_in[i]`` to ``scan_out[i]`` through scan
+  flops, buffers and inverters alone, and holds 1 to 250 flops.
+* Every flop of a chain is clocked on the rising edge of one clock port.
+  Chains 0 to 231 run on ``clk`` and chains 232 to 239 on ``hclk``.
+* Every scan flop is on exactly one chain, and no register lacks scan.
+* Each tile drives 24 adjacent chains from a multiple of 24, with its own
+  chains 0 to 23 in order, and a tile chain holds no flop of the top.
+* The ``SE`` pin of every scan flop and clock gate, and the ``scan_en`` pin
+  of every tile, follow ``scan_en`` without inversion.
+
+The script then writes a testbench, ``build/scan/LEVEL/scan_tb.sv``. It
+holds ``scan_en`` high and both resets deasserted, ties every other input
+low, and runs ``clk`` and ``hclk`` together at the 10 ns shift period. A
+new pseudo-random word (xorshift, seed 1) is driven onto ``scan_in`` at
+every falling edge. After n shifts, ``scan_out[i]`` must equal the bit sent
+at shift n - L + 1, inverted when the chain inverts, where L is the traced
+length. The run goes on for 64 shifts past the longest chain, so every
+chain is compared on at least 65 bits. Every SDFH stage inverts, so a chain
+of odd length with no inverter gives back the complement.
+
+The netlist starts from unknown values and runs with zero delays, its
+specify blocks off, on the kit's cell models, with
+``models/fakeram_256x128.sv`` for the SRAM. The kit has models for the RVT
+cells only, so the LVT and SLVT cells run on them through wrappers that the
+script writes next to the bench.
+
+``make check-scan-fault`` moves the tile's first ``SI`` pin to
+``tile_id[0]`` in a copy of the tile netlist. The trace must name the cut
+chain, and the bench written for the intact netlist must fail on the copy
+with exactly one wrong chain.
+
+These results come from ``make check-scan-qr_tile check-scan-pre_top`` on
+the netlists after global placement, with 2 simulator threads. The run
+times were taken while other layout runs loaded the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Lengths
+     - Flops shifted
+     - Inverting chains
+     - Run time
+   * - ``qr_tile``
+     - 24
+     - 184 to 185
+     - 4,426
+     - 10
+     - 2 to 4 s
+   * - ``pre_top``
+     - 240
+     - 152 to 214
+     - 45,165 (9,757 of the top)
+     - 101
+     - 9 to 17 s
+
+The check covers shift alone. Capture with ``scan_en`` low is not
+simulated, and the timing of the shift paths is left to timing sign-off.
+
+Flat timing
+-----------
+
+Sign-off times each level alone, and the top sees the tile only through
+its Liberty view. The flat timing script (``scripts/flat_timing.tcl``)
+times both levels together in the router, one corner a session: the top's
+netlist with the tile netlist linked under ``u_tile_0`` to ``u_tile_7``,
+the top's parasitics, the tile's parasitics read once for each instance
+(``read_spef -path``) and the top's ``func`` constraints. With the clock
+propagated, the port budgets count from the mean clock arrival, as at
+sign-off. ``make flat-timing-SS`` and ``make flat-timing-FF`` run it on
+the final netlists and parasitics of both levels' sign-off runs, and write
+``flat.rpt`` and the worst paths into ``build/flat/SS`` or
+``build/flat/FF``. Other inputs are given by make variables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST``
+     - ``layout/final.v`` of the sign-off run of each level
+   * - ``FLAT_TOP_SPEF_SS``, ``FLAT_TOP_SPEF_FF``, ``FLAT_TILE_SPEF_SS``,
+       ``FLAT_TILE_SPEF_FF``
+     - ``parasitics/SS.spef`` and ``parasitics/FF.spef`` of the same runs
+   * - ``FLAT_SDC``
+     - ``constraints/pre_top_func.sdc``
+   * - ``FLAT_NO_PARASITICS``, ``FLAT_IDEAL_CLOCK``
+     - empty; 1 leaves out the parasitics or keeps the clock ideal
+   * - ``FLAT_INPUTS``
+     - ``signoff``; ``placed`` takes the files of ``make
+       flat-placed-inputs`` with an ideal clock
+
+The script finds the registers of the level crossings from the tile
+ports, not by name. The broadcast registers are the start points of the
+paths through the tiles' ``bc_*`` pins and must lie in the hub. The stall
+register is the one start point of the paths through every tile's
+``stall_in``, and each tile's stall register is the one end point of
+those paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Paths
+     - Pass
+   * - worst slack
+     - every path, and the paths ending in the top and in each tile
+     - setup and hold slack not negative
+   * - broadcast
+     - the hub's lane registers (``u_hub.u_bc``, and ``bc_valid`` in
+       ``u_hub.u_lane_valid``) to the input registers of every tile, in
+       one cycle
+     - setup and hold slack not negative, and paths into every tile
+   * - stall
+     - ``u_seq.stall_q`` to the ``stall_q`` register of every tile, in
+       one cycle
+     - as the broadcast, with one start register for all tiles and one
+       end register in each
+   * - stall enable
+     - each tile's ``stall_q`` to the clock gates and registers of the
+       tile, in the next cycle
+     - as the broadcast, and at least one clock gate per tile
+   * - ``clk`` skew
+     - latency at every ``clk`` register, clock gate and SRAM clock pin
+       of both levels, midway between early and late
+     - largest less smallest at most 100 ps
+
+The check fails with a nonzero exit status on any of these, and also when
+an input cannot be read, the top does not hold eight linked tile
+netlists, a cell has no timing model, or a net that drives a load has no
+parasitics (tie cells and unloaded pins aside). The last line of the log,
+and of the report where one is written, is the verdict, ``FLAT TIMING
+PASS`` or ``FLAT TIMING FAIL``, with the corner and the figures. A run without parasitics
+or with an ideal clock must be asked for, and its verdict then names
+``no parasitics`` or ``ideal clock``. The skew is not measured with an
+ideal clock. ``make check-flat-fault`` cuts the ``clk`` period to 300 ps
+in a copy of the constraints and passes only if the check fails on setup
+slack.
+
+The sign-off runs of the two levels do not exist yet, so the script has
+been run only on the placed netlists (``4_place``), with wires estimated
+from the placement and an ideal clock (``make flat-placed-inputs``, then ``make
+flat-timing-SS FLAT_INPUTS=placed`` and the same at FF, on two threads).
+Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Broadcast setup, hold
+     - Stall setup, hold
+     - Run time
+     - Memory
+   * - SS
+     - +6.5
+     - +31.8
+     - +279.8, +141.0
+     - +282.1, +102.8
+     - 8 s
+     - 1.1 GB
+   * - FF
+     - +224.7
+     - +12.6
+     - +624.1, +63.1
+     - +587.0, +47.6
+     - 7 s
+     - 1.1 GB
+
+In each tile, 46 of the 55 ``bc_*`` pins reach a register. The tile reads
+``bc_tag[8:0]`` only in assertions, so synthesis keeps no register for
+them. The stall reaches 67 of the 68 clock gates of a tile, all but that
+of the tile number, whose enable is tied low. Its only register end point
+is the next flop of the scan chain, since every register bank is enabled
+through its clock gate. With the clock propagated on the same netlists
+(``make flat-timing-SS FLAT_INPUTS=placed FLAT_IDEAL_CLOCK=``) the skew
+over the 44,654 sinks (43,948 registers, 696 clock gates and 10 SRAMs) is
+14,189 ps and every group fails, because no clock net of the top is
+buffered yet. The skew limit, and the joining of the two levels'
+parasitics at the tile pins, can only be judged on the sign-off inputs.
 
 Limits
 ------

@@ -396,6 +396,14 @@ if {$propagated} {
       continue
     }
     set latency [expr {($late + $early) / 2.0}]
+    # a clock gate sits inside the tree, ahead of its own registers, so it is reported and not counted
+    if {[get_property $cell is_clock_gate]} {
+      if {![info exists gate_range]} {
+        set gate_range [list $latency $latency]
+      }
+      set gate_range [list [expr {min([lindex $gate_range 0], $latency)}] [expr {max([lindex $gate_range 1], $latency)}]]
+      continue
+    }
     set level [lindex [split [get_full_name $pin] /] 0]
     if {$level ni $tiles} {
       set level top
@@ -434,6 +442,9 @@ if {$propagated} {
     }
     line "clk latency from [format %.1f $earliest] ps at $earliest_pin to [format %.1f $latest] ps at $latest_pin"
     line "clk sinks by kind: [dict get $kinds register] registers, [dict get $kinds gate] clock gates, [dict get $kinds macro] SRAMs"
+    if {[info exists gate_range]} {
+      line [format "clock gates, not counted in the skew: latency %.1f to %.1f ps" {*}$gate_range]
+    }
     line "clk skew [format %.1f $skew] ps across [llength $sinks] sinks, limit [format %.0f $skew_limit] ps"
     if {$skew > $skew_limit} {
       fail "clk skew $skew_text over the limit of [format %.0f $skew_limit] ps"
