@@ -8,7 +8,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
-  "bench": {"top": "pre_top_tb", "files": ["tb/pre_top_tb.sv", "tb/assert_window.sv"], "inc": [], "data": ["tests/cases"],
+  "bench": {"top": "pre_top_tb", "files": ["tb/pre_top_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 17, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=reproj", "+test=stalls +seed=1", "+test=stalls +seed=2",
                          "+test=resets", "+test=resets +seed=2", "+test=loads", "+test=regs", "+test=extremes", "+test=scales"]},

@@ -207,6 +207,11 @@ module pre_top_tb;
   longint clk_edges = 0;
   longint hclk_edges = 0;
 
+  // from a random start the design's registered resets are live for the first edges, so every
+  // assertion waits until the core reset has been low for four edges
+  bit assertions_on = 0;
+  initial $assertoff;
+
   // load stream source
   int  feed_left = 0;
   int  feed_source = FROM_GARBAGE;
@@ -309,6 +314,10 @@ module pre_top_tb;
     if (rst_n === 1'b0) begin
       core_reset_edges++;
       core_judged = 1;
+    end
+    if (!assertions_on && rst_n === 1'b1 && core_reset_edges >= 4) begin
+      assertions_on = 1;
+      $asserton;
     end
     stall_check = core_judged && rst_n === 1'b1 && wo_valid === 1'b1 && wo_ready === 1'b0;
     held_data = wo_data;
