@@ -28,8 +28,9 @@ SS_LIBS := $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
 
-# the stages' inputs: the make include only starts the tools, while the hooks shape the results
-FLOW_COMMON := flow/common.tcl flow/content_sum.sh $(sort $(wildcard tools/hooks/*.tcl))
+# the stages' inputs: the make include only starts the tools, while a stage's hook shapes its results
+FLOW_COMMON := flow/common.tcl flow/content_sum.sh
+hook = $(wildcard tools/hooks/$(1).tcl)
 sum = flow/content_sum.sh $(1) $(2) -- $(TOOL_VERSIONS) $(3)
 
 $(BUILD)/%/logs:
@@ -58,22 +59,22 @@ TILE_ENV = DESIGN=qr_tile STAGE_DIR=$(CURDIR)/$(TILE) FLOW_SDC=constraints/qr_ti
 TILE_FLOW := $(FLOW_COMMON) flow/qr_tile.tcl constraints/qr_tile_func.sdc
 
 $(TILE)/sums/1_floorplan.sum: $(TILE)/synth/synth.v FORCE
-	@$(call sum,$@,$(TILE_FLOW) flow/tile_floorplan.tcl flow/scan_swap.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,1_floorplan) flow/tile_floorplan.tcl flow/scan_swap.tcl $<)
 $(TILE)/1_floorplan.odb: $(TILE)/sums/1_floorplan.sum | $(TILE)/logs
 	$(TILE_ENV) $(call layout,qr_tile,flow/tile_floorplan.tcl,1_floorplan)
 
 $(TILE)/sums/2_power_grid.sum: $(TILE)/1_floorplan.odb FORCE
-	@$(call sum,$@,$(TILE_FLOW) flow/tile_power.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,2_power_grid) flow/tile_power.tcl $<)
 $(TILE)/2_power_grid.odb: $(TILE)/sums/2_power_grid.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/tile_power.tcl,2_power_grid)
 
 $(TILE)/sums/3_global_place.sum: $(TILE)/2_power_grid.odb FORCE
-	@$(call sum,$@,$(TILE_FLOW) flow/global_place.tcl flow/scan_stitch.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/scan_stitch.tcl $<)
 $(TILE)/3_global_place.odb: $(TILE)/sums/3_global_place.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/global_place.tcl,3_global_place)
 
 $(TILE)/sums/4_place.sum: $(TILE)/3_global_place.odb FORCE
-	@$(call sum,$@,$(TILE_FLOW) flow/place.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,4_place) flow/place.tcl $<)
 $(TILE)/4_place.odb: $(TILE)/sums/4_place.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/place.tcl,4_place)
 
@@ -81,23 +82,23 @@ place-qr_tile: $(TILE)/4_place.odb
 
 # qr_tile: clock tree, routing and finish
 $(TILE)/sums/5_cts.sum: $(TILE)/4_place.odb FORCE
-	@$(call sum,$@,$(TILE_FLOW) flow/cts.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,5_cts) flow/cts.tcl $<)
 $(TILE)/5_cts.odb: $(TILE)/sums/5_cts.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/cts.tcl,5_cts)
 
 $(TILE)/sums/6_route.sum: $(TILE)/5_cts.odb FORCE
-	@$(call sum,$@,$(TILE_FLOW) flow/route.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,6_route) flow/route.tcl $<)
 $(TILE)/6_route.odb: $(TILE)/sums/6_route.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/route.tcl,6_route)
 
 $(TILE)/sums/7_final.sum: $(TILE)/6_route.odb FORCE
-	@$(call sum,$@,$(TILE_FLOW) flow/finish.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,7_finish) flow/finish.tcl $<)
 $(TILE)/7_final.odb: $(TILE)/sums/7_final.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/finish.tcl,7_final)
 $(TILE)/7_final.def $(TILE)/7_final.v $(TILE)/7_final.spef: $(TILE)/7_final.odb
 
 $(TILE)/sums/8_eco.sum: $(TILE)/7_final.odb FORCE
-	@$(call sum,$@,$(TILE_FLOW) flow/eco.tcl tools/hooks/8_eco.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,8_eco) flow/eco.tcl $<)
 $(TILE)/8_eco.odb: $(TILE)/sums/8_eco.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/eco.tcl,8_eco)
 $(TILE)/8_eco.def $(TILE)/8_eco.v $(TILE)/8_eco.spef: $(TILE)/8_eco.odb
@@ -161,22 +162,22 @@ TOP_ENV = DESIGN=pre_top STAGE_DIR=$(CURDIR)/$(TOP) FLOW_SDC=constraints/pre_top
 TOP_FLOW := $(FLOW_COMMON) flow/pre_top.tcl constraints/pre_top_func.sdc $(TILE)/views/qr_tile.lef $(TILE)/views/qr_tile_SS.lib $(TILE)/views/qr_tile_FF.lib
 
 $(TOP)/sums/1_floorplan.sum: $(TOP)/synth/synth.v $(TILE)/views/qr_tile_SS.lib FORCE
-	@$(call sum,$@,$(TOP_FLOW) flow/top_floorplan.tcl flow/scan_swap.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,1_floorplan) flow/top_floorplan.tcl flow/scan_swap.tcl $<)
 $(TOP)/1_floorplan.odb: $(TOP)/sums/1_floorplan.sum | $(TOP)/logs
 	$(TOP_ENV) $(call layout,pre_top,flow/top_floorplan.tcl,1_floorplan)
 
 $(TOP)/sums/2_power_grid.sum: $(TOP)/1_floorplan.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) flow/top_power.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,2_power_grid) flow/top_power.tcl $<)
 $(TOP)/2_power_grid.odb: $(TOP)/sums/2_power_grid.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/top_power.tcl,2_power_grid)
 
 $(TOP)/sums/3_global_place.sum: $(TOP)/2_power_grid.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) flow/global_place.tcl flow/scan_stitch.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/scan_stitch.tcl $<)
 $(TOP)/3_global_place.odb: $(TOP)/sums/3_global_place.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/global_place.tcl,3_global_place)
 
 $(TOP)/sums/4_place.sum: $(TOP)/3_global_place.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) flow/place.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,4_place) flow/place.tcl $<)
 $(TOP)/4_place.odb: $(TOP)/sums/4_place.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/place.tcl,4_place)
 
@@ -190,23 +191,23 @@ $(TOP)/views/fakeram_256x128_FF.lib: $(SRAM_LIB)
 	grep -q "library(fakeram_256x128_fast)" $@
 
 $(TOP)/sums/5_cts.sum: $(TOP)/4_place.odb $(TOP)/views/fakeram_256x128_FF.lib FORCE
-	@$(call sum,$@,$(TOP_FLOW) flow/cts.tcl flow/top_clock_before.tcl flow/top_clock_after.tcl $(TILE)/views/qr_tile_FF.lib $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,5_cts) flow/cts.tcl flow/top_clock_before.tcl flow/top_clock_after.tcl $(TILE)/views/qr_tile_FF.lib $<)
 $(TOP)/5_cts.odb: $(TOP)/sums/5_cts.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/cts.tcl,5_cts)
 
 $(TOP)/sums/6_route.sum: $(TOP)/5_cts.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) flow/route.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,6_route) flow/route.tcl $<)
 $(TOP)/6_route.odb: $(TOP)/sums/6_route.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/route.tcl,6_route)
 
 $(TOP)/sums/7_final.sum: $(TOP)/6_route.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) flow/finish.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,7_finish) flow/finish.tcl $<)
 $(TOP)/7_final.odb: $(TOP)/sums/7_final.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/finish.tcl,7_final)
 $(TOP)/7_final.def $(TOP)/7_final.v $(TOP)/7_final.spef: $(TOP)/7_final.odb
 
 $(TOP)/sums/8_eco.sum: $(TOP)/7_final.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) flow/eco.tcl tools/hooks/8_eco.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,8_eco) flow/eco.tcl $<)
 $(TOP)/8_eco.odb: $(TOP)/sums/8_eco.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/eco.tcl,8_eco)
 $(TOP)/8_eco.def $(TOP)/8_eco.v $(TOP)/8_eco.spef: $(TOP)/8_eco.odb
@@ -291,10 +292,15 @@ own-checks: SCAN_NETLIST_qr_tile := $(TILE)/8_eco.v
 own-checks: SCAN_NETLIST_pre_top := $(TOP)/8_eco.v
 own-checks: check-floorplan-qr_tile check-floorplan-pre_top check-scan-qr_tile check-scan-pre_top flat-timing-SS flat-timing-FF
 
-# the test command: sources and bench, the tile through global placement, its proof, both levels'
-# constraints and the tile's floorplan
+# the test command: sources and bench, the tile through its ECO stage and the top through global
+# placement on the tile's views, the tile's proof, both levels' constraints, the floorplan checks,
+# the scan shift of both levels, and the faults that the project's own checks must catch
 check: check-tools check-design check-xcheck equiv-qr_tile check-early
 	$(MAKE) --no-print-directory check-floorplan-qr_tile check-floorplan-fault CHECK_STAGE=3_global_place
+	$(MAKE) --no-print-directory check-scan-qr_tile check-scan-fault
+	$(MAKE) --no-print-directory check-scan-pre_top check-floorplan-pre_top CHECK_STAGE=3_global_place
+	$(MAKE) --no-print-directory place-pre_top
+	$(MAKE) --no-print-directory flat-placed-inputs check-flat-fault FLAT_INPUTS=placed
 
 check-design:
 	signoff run signoff/pre_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pre_top.check

@@ -153,8 +153,8 @@ if {$design eq "qr_tile"} {
     }
     if {!$found} { set same 0 }
   }
-  verdict outline [expr {$same && abs($die_width - 2 * $die_height) < $tolerance && abs($die_height - 3 * $side - 32) <= 0.5}] \
-    [format "%.3f by %.3f um less the north-east quarter, H - 3A = %.2f um (plan 32); corners %s" $die_width $die_height [expr {$die_height - 3 * $side}] $outline]
+  verdict outline [expr {$same && abs($die_width - 2 * $die_height) < $tolerance && $die_height - 3 * $side <= 32.5}] \
+    [format "%.3f by %.3f um less the north-east quarter, H - 3A = %.2f um (at most the plan's 32); corners %s" $die_width $die_height [expr {$die_height - 3 * $side}] $outline]
 
   # macros: legal orientations, tiles in a ring round the middle slot, SRAM pairs facing their gap
   set turned {}

@@ -1,0 +1,128 @@
+Layout
+======
+
+Both levels are laid out by the scripts in ``flow/``, one stage a session:
+floorplan with the scan flop swap, power grid, global placement with scan
+stitching, placement, clock tree, routing, finish (fillers and
+extraction), and an ECO stage that mends the last timing misses on the
+routed database. The GDS is the DEF of the ECO stage with the cells' own
+layouts merged in. Figures in this chapter name the run record that made
+them.
+
+Tile
+----
+
+The tile is square. Its side follows from the synthesized cell area at a
+starting utilization of 60% and a core margin of 1.08 um, rounded up to
+whole rows and sites (1.08 um steps). With 3,532 um2 of cells the core
+side is 76.7 um and the die 79.92 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - signal pins
+     - M4 (horizontal) and M5 (vertical), on the north and east edges, in
+       the half of each edge next to the north-east corner
+   * - supply
+     - M1 and M2 rails; M5 straps (0.12 um at 5.4 um) and M6 straps
+       (0.288 um at 5.4 um), the M6 straps brought out as the supply pins
+   * - routing
+     - signals M2 to M6, clock M4 to M6; nothing above M6
+   * - scan
+     - 24 chains on ``clk``, ``scan_in[23:0]`` to ``scan_out[23:0]``
+   * - clock tree
+     - LVT buffers BUFx4f to BUFx12f, clusters of 24 sinks within 30 um,
+       30 ps skew bound, clock wires estimated on M5
+
+Top level
+---------
+
+The outline is a 2:1 box (W = 2H) less its north-east quarter, with
+H = 3A + 2 channels + 2 margins for the tile side A. The tiles' pins sit on
+the M4 and M5 tracks (0.048 um pitch from 0.012 um), so each tile corner
+goes where the placement grid (0.054 um by 0.27 um) and those tracks meet
+after the tile's flip: x on a 0.432 um grid, y on a 2.16 um grid, shifted
+by half a step for a mirrored copy. Channels of 10.8 um and margins of
+4.32 um keep the tiles on that grid with A = 79.92 um, which gives
+H = 270.0 um and W = 540.0 um. A tile placed between grid points would
+leave its pins off the tracks, and the router then finds no way into them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - tiles
+     - a ring of eight in the west square, each turned so that its pin
+       corner faces the middle slot; channels 9.72 to 10.8 um
+   * - SRAMs
+     - five pairs in the south-east arm, each pair mirrored about a 16.2 um
+       gap that its pins face, pairs 2.16 um apart and packed to the east,
+       tops along the notch edge; the 8.8 um left at the arm's west end is
+       the way from the hub into the arm
+   * - pins
+     - ``clk``, ``rst_n`` and ``ld_*`` at the lower west channel mouth,
+       ``hclk``, ``hresetn``, ``ahb_*`` and ``irq`` at the upper one,
+       ``wo_*`` on the arm's south edge, scan ports on the north and outer
+       south and east edges, none on the notch edges
+   * - supply
+     - M1 and M2 rails, M5 and M6 straps as in the tile, M7 straps
+       (0.544 um at 10.8 um) onto the tiles' M6 pins, and an M8 and M9 mesh
+       of 1.6 um straps at 20 um; the SRAMs' M4 pins meet the M5 straps
+   * - routing
+     - signals M2 to M7, clock M4 to M7; M8 and M9 carry power only
+   * - scan
+     - 40 chains on ``clk`` (192 to 231) and 8 on ``hclk`` (232 to 239);
+       each tile's 24 chains go straight to ports 24t to 24t+23
+
+The SRAM pairs were first spread evenly over the arm, which left a 4.5 um
+strip between the last tile column and the first SRAM. Every wire between
+the hub and the arm turned south through it, and detailed routing ended
+with 1,379 violations. Packing the pairs east doubled the strip and the
+route closed.
+
+Clock trees
+-----------
+
+The tile's tree is built from its ``clk`` port. Its insertion delay enters
+the tile's Liberty views as the clock tree path, which the top's tree
+builder balances against.
+
+The top's tree starts at a root buffer (BUFx16f) placed in the middle of
+the middle slot, so that it spreads from the hub to the eight tiles alike.
+The wire from the ``clk`` port at the west edge to that buffer is common to
+every sink. The SRAMs' clock pins are taken off the net while the tree is
+built, so that the tree builder puts them on no macro tree of their own,
+and then join the register tree: each SRAM goes on the nearest leaf that
+only buffers join to the root, or, where that leaf lies more than 20 um
+away, on a copy of the leaf placed beside the SRAM and driven from the
+leaf's parent net. A leaf behind a clock gate is never used, since it
+would gate the SRAM too. ``hclk`` gets a small tree of its own.
+
+Behind the tree the constraints are read again with the tree marked built,
+so that each port's budget follows the mean clock arrival at the
+registers.
+
+Timing repair
+-------------
+
+Repair runs at the slow corner for setup and at both the slow and the
+fast corner for hold, with 10 ps of hold margin so that flat timing,
+which reads a tile's hold 4 to 6 ps worse than the tile alone, keeps some.
+``scan_en`` is left free during repair, so that the chains' shift paths
+get hold repair too, and held at 0 for every report. The ECO stage repairs
+on extracted parasitics with 5 ps of setup and hold margin, and reroutes
+what it touched.
+
+Views
+-----
+
+Each level's LEF abstract and its Liberty views at SS, TT and FF are
+written from the ECO stage's database and parasitics, one corner a
+session, from the functional SDC without its ``set_driving_cell`` lines.
+With several corners in one session every view would take the slow
+corner's clock-to-output, and a driving cell on the clock port would enter
+every arc. ``make handoff`` collects the GDS, LEF, Liberty, netlist, SPEF
+and SDC of both levels under ``build/handoff``.
