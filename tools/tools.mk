@@ -28,11 +28,14 @@ LAYOUT_ALLOW_2_power_grid := STA-9701
 # (STA-1122); with both corners loaded, reports that name no corner take the first (STA-1556)
 # the router holds no density rule of the technology LEF, which the DRC deck checks (DRT-9890)
 # the routed repair looks for antenna rules, which the kit has none of (ANT-9700)
+# a timing view leaves out the top's exceptions between its clocks, so it is tighter than the design (LPN-0006)
 LAYOUT_ALLOW_5_cts := STA-1122 STA-1556
 LAYOUT_ALLOW_6_route := STA-1122 STA-1556 DRT-9890
 LAYOUT_ALLOW_7_final := STA-1122 STA-1556 DRT-9890
 LAYOUT_ALLOW_8_eco := STA-1122 STA-1556 DRT-9890 ANT-9700
-LAYOUT_ALLOW_views_FF := STA-1122
+LAYOUT_ALLOW_views_SS := LPN-0006
+LAYOUT_ALLOW_views_TT := LPN-0006
+LAYOUT_ALLOW_views_FF := STA-1122 LPN-0006
 # the tiles' timing views cannot see that the top ties tile_id
 LAYOUT_ALLOW_pre_top := STA-3793
 layout_allow = $(subst $(space),$(comma),$(strip $(LAYOUT_ALLOW_$(1)) $(LAYOUT_ALLOW_$(2))))
