@@ -44,6 +44,8 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+  # fillers and decaps of a finished layout are no logic
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
