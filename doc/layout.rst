@@ -93,13 +93,18 @@ builder balances against.
 The top's tree starts at a root buffer (BUFx16f) placed in the middle of
 the middle slot, so that it spreads from the hub to the eight tiles alike.
 The wire from the ``clk`` port at the west edge to that buffer is common to
-every sink. The SRAMs' clock pins are taken off the net while the tree is
-built, so that the tree builder puts them on no macro tree of their own,
-and then join the register tree: each SRAM goes on the nearest leaf that
-only buffers join to the root, or, where that leaf lies more than 20 um
-away, on a copy of the leaf placed beside the SRAM and driven from the
-leaf's parent net. A leaf behind a clock gate is never used, since it
-would gate the SRAM too. ``hclk`` gets a small tree of its own.
+every sink. The SRAMs' clock pins stay on the clock net while the tree is
+built, and the tree builder gives each its own leaf of the register tree,
+balanced with the registers. ``hclk`` gets a small tree of its own.
+
+A first pass took the SRAM pins off the net during the tree build and hung
+each on the nearest ungated leaf afterwards, since a stock tree builder
+puts macros on a tree of their own. The far SRAMs of the arm then had no
+leaf within 20 um, and the copy of a leaf beside SRAM 9 hung on a 118 um
+wire, so that its clock arrived at 544 ps against 436 to 464 ps at the
+tiles' registers (flat timing at SS, 109 ps of skew). Left on the net, the
+SRAM pins came out at 494 to 515 ps with the top's registers at 493 to
+516 ps behind the tree, on placement estimates at SS.
 
 Behind the tree the constraints are read again with the tree marked built,
 so that each port's budget follows the mean clock arrival at the

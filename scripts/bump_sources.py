@@ -10,8 +10,9 @@ PITCH = 50.0
 PAD = 16.0
 STEP = 2.0
 LAYER = "M9"
-# a VDD site and a VSS site in each 50 um cell, a quarter and three quarters of the way across
-OFFSETS = {"VDD": 12.5, "VSS": 37.5}
+# a VDD site and a VSS site in each 50 um cell, in columns set 20 um in from the west edge so that
+# the 540 um die ends 20 um past the last column too, VSS 25 um north of VDD
+OFFSETS = {"VDD": (20.0, 10.0), "VSS": (20.0, 35.0)}
 
 
 def read_def(path):
@@ -64,9 +65,9 @@ def points(die, straps, offset):
     xs = [x for x, _ in die]
     ys = [y for _, y in die]
     found = []
-    x = min(xs) + offset
+    x = min(xs) + offset[0]
     while x < max(xs):
-        y = min(ys) + offset
+        y = min(ys) + offset[1]
         while y < max(ys):
             corners = [(x + dx, y + dy) for dx in (-PAD / 2, PAD / 2) for dy in (-PAD / 2, PAD / 2)]
             if all(inside(die, cx, cy) for cx, cy in corners):
