@@ -68,6 +68,11 @@ module xcheck_tb;
 
   always #0.5 clk = ~clk;
 
+  // the units' registered resets are unknown for their first edges, so the design's assertions wait
+  // until the core reset has been low for four edges
+  initial $assertoff;
+  always @(posedge clk) if (core_edges == 4) $asserton;
+
   initial begin
     #0.37;
     forever #1.0 hclk = ~hclk;
