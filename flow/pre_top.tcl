@@ -53,10 +53,11 @@ set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set setup_margin 0
 
-# clock tree: a root buffer in the middle slot, SRAM clock pins on leaves of the register tree, sinks' slew held
+# clock tree: a root buffer in the middle slot, SRAM clock pins on the register tree, sinks' slew held
 # under 40 ps at SS so that routing detours keep it under the 60 ps limit at TT, hold repaired
 # at the fast corner with a margin for flat timing
 set cts_before top_clock_before.tcl
+set cts_after top_clock_after.tcl
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 24

@@ -1,8 +1,17 @@
+# the SRAMs' clock pins are taken off the clock net, so that the tree builder puts them on no macro tree
+# of their own; they are hung on the register tree once it stands
 set block [ord::get_db_block]
 set db [ord::get_db]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $pin
+  $pin disconnect
+}
+puts "clock: [llength $sram_clocks] SRAM clock pins set aside"
 
-# root buffer in the middle slot, so that the tree spreads from the hub to the eight tiles alike; the
-# SRAMs' clock pins stay on the net, and the tree builder gives each a leaf of the register tree
+# root buffer in the middle slot, so that the tree spreads from the hub to the eight tiles alike
 set dbu [$block getDefUnits]
 set tile_side [expr {double([[$db findMaster qr_tile] getWidth]) / $dbu}]
 set middle [expr {$margin + 1.5 * $tile_side + $channel}]
