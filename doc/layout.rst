@@ -93,18 +93,21 @@ builder balances against.
 The top's tree starts at a root buffer (BUFx16f) placed in the middle of
 the middle slot, so that it spreads from the hub to the eight tiles alike.
 The wire from the ``clk`` port at the west edge to that buffer is common to
-every sink. The SRAMs' clock pins stay on the clock net while the tree is
-built, and the tree builder gives each its own leaf of the register tree,
-balanced with the registers. ``hclk`` gets a small tree of its own.
+every sink. The SRAMs' clock pins are taken off the net while the tree is
+built, so that no tree of their own is built for them, and then join the
+register tree: each SRAM goes on the nearest leaf that only buffers join
+to the root, or, where that leaf lies more than 20 um away, on a copy of
+the leaf placed beside the SRAM and driven from the leaf's parent net. A
+leaf behind a clock gate is never used, since it would gate the SRAM too.
+``hclk`` gets a small tree of its own.
 
-A first pass took the SRAM pins off the net during the tree build and hung
-each on the nearest ungated leaf afterwards, since a stock tree builder
-puts macros on a tree of their own. The far SRAMs of the arm then had no
-leaf within 20 um, and the copy of a leaf beside SRAM 9 hung on a 118 um
-wire, so that its clock arrived at 544 ps against 436 to 464 ps at the
-tiles' registers (flat timing at SS, 109 ps of skew). Left on the net, the
-SRAM pins came out at 494 to 515 ps with the top's registers at 493 to
-516 ps behind the tree, on placement estimates at SS.
+The far SRAMs of the arm have no leaf within 20 um, and the copy beside
+SRAM 9 hangs on a 118 um wire, so its clock arrives at 544 ps against 436
+to 464 ps at the tiles' registers (flat timing at SS, 109 ps of skew
+against the 100 ps limit). Left on the net in a trial, the SRAM pins came
+out at 494 to 515 ps with the top's registers at 493 to 516 ps behind the
+tree, but the detailed route of that layout had not closed after 15
+minutes, and it was not pursued in this pass.
 
 Behind the tree the constraints are read again with the tree marked built,
 so that each port's budget follows the mean clock arrival at the
@@ -117,9 +120,14 @@ Repair runs at the slow corner for setup and at both the slow and the
 fast corner for hold, with 10 ps of hold margin so that flat timing,
 which reads a tile's hold 4 to 6 ps worse than the tile alone, keeps some.
 ``scan_en`` is left free during repair, so that the chains' shift paths
-get hold repair too, and held at 0 for every report. The ECO stage repairs
-on extracted parasitics with 5 ps of setup and hold margin, and reroutes
-what it touched.
+get hold repair too, and held at 0 for every report. The ECO stage first evens out the
+routed clock tree for 40 ps of slew at SS and then repairs on extracted
+parasitics with 5 ps of setup and hold margin, rerouting what it touched.
+
+At the top, the repair at global route buffers some 14,000 nets into or
+over the tiles for sharper edges against crosstalk, which no limit asks
+for (15,200 buffers). Aiming the repair at table-based timing did not stop
+it and cost 95 ps of setup at global route, so it stands in this pass.
 
 Views
 -----
