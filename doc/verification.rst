@@ -50,8 +50,10 @@ exactly 16 edges of its clock, the minimum of the interface chapter.
 Random choices come from the bench's own generator, seeded by ``+seed``,
 so a run repeats whatever seed the simulator uses. ``+cases=FOLDER`` reads
 the cases from another folder, which is how a changed expected word is
-shown to fail each run. All runs together are held under 40 s of processor
-time in Verilator, since gate simulation and the mutants repeat them.
+shown to fail each run. All runs together are meant to stay near 40 s of
+processor time in Verilator, since gate simulation and the mutants repeat
+them. With the scales run they took 42.7 s, and sign-off notes that over
+40 s slows its gate simulation and mutants.
 
 Checks in every run
 -------------------

@@ -3,6 +3,7 @@
 set design $::env(DESIGN)
 set platform $::env(PLATFORM_DIR)
 set flow_dir [file normalize [file dirname [info script]]/../flow]
+set stage_dir [file dirname $::env(CHECK_DEF)]
 source $flow_dir/$design.tcl
 
 set failures 0
