@@ -298,8 +298,8 @@ own-checks: check-floorplan-qr_tile check-floorplan-pre_top check-scan-qr_tile c
 check: check-tools check-design check-xcheck equiv-qr_tile check-early
 	$(MAKE) --no-print-directory check-floorplan-qr_tile check-floorplan-fault CHECK_STAGE=3_global_place
 	$(MAKE) --no-print-directory check-scan-qr_tile check-scan-fault
-	$(MAKE) --no-print-directory check-scan-pre_top check-floorplan-pre_top CHECK_STAGE=3_global_place
-	$(MAKE) --no-print-directory place-pre_top
+	$(MAKE) --no-print-directory check-scan-pre_top
+	$(MAKE) --no-print-directory check-floorplan-pre_top CHECK_STAGE=4_place
 	$(MAKE) --no-print-directory flat-placed-inputs check-flat-fault FLAT_INPUTS=placed
 
 check-design:
