@@ -124,9 +124,9 @@ get hold repair too, and held at 0 for every report. The ECO stage first evens o
 routed clock tree for 40 ps of slew at SS and then repairs on extracted
 parasitics with 5 ps of setup and hold margin, rerouting what it touched.
 
-At the top, the repair at global route buffers some 14,000 nets into or
+At the top, the repair at global route buffers some 14,400 nets into or
 over the tiles for sharper edges against crosstalk, which no limit asks
-for (15,200 buffers). Aiming the repair at table-based timing did not stop
+for (15,960 buffers). Aiming the repair at table-based timing did not stop
 it and cost 95 ps of setup at global route, so it stands in this pass.
 
 Views

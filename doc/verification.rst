@@ -374,11 +374,9 @@ ideal clock. ``make check-flat-fault`` cuts the ``clk`` period to 300 ps
 in a copy of the constraints and passes only if the check fails on setup
 slack.
 
-The sign-off runs of the two levels do not exist yet, so the script has
-been run only on the placed netlists (``4_place``), with wires estimated
-from the placement and an ideal clock (``make flat-placed-inputs``, then ``make
-flat-timing-SS FLAT_INPUTS=placed`` and the same at FF, on two threads).
-Slack is in ps.
+On the sign-off runs' netlists and parasitics of the first full pass
+(``make flat-timing-SS flat-timing-FF`` after both levels' runs, recorded
+in the runs record ``first_pass``), slack in ps:
 
 .. list-table::
    :header-rows: 1
@@ -388,34 +386,35 @@ Slack is in ps.
      - Hold
      - Broadcast setup, hold
      - Stall setup, hold
-     - Run time
-     - Memory
+     - Skew
    * - SS
-     - +6.5
-     - +31.8
-     - +279.8, +141.0
-     - +282.1, +102.8
-     - 8 s
-     - 1.1 GB
+     - -0.4 (inside tile 1)
+     - +21.0
+     - +138.4, +180.7
+     - +224.4, +59.9
+     - 109.2 ps (limit 100)
    * - FF
-     - +224.7
-     - +12.6
-     - +624.1, +63.1
-     - +587.0, +47.6
-     - 7 s
-     - 1.1 GB
+     - +226.5
+     - +0.3
+     - +534.6, +66.9
+     - +531.5, +24.8
+     - 73.1 ps
+
+A run takes about 20 s and 1.6 GB. The check runs in the layout tool only, since
+openroad crashed on the first path query of the linked hierarchy. Before
+the sign-off runs existed it was tried on the placed netlists with an
+ideal clock (``make flat-placed-inputs``, then ``FLAT_INPUTS=placed``),
+which CI still uses for the check's fault.
 
 In each tile, 46 of the 55 ``bc_*`` pins reach a register. The tile reads
 ``bc_tag[8:0]`` only in assertions, so synthesis keeps no register for
 them. The stall reaches 67 of the 68 clock gates of a tile, all but that
 of the tile number, whose enable is tied low. Its only register end point
 is the next flop of the scan chain, since every register bank is enabled
-through its clock gate. With the clock propagated on the same netlists
-(``make flat-timing-SS FLAT_INPUTS=placed FLAT_IDEAL_CLOCK=``) the skew
-over the 44,654 sinks (43,948 registers, 696 clock gates and 10 SRAMs) is
-14,189 ps and every group fails, because no clock net of the top is
-buffered yet. The skew limit, and the joining of the two levels'
-parasitics at the tile pins, can only be judged on the sign-off inputs.
+through its clock gate. Skew is taken over registers and SRAM clock pins (43,956 and 10); the 696
+clock gates sit inside the tree ahead of their registers and are reported
+apart. How the router joins the two levels' parasitics at the tile pins
+has not been compared with an extraction of the flat layout.
 
 Limits
 ------

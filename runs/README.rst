@@ -64,6 +64,39 @@ did not reach that stage.
      - -
      - 62,358 placed
      - 72,837
+   * - ``first_pass``
+     - qr_tile
+     - 733b1b1
+     - sign-off, OPEN
+     - +27.1
+     - 0
+     - +11.9
+     - 0
+     - clean
+     - 27,854 placed
+     - 4,148
+   * - ``first_pass`` (second top run)
+     - pre_top
+     - 733b1b1
+     - sign-off, FAIL
+     - +9.9
+     - 0
+     - +4.0
+     - 0
+     - clean
+     - 65,497 placed
+     - 8,927 of cells
+   * - ``first_pass``
+     - pre_top
+     - 28d9da8
+     - sign-off, FAIL (clock slew)
+     - +40.4
+     - 0
+     - +4.1
+     - 0
+     - clean
+     - 65,403 placed
+     - 8,914 of cells
 
 Records
 -------
@@ -72,3 +105,4 @@ Records
 
    trial_synthesis
    placement
+   first_pass
