@@ -157,7 +157,7 @@ $(TOP)/synth/synth.v: $(TOP)/sums/synth.sum | $(TOP)/synth
 
 synth-pre_top: $(TOP)/synth/synth.v
 
-# pre_top: layout through placement, on the placed tile's views
+# pre_top: layout through placement, on the routed tile's views
 TOP_ENV = DESIGN=pre_top STAGE_DIR=$(CURDIR)/$(TOP) FLOW_SDC=constraints/pre_top_func.sdc SYNTH_NETLIST=$(TOP)/synth/synth.v TILE_VIEWS=$(CURDIR)/$(TILE)/views
 TOP_FLOW := $(FLOW_COMMON) flow/pre_top.tcl constraints/pre_top_func.sdc $(TILE)/views/qr_tile.lef $(TILE)/views/qr_tile_SS.lib $(TILE)/views/qr_tile_FF.lib
 
