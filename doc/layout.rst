@@ -44,9 +44,10 @@ H = 3A + 2 channels + 2 margins for the tile side A. The tiles' pins sit on
 the M4 and M5 tracks (0.048 um pitch from 0.012 um), so each tile corner
 goes where the placement grid (0.054 um by 0.27 um) and those tracks meet
 after the tile's flip: x on a 0.432 um grid, y on a 2.16 um grid, shifted
-by half a step for a mirrored copy. Channels of 10.8 um and margins of
-4.32 um keep the tiles on that grid with A = 79.92 um, which gives
-H = 270.0 um and W = 540.0 um. A tile placed between grid points would
+by half a step for a mirrored copy. Channels are set to 10.8 um and
+margins to 4.32 um, which with A = 79.92 um gives H = 270.0 um and
+W = 540.0 um, and each corner goes to the nearest point of its grid, so
+the channels come out at 9.72 to 10.8 um. A tile placed between grid points would
 leave its pins off the tracks, and the router then finds no way into them.
 
 .. list-table::
@@ -76,6 +77,12 @@ leave its pins off the tracks, and the router then finds no way into them.
    * - scan
      - 40 chains on ``clk`` (192 to 231) and 8 on ``hclk`` (232 to 239);
        each tile's 24 chains go straight to ports 24t to 24t+23
+
+The mesh is fed at the chip's bumps, taken as one VDD and one VSS site
+every 50 um under a 16 um pad until the bump map is known: columns of
+sites 20 um in from the west edge, VSS 25 um north of VDD, and a feed
+point every 2 um along each M9 strap of the site's net under its pad
+(``scripts/bump_sources.py`` writes them from the routed DEF).
 
 The SRAM pairs were first spread evenly over the arm, which left a 4.5 um
 strip between the last tile column and the first SRAM. Every wire between
