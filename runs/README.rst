@@ -89,7 +89,7 @@ did not reach that stage.
    * - ``first_pass``
      - pre_top
      - 28d9da8
-     - sign-off, FAIL (clock slew)
+     - sign-off, OPEN
      - +40.4
      - 0
      - +4.1

@@ -72,7 +72,12 @@ Top
    SIGNOFF FAIL pre_top (not signed off): 26 passed; failed: clocks; open: mutants, levels
 
 The clock slew row was added to the pending list after this run had
-started; the run that follows it reads it.
+started. The same layout run again, with the list and the recorded
+figures (commit 21a8cdb)::
+
+   OPEN  clocks       14 of 16 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN pre_top (not signed off): 27 passed; open: mutants, clocks, levels
 
 .. list-table::
    :header-rows: 1
