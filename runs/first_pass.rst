@@ -76,7 +76,7 @@ started. The same layout run again, with the list and the recorded
 figures (commit 21a8cdb)::
 
    OPEN  clocks       14 of 16 items passed
-   PASS  record       17 of 17 items passed
+   PASS  record       18 of 18 items passed
    SIGNOFF OPEN pre_top (not signed off): 27 passed; open: mutants, clocks, levels
 
 .. list-table::
