@@ -65,5 +65,11 @@ figure = "bench_solve_cycles"      # the longest of the sustained workload's sol
 max = 3500
 
 [[goal]]
-figure = "bench_reproj_cycles"     # one full re-projection, 32 subbands and both polarizations
+figure = "bench_full_reproj_cycles"  # one full re-projection, 32 subbands and both polarizations
 max = 230000
+
+# outline at RTL freeze: the 2:1 bounding box of three 80 um tiles, two channels of at most 12 um
+# and the core margins (about 545 by 272.5 um)
+[[goal]]
+figure = "die_area_um2"
+max = 148500
