@@ -109,16 +109,17 @@ Runs
      - ``workload`` (NSB 4)
      - The full tables are loaded, the last steering load ending at the
        table's end. Eight solves run unstalled and every word is checked.
-       The run prints ``FIGURE row_interval``, ``FIGURE solve_cycles`` and
-       ``FIGURE reproj_cycles`` from ROW_CYCLES, SOLVE_CYCLES and
-       REPROJ_CYCLES, and the cycles measured from the START write's
+       The run prints ``FIGURE row_interval`` and ``FIGURE solve_cycles``
+       from ROW_CYCLES and SOLVE_CYCLES, REPROJ_CYCLES of the four subbands
+       without a figure, and the cycles measured from the START write's
        acceptance to the last word, which must lie within 32 cycles above
        REPROJ_CYCLES.
      - requirement 1 (throughput), DR-1, DR-2
    * - ``+test=reproj``
      - ``reproj`` (NSB 32)
      - 64 solves run unstalled, every word is checked, and the run prints
-       ``FIGURE reproj_cycles``.
+       ``FIGURE full_reproj_cycles``, the one full re-projection of the
+       specification's throughput requirement.
      - requirement 1, DR-11
    * - ``+test=stalls +seed=1`` and ``+seed=2``
      - ``workload``

@@ -932,7 +932,7 @@ module pre_top_tb;
     expect_register(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after the run");
     $display("FIGURE row_interval %0d", row_count);
     $display("FIGURE solve_cycles %0d", solve_count);
-    $display("FIGURE reproj_cycles %0d", reproj_count);
+    $display("workload reproj_cycles %0d, four subbands", reproj_count);
     $display("measured reproj_cycles %0d from the START write's acceptance to the last word", measured);
     check_counters(row_count, solve_count, reproj_count, measured);
   endtask
@@ -963,7 +963,7 @@ module pre_top_tb;
     register_read(ADDR_ROW_CYCLES, row_count);
     register_read(ADDR_SOLVE_CYCLES, solve_count);
     register_read(ADDR_REPROJ_CYCLES, reproj_count);
-    $display("FIGURE reproj_cycles %0d", reproj_count);
+    $display("FIGURE full_reproj_cycles %0d", reproj_count);
     $display("measured reproj_cycles %0d from the START write's acceptance to the last word", measured);
     $display("solve_cycles %0d, row_interval %0d", solve_count, row_count);
     check_counters(row_count, solve_count, reproj_count, measured);
