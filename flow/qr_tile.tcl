@@ -22,19 +22,21 @@ set scan_not_last {*stage1*}
 # placement
 set place_density 0.65
 set routing_layers M2-M6
-set setup_margin 0
+set setup_margin 40
 set clock_routing_layers M4-M6
 
 set macro_views {}
 
-# clock tree: LVT buffers, hold repaired at the fast corner with a margin for flat timing
+# clock tree: LVT buffers, hold repaired at the fast corner; setup and hold margins cover what the
+# tile loses in flat timing under the top's tree (27.5 ps of setup) and the 4 to 6 ps of hold that a block
+# loses there, with room to spare
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 30
 set cts_max_skew 30
 set cts_options {}
-set hold_margin 10
+set hold_margin 15
 set timing_corners {SS FF}
 
 # routing and finish
