@@ -172,7 +172,7 @@ $(TOP)/2_power_grid.odb: $(TOP)/sums/2_power_grid.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/top_power.tcl,2_power_grid)
 
 $(TOP)/sums/3_global_place.sum: $(TOP)/2_power_grid.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/scan_stitch.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/scan_stitch.tcl flow/unit_regions.tcl $<)
 $(TOP)/3_global_place.odb: $(TOP)/sums/3_global_place.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/global_place.tcl,3_global_place)
 
@@ -191,7 +191,7 @@ $(TOP)/views/fakeram_256x128_FF.lib: $(SRAM_LIB)
 	grep -q "library(fakeram_256x128_fast)" $@
 
 $(TOP)/sums/5_cts.sum: $(TOP)/4_place.odb $(TOP)/views/fakeram_256x128_FF.lib FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(call hook,5_cts) flow/cts.tcl flow/top_clock_before.tcl flow/top_clock_after.tcl $(TILE)/views/qr_tile_FF.lib $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,5_cts) flow/cts.tcl flow/top_clock_before.tcl $(TILE)/views/qr_tile_FF.lib $<)
 $(TOP)/5_cts.odb: $(TOP)/sums/5_cts.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/cts.tcl,5_cts)
 
@@ -303,7 +303,7 @@ check: check-tools check-design check-xcheck equiv-qr_tile check-early
 	$(MAKE) --no-print-directory flat-placed-inputs check-flat-fault FLAT_INPUTS=placed
 
 check-design:
-	signoff run signoff/pre_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pre_top.check
+	signoff run signoff/pre_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/pre_top.check
 
 check-early: $(TILE)/3_global_place.odb $(TOP)/synth/synth.v
 	signoff run signoff/qr_tile.toml --early $(TILE)/3_global_place.def --out $(BUILD)/signoff/qr_tile.early
