@@ -172,7 +172,7 @@ $(TOP)/2_power_grid.odb: $(TOP)/sums/2_power_grid.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/top_power.tcl,2_power_grid)
 
 $(TOP)/sums/3_global_place.sum: $(TOP)/2_power_grid.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/scan_stitch.tcl flow/unit_regions.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/scan_stitch.tcl $<)
 $(TOP)/3_global_place.odb: $(TOP)/sums/3_global_place.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/global_place.tcl,3_global_place)
 

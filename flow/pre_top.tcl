@@ -5,8 +5,10 @@ set macro_views [list \
   [dict create lef $tile_views/qr_tile.lef lib_SS $tile_views/qr_tile_SS.lib lib_TT $tile_views/qr_tile_TT.lib lib_FF $tile_views/qr_tile_FF.lib]]
 
 # floorplan: a 2:1 box less its north-east quarter, with H = 3A + 2 channels + 2 margins;
-# channels and margins are whole rows and whole sites (0.27 um and 0.054 um)
-set channel 10.8
+# channels and margins are whole rows and whole sites (0.27 um and 0.054 um); the corners then go onto
+# the grid of the tiles' pin tracks (2.16 um in y), which leaves the channels between 9.72 and 10.8 um
+set row_channels {10.8 10.8}
+set column_channels {10.8 10.8}
 set margin 4.32
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -24,6 +26,10 @@ set tile_slots {
   u_tile_6 {0 2 MX}
   u_tile_7 {0 1 R0}
 }
+
+# the channel between the tiles in these two slots leads from the middle slot into the arm; it is kept
+# free of cells for the buses that run through it
+set wire_channel {{2 0} {2 1}}
 
 # SRAMs in the south-east arm, in pairs whose pins face a 16 um gap, tops along the notch edge
 set sram_pairs {{0 1} {2 3} {4 5} {6 7} {8 9}}
@@ -53,11 +59,10 @@ set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set setup_margin 0
 
-# clock tree: a root buffer in the middle slot, SRAM clock pins on the register tree, sinks' slew held
-# under 40 ps at SS so that routing detours keep it under the 60 ps limit at TT, hold repaired
-# at the fast corner with a margin for flat timing
+# clock tree: a root buffer in the middle slot; the SRAMs' clock pins are sinks of the register tree,
+# balanced with the registers; sinks' slew held under 40 ps at SS so that routing keeps it under the
+# 60 ps limit at TT; hold repaired at the fast corner with the margin of the constraints chapter
 set cts_before top_clock_before.tcl
-set cts_after top_clock_after.tcl
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 24
@@ -68,4 +73,6 @@ set hold_margin 10
 set timing_corners {SS FF}
 
 # routing
-set route_adjustment 0.25
+# the top's cells are few and far between, so the detailed router needs a smaller share of each
+# layer kept back than in the tile; the share held back only pushed the channel's wires into detours
+set route_adjustment 0.15

@@ -15,7 +15,8 @@ proc dbu {value} { expr {round($value * $::dbu)} }
 set tile_master [[ord::get_db] findMaster qr_tile]
 set side [um [$tile_master getWidth]]
 require {[$tile_master getWidth] == [$tile_master getHeight]} "the tile is not square"
-set height [expr {3 * $side + 2 * $channel + 2 * $margin}]
+set height [expr {3 * $side + [tcl::mathop::+ {*}$row_channels] + 2 * $margin}]
+require {abs(3 * $side + [tcl::mathop::+ {*}$column_channels] + 2 * $margin - $height) < 0.001} "the west square is not square"
 set width [expr {2 * $height}]
 set half [expr {$height / 2}]
 puts [format "floorplan: tile %.3f um, outline %.3f by %.3f um less the north-east quarter" $side $width $height]
@@ -51,8 +52,8 @@ require {[llength $tiles] == 8} "found [llength $tiles] tiles"
 foreach name $tiles {
   regexp {u_tile_([0-7])} $name -> index
   lassign [dict get $tile_slots u_tile_$index] column row orient
-  set x [on_grid [expr {$margin + $column * ($side + $channel)}] 0.054 0.048 [expr {$orient in {MY R180}}]]
-  set y [on_grid [expr {$margin + $row * ($side + $channel)}] 0.27 0.048 [expr {$orient in {MX R180}}]]
+  set x [on_grid [expr {$margin + $column * $side + [tcl::mathop::+ 0 {*}[lrange $column_channels 0 $column-1]]}] 0.054 0.048 [expr {$orient in {MY R180}}]]
+  set y [on_grid [expr {$margin + $row * $side + [tcl::mathop::+ 0 {*}[lrange $row_channels 0 $row-1]]}] 0.27 0.048 [expr {$orient in {MX R180}}]]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }
 
@@ -91,12 +92,27 @@ foreach inst [$block getInsts] {
 }
 check_macros
 
+# the channel between the two tiles of the wire channel is kept free of placed cells; the blockage is
+# soft, since the row's taps lie under it
+if {[info exists wire_channel]} {
+  set channel_tiles [lmap slot $wire_channel {
+    set found ""
+    dict for {name place} $tile_slots {
+      if {[lrange $place 0 1] eq $slot} { set found [$block findInst $name] }
+    }
+    set found
+  }]
+  lassign [lmap inst $channel_tiles { $inst getBBox }] lower upper
+  create_blockage -soft -region [list [um [$lower xMin]] [um [$lower yMax]] [um [$lower xMax]] [um [$upper yMin]]]
+  puts [format "floorplan: wire channel %.2f um wide" [um [expr {[$upper yMin] - [$lower yMax]}]]]
+}
+
 # pins: streams, AHB-Lite, clocks and resets at the west channel mouths, outputs on the arm's south
 # edge, scan on the north edge and the outer south and east edges, none on the notch edges
 set mouths {}
 foreach row {0 1} {
-  set from [expr {$margin + ($row + 1) * $side + $row * $channel}]
-  lappend mouths [format "left:%.3f-%.3f" $from [expr {$from + $channel}]]
+  set from [expr {$margin + ($row + 1) * $side + [tcl::mathop::+ 0 {*}[lrange $row_channels 0 $row-1]]}]
+  lappend mouths [format "left:%.3f-%.3f" $from [expr {$from + [lindex $row_channels $row]}]]
 }
 proc ports {patterns} {
   set names {}
