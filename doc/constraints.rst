@@ -126,6 +126,35 @@ the top and takes the hub's budget, so that no input is left untimed. In
 the tile. The same figures stand in the tile's sign-off configuration as its
 port limits.
 
+The tile's clock and margins
+----------------------------
+
+The top's tree brings the core clock to each tile's ``clk`` pin. On the
+routed top of the first full pass, read at SS with its extracted
+parasitics, the edge there is 14.7 to 26.4 ps and the arrival 287 to
+298 ps. The tile's SDC gives its clock port an input transition of 27 ps,
+the largest of the eight rounded up, in place of a driving cell, so that
+the tile's tree is built and timed with the edge that it will get. The
+arrival is common to every path inside the tile, and the tile's port
+budgets count from the mean arrival at its own registers, so it needs no
+constraint in the tile. A source latency there would also enter the
+tile's timing views and be counted twice at the top.
+
+Flat timing of the first full pass showed what the tile loses inside the
+engine. Its worst setup path inside ``u_tile_1`` had +27.1 ps with the
+tile alone and -0.4 ps in flat timing, a loss of 27.5 ps. Hold inside a
+hardened block is known to read 4 to 6 ps worse in flat timing than alone.
+The tile's layout therefore repairs setup with 40 ps in hand and hold
+with 15 ps in hand (the ``setup_margin`` and ``hold_margin`` of its
+settings), which leaves about 12 ps of setup and 9 ps of hold beyond
+those losses.
+
+The top repairs hold with 10 ps in hand at every stage, the ECO stage
+included, which repairs on the extracted layout. A pass by a few
+picoseconds at sign-off is lost at the next floorplan drop, so the top's
+hold at FF is held to at least 5 ps at sign-off, and its port skew to at
+least 5 ps under the limit.
+
 Exceptions
 ----------
 
