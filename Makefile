@@ -15,6 +15,7 @@ all: tile top
 
 include tools/tools.mk
 -include tools/scan.mk tools/flat.mk
+include scripts/handoff.mk
 
 # sources: packages first, then every module file present
 rtl_files = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
@@ -235,19 +236,6 @@ $(TOP)/views/pre_top_SS.lib: $(TOP)/sums/views.sum
 $(TOP)/views/pre_top.lef $(TOP)/views/pre_top_TT.lib $(TOP)/views/pre_top_FF.lib: $(TOP)/views/pre_top_SS.lib
 
 views-pre_top: $(TOP)/views/pre_top_SS.lib
-
-# hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
-HANDOFF := $(BUILD)/handoff
-handoff-%: $$(BUILD)/$$*/8_eco.gds $$(BUILD)/$$*/views/$$*_SS.lib
-	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
-	cp $(BUILD)/$*/8_eco.gds $(HANDOFF)/$*/$*.gds
-	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*_TT.lib $(BUILD)/$*/views/$*_FF.lib $(HANDOFF)/$*/
-	cp $(BUILD)/$*/8_eco.v $(HANDOFF)/$*/$*.v
-	cp $(BUILD)/$*/8_eco.spef $(HANDOFF)/$*/$*.spef
-	cp constraints/$*_func.sdc constraints/$*_shift.sdc $(HANDOFF)/$*/
-	ls $(HANDOFF)/$*
-
-handoff: handoff-qr_tile handoff-pre_top
 
 # pictures of the placed and routed levels, named as the runs record keeps them
 PICTURES := $(TILE)/qr_tile_placed.png $(TOP)/pre_top_placed.png $(TILE)/qr_tile_routed.png $(TOP)/pre_top_routed.png

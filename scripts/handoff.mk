@@ -1,0 +1,66 @@
+# hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes
+
+.PHONY: check-handoff check-handoff-fault
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_BUMPS_pre_top := signoff/pre_top.bumps.toml
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# the kit's technology LEF leaves its OVERLAP layer commented out, so a copy with it goes along with a
+# level whose outline is not a rectangle
+handoff-%: $$(BUILD)/$$*/8_eco.gds $$(BUILD)/$$*/8_eco.def $$(BUILD)/$$*/views/$$*_SS.lib scripts/handoff_lef.py $$(HANDOFF_BUMPS_$$*)
+	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
+	cp $(BUILD)/$*/8_eco.gds $(HANDOFF)/$*/$*.gds
+	python3 scripts/handoff_lef.py $(BUILD)/$*/views/$*.lef $(BUILD)/$*/8_eco.def $(HANDOFF)/$*/$*.lef \
+	  $(if $(HANDOFF_BUMPS_$*),--bumps $(HANDOFF_BUMPS_$*))
+	if grep -q "LAYER OVERLAP" $(HANDOFF)/$*/$*.lef; then \
+	  sed '/^#LAYER OVERLAP/,/^#END OVERLAP/s/^#//' $(KIT_TECH_LEF) > $(HANDOFF)/$*/$(basename $(notdir $(KIT_TECH_LEF)))_overlap.lef; \
+	  grep -q "^  TYPE OVERLAP ;" $(HANDOFF)/$*/$(basename $(notdir $(KIT_TECH_LEF)))_overlap.lef; fi
+	cp $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*_TT.lib $(BUILD)/$*/views/$*_FF.lib $(HANDOFF)/$*/
+	cp $(BUILD)/$*/8_eco.v $(HANDOFF)/$*/$*.v
+	$(call handoff_spef,$*)
+	cp constraints/$*_func.sdc constraints/$*_shift.sdc $(HANDOFF)/$*/
+	ls $(HANDOFF)/$*
+
+handoff: handoff-qr_tile handoff-pre_top
+
+# parasitics: per corner where the sign-off extracted the routed level per corner after its ECO stage,
+# else the one extraction behind the views, with the kit's only RC model
+SIGNOFF_SPEF = $(foreach corner,SS TT FF,$(BUILD)/signoff/$(1)/parasitics/$(corner).spef)
+define handoff_spef
+	if ls $(call SIGNOFF_SPEF,$(1)) > /dev/null 2>&1 \
+	  && [ -z "$$(find $(call SIGNOFF_SPEF,$(1)) ! -newer $(BUILD)/$(1)/8_eco.odb)" ] \
+	  && ! { cmp -s $(word 1,$(call SIGNOFF_SPEF,$(1))) $(word 2,$(call SIGNOFF_SPEF,$(1))) \
+	         && cmp -s $(word 1,$(call SIGNOFF_SPEF,$(1))) $(word 3,$(call SIGNOFF_SPEF,$(1))); }; then \
+	  for corner in SS TT FF; do cp $(BUILD)/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done; \
+	else \
+	  cp $(BUILD)/$(1)/8_eco.spef $(HANDOFF)/$(1)/$(1)_nominal.spef; fi
+endef
+
+# load check of build/handoff as it stands: LEF, links, the models against the netlists, GDS against LEF
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_TOLERANCE := 5
+handoff_check = HANDOFF_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_WORK=$(2)/work CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+  openroad -no_init -no_splash -threads 1 -exit scripts/check_handoff.tcl > $(2)/check.log 2>&1
+
+check-handoff:
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK)) || { grep -E "^(PASS|FAIL)  |^HANDOFF CHECK|rror" $(HANDOFF_CHECK)/check.log; exit 1; }
+	grep -E "^(PASS|FAIL)  |^HANDOFF CHECK" $(HANDOFF_CHECK)/check.log
+
+# the check must fail on a LEF without one of its pins and on a slow view that holds the fast corner
+HANDOFF_FAULT := $(BUILD)/handoff_fault
+check-handoff-fault:
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/views $(HANDOFF_FAULT)/run
+	cp -rs $(abspath $(HANDOFF))/. $(HANDOFF_FAULT)/views/
+	rm $(HANDOFF_FAULT)/views/pre_top/pre_top.lef $(HANDOFF_FAULT)/views/pre_top/pre_top_SS.lib
+	sed '/^  PIN wo_valid$$/,/^  END wo_valid$$/d' $(HANDOFF)/pre_top/pre_top.lef > $(HANDOFF_FAULT)/views/pre_top/pre_top.lef
+	! grep -q "PIN wo_valid" $(HANDOFF_FAULT)/views/pre_top/pre_top.lef
+	cp $(HANDOFF)/pre_top/pre_top_FF.lib $(HANDOFF_FAULT)/views/pre_top/pre_top_SS.lib
+	! $(call handoff_check,$(HANDOFF_FAULT)/views,$(HANDOFF_FAULT)/run)
+	grep -E "^(PASS|FAIL)  |^HANDOFF CHECK" $(HANDOFF_FAULT)/run/check.log
+	grep -q "^FAIL  gds_pre_top_pins: .* 1 labels without a LEF pin \['wo_valid'\]" $(HANDOFF_FAULT)/run/check.log
+	grep -q "^FAIL  liberty_pre_top_SS: library pre_top_FF" $(HANDOFF_FAULT)/run/check.log
+	grep -qE "^FAIL  (model_output_setup_SS|session_model_SS)" $(HANDOFF_FAULT)/run/check.log
+	grep -q "^HANDOFF CHECK FAIL" $(HANDOFF_FAULT)/run/check.log
+	@echo "hand-off load check fails on a missing LEF pin and a view of the wrong corner, as it must"
