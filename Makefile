@@ -247,7 +247,13 @@ $(filter %_placed.png,$(PICTURES)): %_placed.png: $$(dir $$*)4_place.odb
 $(filter %_routed.png,$(PICTURES)): %_routed.png: $$(dir $$*)8_eco.odb
 	$(call picture,$(<:.odb=.def))
 
-pictures: $(PICTURES)
+# the top's units coloured by module, with the nets that cross the west square's east edge by unit pair
+PYTHON_EXE ?= python3
+$(TOP)/pre_top_units.png: $(TOP)/8_eco.odb scripts/unit_map.py
+	$(PYTHON_EXE) scripts/unit_map.py $(TOP)/8_eco.def --boundary 270 --png $@ \
+	  --lefs $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE)/views/qr_tile.lef > $(TOP)/logs/unit_map.txt
+
+pictures: $(PICTURES) $(TOP)/pre_top_units.png
 
 # floorplan and scan targets of a level, on the placed design by default
 CHECK_STAGE ?= 4_place
@@ -272,13 +278,14 @@ signoff: final-qr_tile views-qr_tile final-pre_top views-pre_top pictures handof
 	@status=0; \
 	signoff run signoff/qr_tile.toml --out $(BUILD)/signoff/qr_tile || status=1; \
 	signoff run signoff/pre_top.toml --out $(BUILD)/signoff/pre_top || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 own-checks || status=1; \
 	exit $$status
 
 own-checks: CHECK_STAGE := 8_eco
 own-checks: SCAN_NETLIST_qr_tile := $(TILE)/8_eco.v
 own-checks: SCAN_NETLIST_pre_top := $(TOP)/8_eco.v
-own-checks: check-floorplan-qr_tile check-floorplan-pre_top check-scan-qr_tile check-scan-pre_top flat-timing-SS flat-timing-FF
+own-checks: check-floorplan-qr_tile check-floorplan-pre_top check-scan-qr_tile check-scan-pre_top flat-timing-SS flat-timing-FF \
+  check-handoff check-handoff-fault
 
 # the test command: sources and bench, the tile through its ECO stage and the top through global
 # placement on the tile's views, the tile's proof, both levels' constraints, the floorplan checks,

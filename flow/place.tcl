@@ -5,8 +5,10 @@ run_hook 4_place
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 estimate_parasitics -placement
 
-# port buffers, then slew, load and fanout
+# port buffers, then slew, load and fanout; the port buffers are kept, since a setup repair once took
+# the buffer off an input port and left the port driving logic
 buffer_ports
+set_dont_touch [get_cells {input* output*}]
 
 # scan_en reaches every scan flop and clock gate; repair skips a net held by case analysis, so the
 # hold is lifted while it gets its buffer tree
