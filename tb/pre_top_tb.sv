@@ -1143,10 +1143,7 @@ module pre_top_tb;
 
     // each reset in each cycle of a command's crossing
     sweep_resets();
-
-    configure_case();
-    load_needed(case_nsb);
-    full_run(case_nsb, 0, "run after the reset sweeps");
+    sweep_crossing();
   endtask
 
   task automatic fabric_reset_during_run(string what);
@@ -1306,6 +1303,331 @@ module pre_top_tb;
     clk_cycles(2);
     load_words(0, 194, 1, FROM_STEER, 194, 0, {what, ": the next load"});
     register_write(ADDR_IRQ_STATUS, 32'h3);
+  endtask
+
+  // resets across a command's crossing: each reset at its minimum length, its first edge in each
+  // cycle of the request or of the acknowledge, and STATUS and START in the first transfers after it
+
+  localparam int CLK_RESET = 0;
+  localparam int HCLK_RESET = 1;
+  localparam int BOTH_RESETS = 2;
+
+  bit crossing_run_kept = 0;
+
+  task automatic sweep_crossing();
+    int kind;
+    configure_case();
+    load_needed(case_nsb);
+
+    // a START's request, from its acceptance to past the core's capture
+    for (int offset = 0; offset < 20; offset++) cross_start(CLK_RESET, offset);
+    sweep_alive("clk resets into a START");
+    for (int offset = 0; offset < 10; offset++) cross_start(BOTH_RESETS, offset);
+    sweep_alive("both resets into a START");
+    crossing_run_kept = 0;
+    for (int offset = 0; offset < 10; offset++) cross_start(HCLK_RESET, offset);
+    sweep_alive("hclk resets into a START");
+
+    // the acknowledge of a one-word LOAD, from its word to past BUSY falling
+    for (int offset = 0; offset < 20; offset++) cross_load(CLK_RESET, offset);
+    sweep_alive("clk resets after a LOAD's word");
+    for (int offset = 0; offset < 10; offset++) cross_load(HCLK_RESET, offset);
+    sweep_alive("hclk resets after a LOAD's word");
+    for (int offset = 0; offset < 10; offset++) cross_load(BOTH_RESETS, offset);
+    sweep_alive("both resets after a LOAD's word");
+
+    // a START's acknowledge comes only at the end of its run, so one kind of reset meets it at one
+    // cycle, both from the seed. The run is the checked run after the sweeps.
+    kind = random_below(3);
+    cross_run_end(kind, random_below(kind == CLK_RESET ? 20 : 10));
+    sweep_alive("a reset after a run's last word");
+  endtask
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      CLK_RESET:  return "clk reset";
+      HCLK_RESET: return "hclk reset";
+      default:    return "both resets";
+    endcase
+  endfunction
+
+  function automatic string start_outcome(bit accepted, bit start_first);
+    string text;
+    if (start_first) text = "START first";
+    else text = "STATUS first";
+    if (accepted) return {text, ", START accepted"};
+    return {text, ", START refused"};
+  endfunction
+
+  // random traffic before each point, so that each starts from another state
+  task automatic crossing_traffic();
+    logic [31:0] status;
+    case (random_below(4))
+      0: ;
+      1: register_write(ADDR_COMMAND, 32'h3);
+      2: load_words(0, 195, 1, FROM_STEER, 195, 0, "load before a sweep point");
+      default: begin
+        register_write(ADDR_NSB, config_data[0]);
+        read_status(status);
+      end
+    endcase
+    register_write(ADDR_IRQ_STATUS, 32'h3);
+    clk_cycles(random_below(12));
+  endtask
+
+  // the reset's first edge comes offset edges of its own clock after the reference edge, which is
+  // a clk edge or an hclk edge
+  task automatic wait_offset(int kind, int offset, bit from_clk);
+    if (kind == CLK_RESET) begin
+      if (!from_clk) @(posedge clk);
+      clk_cycles(offset);
+    end else begin
+      if (from_clk) @(posedge hclk);
+      hclk_cycles(offset);
+    end
+  endtask
+
+  // STATUS and START in either order in the first two address phases after the last reset ends,
+  // two IDLE transfers, then STATUS more than four hclk cycles after it
+  function automatic void queue_access(bit start_first, output int first_id, output int start_id,
+                                       output int late_id);
+    int ignored;
+    if (start_first) begin
+      start_id = issue(1, ADDR_COMMAND, COMMAND_START);
+      first_id = issue(0, ADDR_STATUS, 0);
+    end else begin
+      first_id = issue(0, ADDR_STATUS, 0);
+      start_id = issue(1, ADDR_COMMAND, COMMAND_START);
+    end
+    ignored = issue(0, ADDR_STATUS, 0, 3'b010, 2'b00);
+    ignored = issue(0, ADDR_STATUS, 0, 3'b010, 2'b00);
+    late_id = issue(0, ADDR_STATUS, 0);
+  endfunction
+
+  // from the current edge of the reset's clock; in both, rst_n starts shift clk cycles after
+  // hresetn and ends before it
+  task automatic crossing_reset(int kind, int shift, bit start_first, output int first_id,
+                                output int start_id, output int late_id);
+    int first_local;
+    int start_local;
+    int late_local;
+    if (kind == CLK_RESET) begin
+      rst_n_next = 1'b0;
+      repeat (RESET_CYCLES - 1) @(posedge clk);
+      // queued half a clk cycle before the last edge in reset, the first address phase meets
+      // the first hclk edge after rst_n rises
+      @(negedge clk);
+      queue_access(start_first, first_local, start_local, late_local);
+      @(posedge clk);
+      rst_n_next = 1'b1;
+      @(posedge clk);
+    end else begin
+      fork
+        begin
+          hresetn_next = 1'b0;
+          repeat (RESET_CYCLES) @(posedge hclk);
+          hresetn_next = 1'b1;
+          queue_access(start_first, first_local, start_local, late_local);
+          @(posedge hclk);
+        end
+        begin
+          if (kind == BOTH_RESETS) begin
+            @(posedge clk);
+            clk_cycles(shift);
+            reset_core(RESET_CYCLES, 1);
+          end
+        end
+      join
+    end
+    first_id = first_local;
+    start_id = start_local;
+    late_id = late_local;
+  endtask
+
+  // the first STATUS after the reset, with the bits that no outcome allows
+  task automatic crossing_first_status(int kind, bit start_first, logic [31:0] status, bit done_open,
+                                       bit run_open, string what);
+    if ((!done_open && status[DONE] !== 1'b0) || (!run_open && status[RUN] !== 1'b0)
+        || status[LOAD] !== 1'b0 || (!start_first && status[REFUSED] !== 1'b0)
+        || (kind == HCLK_RESET && status[CORE_RESET] !== 1'b0)
+        || (kind == BOTH_RESETS && !start_first && status[BUSY] === 1'b1 && status[CORE_RESET] !== 1'b1)) begin
+      fail($sformatf("%s: STATUS %08h in the first cycle after the reset", what, status));
+    end
+  endtask
+
+  // the START of the first transfers: a refusal needs BUSY, and an accepted START must start. It
+  // is then cut short by a clk reset, since at the reset NSB of 32 it would run for 220,000 cycles.
+  task automatic crossing_new_start(int kind, bit start_first, logic [31:0] first_status,
+                                    int start_id, int late_id, string what, output bit accepted);
+    logic [31:0] status;
+    logic [31:0] ignored;
+    logic error;
+    bit started = 0;
+    wait_transfer(start_id, ignored, error);
+    wait_transfer(late_id, status, error);
+    if (error !== 1'b0) fail({what, ": ERROR response in the first transfers after the reset"});
+    if (kind != HCLK_RESET && status[CORE_RESET] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %08h more than four hclk cycles after the reset", what, status));
+    end
+    accepted = status[REFUSED] === 1'b0;
+    if (accepted && start_first && (first_status[BUSY] !== 1'b1 || first_status[REFUSED] !== 1'b0)) begin
+      fail($sformatf("%s: STATUS %08h right after the accepted START", what, first_status));
+    end
+    if (!accepted && !start_first && first_status[BUSY] !== 1'b1) begin
+      fail($sformatf("%s: START refused after STATUS %08h", what, first_status));
+    end
+    expect_register(ADDR_IRQ_STATUS, accepted ? 32'h0 : 32'h2, {what, ": IRQ_STATUS REFUSED"}, 32'h2);
+    if (accepted) begin
+      for (int poll = 0; poll < 10 && !started; poll++) begin
+        read_status(status);
+        if (status[BUSY] !== 1'b1 || status[REFUSED] !== 1'b0) begin
+          fail($sformatf("%s: STATUS %08h after the accepted START", what, status));
+        end
+        started = status[RUN] === 1'b1;
+      end
+      if (!started) fail({what, ": the START accepted after the reset did not start"});
+      reset_core();
+    end
+  endtask
+
+  // nothing runs or loads afterwards, and REFUSED tells the START's outcome
+  task automatic crossing_settle(bit accepted, bit done_open, string what);
+    logic [31:0] status;
+    logic [31:0] mask = done_open ? 32'h1F : 32'h3F;
+    feed_left = 0;
+    wait_idle(200, status, what);
+    clk_cycles(20);
+    read_status(status);
+    if ((status & mask) !== (accepted ? 32'h0 : 32'h8)) begin
+      fail($sformatf("%s: STATUS %08h when settled", what, status));
+    end
+  endtask
+
+  task automatic cross_start(int kind, int offset);
+    logic [31:0] first_status;
+    logic [31:0] status;
+    logic error;
+    int command_id;
+    int first_id;
+    int start_id;
+    int late_id;
+    bit start_first = random_below(2) == 1;
+    int shift = random_below(16);
+    bit started;
+    bit kept = 0;
+    bit accepted;
+    string what = $sformatf("%s %0d cycles into a START", reset_name(kind), offset);
+
+    // hresetn clears the configuration, which the run that goes on needs
+    if (kind == HCLK_RESET && !crossing_run_kept) configure_case();
+    crossing_traffic();
+    arm_output(case_nsb, 0);
+    command_id = issue(1, ADDR_COMMAND, COMMAND_START);
+    do @(posedge hclk); while (!(address_valid && address_id == command_id));
+    wait_offset(kind, offset, 0);
+    crossing_reset(kind, shift, start_first, first_id, start_id, late_id);
+    wait_transfer(first_id, first_status, error);
+    crossing_first_status(kind, start_first, first_status, 0, kind == HCLK_RESET, what);
+
+    // after hresetn alone the START has reached the core and runs, or is gone; offset 0 ends the
+    // write's data phase in reset
+    started = kind == HCLK_RESET && first_status[RUN] === 1'b1;
+    if (kind == HCLK_RESET && !started) output_armed = 0;
+    if (kind == HCLK_RESET && !start_first && first_status[BUSY] !== first_status[RUN]) begin
+      fail($sformatf("%s: STATUS %08h, BUSY and RUN differ", what, first_status));
+    end
+    if (kind == HCLK_RESET && offset == 0 && started) fail({what, ": a write ending in reset started a run"});
+    if (kind == HCLK_RESET && offset == 9 && !started) fail({what, ": the START never reached the core"});
+    crossing_new_start(kind, start_first, first_status, start_id, late_id, what, accepted);
+    if (started && accepted) fail({what, ": a second START accepted during the run"});
+
+    // the first run that goes on is checked word for word and ends without DONE; a clk reset
+    // ends the later ones, which would only repeat it
+    if (started && !crossing_run_kept) begin
+      crossing_run_kept = 1;
+      kept = 1;
+      wait_words(run_limit(case_nsb), what);
+      wait_idle(200, status, what);
+      expect_register(ADDR_IRQ_STATUS, 32'h2, {what, ": IRQ_STATUS after the run"});
+    end else if (started) begin
+      reset_core();
+    end
+    if (started) $display("%s: the run goes on, %s", what, start_outcome(accepted, start_first));
+    else $display("%s: no run, %s", what, start_outcome(accepted, start_first));
+    crossing_settle(accepted, 0, what);
+    if (kept) load_needed(case_nsb);
+  endtask
+
+  task automatic cross_load(int kind, int offset);
+    logic [31:0] first_status;
+    logic [31:0] status;
+    logic error;
+    int command_id;
+    int first_id;
+    int start_id;
+    int late_id;
+    int beats_before;
+    longint deadline;
+    bit start_first = random_below(2) == 1;
+    int shift = random_below(16);
+    bit accepted;
+    string what = $sformatf("%s %0d cycles after a LOAD's word", reset_name(kind), offset);
+
+    crossing_traffic();
+    register_write(ADDR_LOAD_TABLE, 32'h0);
+    register_write(ADDR_LOAD_START, 32'd196);
+    register_write(ADDR_LOAD_COUNT, 32'd1);
+    feed_source = FROM_STEER;
+    feed_index = 196;
+    feed_gap = 0;
+    feed_left = 1;
+    beats_before = beats_taken;
+    command_id = issue(1, ADDR_COMMAND, COMMAND_LOAD);
+    deadline = clk_edges + 200;
+    do @(posedge clk); while (!(ld_valid === 1'b1 && ld_ready === 1'b1) && clk_edges < deadline);
+    if (clk_edges >= deadline) fail({what, ": the word was not taken"});
+    wait_offset(kind, offset, 1);
+    crossing_reset(kind, shift, start_first, first_id, start_id, late_id);
+    wait_transfer(first_id, first_status, error);
+    crossing_first_status(kind, start_first, first_status, kind == CLK_RESET, 0, what);
+    crossing_new_start(kind, start_first, first_status, start_id, late_id, what, accepted);
+
+    // the word is taken once, and DONE is kept only through a clk reset
+    wait_idle(200, status, what);
+    if (beats_taken - beats_before != 1) fail($sformatf("%s: %0d words taken", what, beats_taken - beats_before));
+    $display("%s: DONE %b, %s", what, status[DONE], start_outcome(accepted, start_first));
+    crossing_settle(accepted, kind == CLK_RESET && !accepted, what);
+  endtask
+
+  task automatic cross_run_end(int kind, int offset);
+    logic [31:0] first_status;
+    logic [31:0] status;
+    logic error;
+    int first_id;
+    int start_id;
+    int late_id;
+    longint deadline;
+    bit start_first = random_below(2) == 1;
+    int shift = random_below(16);
+    bit accepted;
+    string what = $sformatf("%s %0d cycles after a run's last word", reset_name(kind), offset);
+
+    configure_case();
+    load_needed(case_nsb);
+    crossing_traffic();
+    start_run(case_nsb, 0, what);
+    deadline = clk_edges + run_limit(case_nsb);
+    do @(posedge clk); while (!(wo_valid === 1'b1 && wo_ready === 1'b1 && wo_last === 1'b1) && clk_edges < deadline);
+    if (clk_edges >= deadline) fail({what, ": the run did not end"});
+    wait_offset(kind, offset, 1);
+    crossing_reset(kind, shift, start_first, first_id, start_id, late_id);
+    wait_transfer(first_id, first_status, error);
+    if (output_armed) fail($sformatf("%s: %0d of %0d words", what, output_index, output_count));
+    crossing_first_status(kind, start_first, first_status, kind == CLK_RESET, 0, what);
+    crossing_new_start(kind, start_first, first_status, start_id, late_id, what, accepted);
+    wait_idle(200, status, what);
+    $display("%s: DONE %b, %s", what, status[DONE], start_outcome(accepted, start_first));
+    crossing_settle(accepted, kind == CLK_RESET && !accepted, what);
   endtask
 
   // test: loads
