@@ -1705,6 +1705,19 @@ module pre_top_tb;
     end
   endtask
 
+  // test: small
+
+  // every port at its own power of two below full scale, so the boundary unit meets every
+  // exponent from 2 to 17
+  task automatic test_small();
+    watchdog(30000.0);
+    initial_reset();
+    read_case("small");
+    configure_case();
+    load_needed(case_nsb);
+    full_run(case_nsb, 0, "small");
+  endtask
+
   // runs
 
   initial begin
@@ -1718,6 +1731,7 @@ module pre_top_tb;
       "regs":     test_regs();
       "extremes": test_extremes();
       "scales":   test_scales();
+      "small":    test_small();
       default:    fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();
