@@ -5,7 +5,7 @@
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "pre_top_tb", "files": ["rtl/top/*.sv", "tb/pre_top_tb.sv"], "inc": [],
-            "data": ["tests/cases"], "seconds": 40, "instance": "dut.u_tile_0", "plusargs": ["+test=workload", "+test=small"]},
+            "data": ["tests/cases"], "seconds": 40, "instance": "dut.u_tile_0", "plusargs": ["+test=workload", "+test=small", "+test=edge"]},
   "spec": "doc/specification.rst",
   "model": "model/pre_model.py",
   "macros": [],

@@ -1718,6 +1718,18 @@ module pre_top_tb;
     full_run(case_nsb, 0, "small");
   endtask
 
+  // test: edge
+
+  // a column's diagonal just below the Q5.13 limit meets a large element, at exponent 0
+  task automatic test_edge();
+    watchdog(30000.0);
+    initial_reset();
+    read_case("edge");
+    configure_case();
+    load_needed(case_nsb);
+    full_run(case_nsb, 0, "edge");
+  endtask
+
   // runs
 
   initial begin
@@ -1732,6 +1744,7 @@ module pre_top_tb;
       "extremes": test_extremes();
       "scales":   test_scales();
       "small":    test_small();
+      "edge":     test_edge();
       default:    fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();
