@@ -2027,6 +2027,31 @@ module pre_top_tb;
     end
   endtask
 
+  // test: small
+
+  // every port at its own power of two below full scale, so the boundary unit meets every
+  // exponent from 2 to 17
+  task automatic test_small();
+    watchdog(30000.0);
+    initial_reset();
+    read_case("small");
+    configure_case();
+    load_needed(case_nsb);
+    full_run(case_nsb, 0, "small");
+  endtask
+
+  // test: edge
+
+  // a column's diagonal just below the Q5.13 limit meets a large element, at exponent 0
+  task automatic test_edge();
+    watchdog(30000.0);
+    initial_reset();
+    read_case("edge");
+    configure_case();
+    load_needed(case_nsb);
+    full_run(case_nsb, 0, "edge");
+  endtask
+
   // runs
 
   initial begin
@@ -2040,6 +2065,8 @@ module pre_top_tb;
       "regs":     test_regs();
       "extremes": test_extremes();
       "scales":   test_scales();
+      "small":    test_small();
+      "edge":     test_edge();
       default:    fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();
