@@ -14,10 +14,8 @@ set_timing_derate -late -net_delay 1.05
 # functional mode: scan shift is off, so scan_en is held low
 set_case_analysis 0 [get_ports scan_en]
 
-# drivers and loads; the clock pin gets the edge that the top's tree delivers there (26.4 ps at SS,
-# the largest of the eight tiles), derived in the constraints chapter
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_input_transition 27 [get_ports clk]
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

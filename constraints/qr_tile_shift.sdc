@@ -14,9 +14,8 @@ set_timing_derate -late -net_delay 1.05
 # shift mode: scan_en is held high, which also opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 
-# drivers and loads, the clock's edge as in functional mode
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_input_transition 27 [get_ports clk]
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

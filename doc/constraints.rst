@@ -132,13 +132,16 @@ The tile's clock and margins
 The top's tree brings the core clock to each tile's ``clk`` pin. On the
 routed top of the first full pass, read at SS with its extracted
 parasitics, the edge there is 14.7 to 26.4 ps and the arrival 287 to
-298 ps. The tile's SDC gives its clock port an input transition of 27 ps,
-the largest of the eight rounded up, in place of a driving cell, so that
-the tile's tree is built and timed with the edge that it will get. The
-arrival is common to every path inside the tile, and the tile's port
-budgets count from the mean arrival at its own registers, so it needs no
-constraint in the tile. A source latency there would also enter the
-tile's timing views and be counted twice at the top.
+298 ps. The specification's port driver (``BUFx4_ASAP7_75t_R``) stands on
+every tile input, the clock too, since sign-off's ``sdc`` check asks a
+driving cell on each port; an input transition of 27 ps on ``clk`` in its
+place was tried and failed that check. The driver gives the tile's clock
+port an edge of the same order, and what is left between the two is
+covered by the margins below. The arrival is common to every path inside
+the tile, and the tile's port budgets count from the mean arrival at its
+own registers, so it needs no constraint in the tile. A source latency
+there would also enter the tile's timing views and be counted twice at
+the top.
 
 Flat timing of the first full pass showed what the tile loses inside the
 engine. Its worst setup path inside ``u_tile_1`` had +27.1 ps with the
