@@ -73,7 +73,12 @@ leave its pins off the tracks, and the router then finds no way into them.
        (0.544 um at 10.8 um) onto the tiles' M6 pins, and an M8 and M9 mesh
        of 1.6 um straps at 20 um; the SRAMs' M4 pins meet the M5 straps
    * - routing
-     - signals M2 to M7, clock M4 to M7; M8 and M9 carry power only
+     - signals M2 to M7, clock M4 to M7; M8 and M9 carry power only; 15%
+       of each layer's tracks kept back at global route (25% in the tile)
+   * - wire channel
+     - a soft placement blockage over the channel between tiles 2 and 3,
+       the only way east-west from the middle slot into the arm, so that
+       its tracks carry the buses between them and no cells
    * - scan
      - 40 chains on ``clk`` (192 to 231) and 8 on ``hclk`` (232 to 239);
        each tile's 24 chains go straight to ports 24t to 24t+23
@@ -90,6 +95,17 @@ the hub and the arm turned south through it, and detailed routing ended
 with 1,379 violations. Packing the pairs east doubled the strip and the
 route closed.
 
+The top's own cells are placed without regions. The placement follows
+the data flow (``runs/pre_top_units.png``, made by ``scripts/unit_map.py``
+from the routed DEF): the register port and the clock crossing in the
+middle slot by the AHB-Lite mouth, the hub along the slot's east side
+next to the tiles' pins, and the row builder with the hub's row buffer,
+the power rebalancer, the write-back and the output stage in the arm
+among the SRAMs. The widest buses left in the channel into the arm are
+the load stream and the new weights (128 bits each). Regions that held
+each unit to the middle slot or the arm were tried and routed worse (the
+runs record "Closure after the first full pass").
+
 Clock trees
 -----------
 
@@ -100,21 +116,15 @@ builder balances against.
 The top's tree starts at a root buffer (BUFx16f) placed in the middle of
 the middle slot, so that it spreads from the hub to the eight tiles alike.
 The wire from the ``clk`` port at the west edge to that buffer is common to
-every sink. The SRAMs' clock pins are taken off the net while the tree is
-built, so that no tree of their own is built for them, and then join the
-register tree: each SRAM goes on the nearest leaf that only buffers join
-to the root, or, where that leaf lies more than 20 um away, on a copy of
-the leaf placed beside the SRAM and driven from the leaf's parent net. A
-leaf behind a clock gate is never used, since it would gate the SRAM too.
-``hclk`` gets a small tree of its own.
+every sink. The SRAMs' clock pins stay on the net and are sinks of the
+register tree, which the tree builder balances with the registers; none
+is behind a clock gate. ``hclk`` gets a small tree of its own.
 
-The far SRAMs of the arm have no leaf within 20 um, and the copy beside
-SRAM 9 hangs on a 118 um wire, so its clock arrives at 544 ps against 436
-to 464 ps at the tiles' registers (flat timing at SS, 109 ps of skew
-against the 100 ps limit). Left on the net in a trial, the SRAM pins came
-out at 494 to 515 ps with the top's registers at 493 to 516 ps behind the
-tree, but the detailed route of that layout had not closed after 15
-minutes, and it was not pursued in this pass.
+The first full pass took the SRAMs' pins off the net while the tree was
+built and hung each on the nearest ungated leaf afterwards, or on a copy
+of a leaf where none lay within 20 um. The copy beside SRAM 9 hung on a
+118 um wire, and its clock arrived at 544 ps against 435 to 464 ps at the
+tiles' registers, 109 ps of skew in flat timing against the 100 ps limit.
 
 Behind the tree the constraints are read again with the tree marked built,
 so that each port's budget follows the mean clock arrival at the
@@ -124,17 +134,23 @@ Timing repair
 -------------
 
 Repair runs at the slow corner for setup and at both the slow and the
-fast corner for hold, with 10 ps of hold margin so that flat timing,
-which reads a tile's hold 4 to 6 ps worse than the tile alone, keeps some.
-``scan_en`` is left free during repair, so that the chains' shift paths
-get hold repair too, and held at 0 for every report. The ECO stage first evens out the
-routed clock tree for 40 ps of slew at SS and then repairs on extracted
-parasitics with 5 ps of setup and hold margin, rerouting what it touched.
+fast corner for hold. The tile keeps 40 ps of setup and 15 ps of hold in
+hand, for what it loses in flat timing under the top's clock, and the top
+10 ps of hold (the constraints chapter derives both). ``scan_en`` is left
+free during repair, so that the chains' shift paths get hold repair too,
+and held at 0 for every report. The port buffers are ``dont_touch`` from
+the moment they are placed, since a setup repair once took one out. The
+ECO stage first evens out the top's routed clock tree for 40 ps of slew at
+SS and then repairs on extracted parasitics with the level's margins (at
+least 5 ps), rerouting what it touched.
 
-At the top, the repair at global route buffers some 14,400 nets into or
-over the tiles for sharper edges against crosstalk, which no limit asks
-for (15,960 buffers). Aiming the repair at table-based timing did not stop
-it and cost 95 ps of setup at global route, so it stands in this pass.
+The router's repair would also buffer nets into or over the tiles for
+sharper edges against crosstalk, which no limit asks for. In the first
+pass that came to 15,960 buffers on 14,925 nets of the top at global
+route, and it crowded the channel into the arm; it is turned off for both
+levels at global placement. Most of the hold buffers that remain (about
+7,000 at the top) pad the scan chains' short links at FF and the SRAMs'
+inputs, which ask 50 ps of hold.
 
 Views
 -----
