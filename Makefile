@@ -274,10 +274,12 @@ check-floorplan-fault: $(TILE)/$(CHECK_STAGE).odb
 
 # sign-off of every level, from a clean checkout through GDS: the command on each level, the tile first,
 # then the project's own checks on the routed levels; every step runs, and any failure fails the target
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moves the figures
+SIGNOFF_FLAGS ?=
 signoff: final-qr_tile views-qr_tile final-pre_top views-pre_top pictures handoff
 	@status=0; \
-	signoff run signoff/qr_tile.toml --out $(BUILD)/signoff/qr_tile || status=1; \
-	signoff run signoff/pre_top.toml --out $(BUILD)/signoff/pre_top || status=1; \
+	signoff run signoff/qr_tile.toml --out $(BUILD)/signoff/qr_tile $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pre_top.toml --out $(BUILD)/signoff/pre_top $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k -j 4 own-checks || status=1; \
 	exit $$status
 
