@@ -150,9 +150,10 @@ Runs
        asserted in each of the 32 ``clk`` cycles after a two-word LOAD is
        accepted and in each of the 20 after a START, and ``hresetn`` from
        the edge that ends a LOAD write's data phase through the 15 ``hclk``
-       cycles after it, each followed by a working load. A full checked
-       run, with the tables reloaded first, follows each reset case and the
-       sweeps. The seed moves the reset points and the ``hclk`` phase.
+       cycles after it, each followed by a working load. The crossing
+       sweeps below end the run. A full checked run, with the tables
+       reloaded first, follows each reset case and the sweeps. The seed
+       moves the reset points and the ``hclk`` phase.
      - DR-5, DR-7, the reset requirements
    * - ``+test=loads``
      - ``reload``
@@ -205,6 +206,102 @@ limit, so the limit of 32768 is applied.
 The second run of the stalls runs uses the ``workload`` case's
 ``expect2.hex``, the output of the same configuration and steering table on
 ``weights_after.hex``. A missing or short case file fails the run.
+
+Crossing sweeps
+^^^^^^^^^^^^^^^
+
+The resets runs end by sweeping each reset across the command crossing of
+the specification. Every reset is held for exactly 16 cycles of its own
+clock. With both resets, ``rst_n`` starts 0 to 15 ``clk`` cycles after
+``hresetn`` and ends before it. The offset of a point counts edges of the
+reset's own clock. For a START's request it counts from the ``hclk`` edge
+that samples the START's address phase, so at ``hresetn`` offset 0 the
+write's data phase ends in reset. For an acknowledge it counts from the
+``clk`` edge that takes the LOAD's word or the run's last word. Before each
+point the seed picks some traffic (none, a refused command, a one-word load
+or a configuration write) and 0 to 11 idle ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - ``rst_n`` offsets
+     - ``hresetn`` offsets
+     - Both, offsets
+   * - request of a START
+     - 0 to 19
+     - 0 to 9
+     - 0 to 9
+   * - acknowledge of a one-word LOAD
+     - 0 to 19
+     - 0 to 9
+     - 0 to 9
+   * - acknowledge of a START
+     - one point in each run, whose kind and offset (below 20 for
+       ``rst_n``, below 10 for the others) the seed picks
+     -
+     -
+
+Each run thus has 80 points and one more at a run's end. A START's
+acknowledge comes only when its run ends, about 7,000 cycles after the
+request, so the LOAD, which crosses on the same handshake, stands in for
+the other cycles of it.
+
+STATUS and START are written in the first two address phases after the
+last reset ends, in an order that the seed picks, and STATUS is read again
+in the fifth, more than four ``hclk`` cycles after the reset. The checks
+come from the Resets, Commands and STATUS sections of the interface
+chapter:
+
+* The first STATUS shows no LOAD, no DONE except after ``rst_n`` alone at
+  an acknowledge, and no RUN except after ``hresetn`` alone in a START's
+  request. After ``hresetn`` alone it shows no CORE_RESET. When it comes
+  before the START, it shows no REFUSED, and after both resets BUSY only
+  with CORE_RESET. After ``rst_n`` or both resets the later STATUS shows
+  no CORE_RESET.
+* The START is refused only if BUSY is high, and REFUSED in IRQ_STATUS
+  follows. An accepted START must show BUSY and then RUN. A ``clk`` reset
+  then ends it, because at the NSB of 32 that ``hresetn`` leaves it would
+  run for 220,000 cycles.
+* After ``hresetn`` alone, the START of the point either runs or has gone,
+  and a first STATUS before the new START shows BUSY exactly when it shows
+  RUN. It must have gone at offset 0 and must run at offset 9. The first
+  START that runs is checked word for word and ends with REFUSED alone
+  (from the START after the reset), so without DONE. A ``clk`` reset ends
+  the later ones.
+* After ``rst_n`` or both resets, the START of the point never runs.
+* The LOAD's word is taken exactly once.
+* Twenty cycles after BUSY falls, STATUS shows no BUSY, RUN, LOAD or
+  CORE_RESET. REFUSED is set exactly when the START was refused, and DONE
+  only after ``rst_n`` alone at an acknowledge with the START refused.
+  After each group of points a one-word LOAD must complete.
+* The run whose end meets a reset is checked word for word, and is the
+  full checked run after the sweeps.
+
+Both resets runs passed in the sign-off bench run of this sweep
+(``signoff run signoff/pre_top.toml --only design,bench``). In both, the
+START met by ``hresetn`` at offset 0 or 1 had gone, and from offset 2 on it
+ran. The run of offset 2 ended word for word and without DONE. The START in
+the first transfers after ``rst_n`` was accepted at 7 (seed 1) and 8
+(seed 2) of the 20 points of a START's request, and at 4 and 6 of the 20 of
+a LOAD's acknowledge, only where STATUS came first. After ``hresetn`` or
+both resets it was accepted wherever no run went on. ``rst_n`` alone at a
+LOAD's acknowledge kept DONE at 15 and 13 points. The seeds put the point at
+a run's end at both resets, offset 1 (seed 1), and at ``rst_n``, offset 15
+(seed 2), which kept DONE.
+
+The sweeps add 22 us of simulated time to each resets run (80.3 to 102 us
+for seed 1, 82.1 to 104 us for seed 2). Run one after another on the same
+machine, twice over, the resets runs took 3.4 to 4.1 s of processor time
+without the sweeps and 4.6 to 5.5 s with them. Other work loaded the
+machine, and between the two repeats the reproj run alone moved by 2.6 s. The sign-off run gave 36.0 s for all runs together, against 40.9 s
+in the run just before the sweeps were added.
+
+On a copy of ``pre_cdc`` whose configuration registers take ``hresetn`` at
+once (``cfg_rst_n`` tied to ``hresetn``), both runs fail at ``hresetn``
+offset 2 of a START's request: the run that goes on has captured the reset
+configuration, so no word of the expected 128 comes within its limit and
+BUSY stays high.
 
 Four-state check
 ----------------
@@ -423,14 +520,18 @@ Limits
 These parts of the specification are not checked, because the text leaves
 the outcome open or the ports cannot reach them:
 
-* DONE after a command that an ``hresetn`` alone interrupted. The bench
-  prints STATUS and checks only that BUSY and RUN fall.
+* DONE after a command that an ``hresetn`` alone interrupted during the
+  solves or the output. The bench prints STATUS and checks only that BUSY
+  and RUN fall. The crossing sweeps check that DONE stays clear, as the
+  Resets table of the interface chapter has it.
 * The value read from COMMAND. The bench checks only the OKAY response.
 * DONE in the STATUS read right after a START or LOAD. Only BUSY is
   stated for that read, so DONE is checked in the read after it.
 * A START in the first cycle after ``rst_n`` or after both resets may be
   refused while the core is still seen in reset. The bench accepts either
-  outcome and checks the run that follows, or the refusal.
+  outcome and checks the run that follows, or the refusal. In the
+  crossing sweeps an accepted START must start, and a ``clk`` reset then
+  ends it, so its run is not checked.
 * A freeze on every read slot of a row (DR-4). The bench cannot see the
   row schedule, so it cannot place a freeze on a chosen read. A freeze
   starts where a push of polarization 0's paced words brings the FIFO to
@@ -439,10 +540,24 @@ the outcome open or the ports cannot reach them:
   more freeze. Freezes on every read of the output stage are reached in
   polarization 1's output. The row builder's reads under a random freeze
   pattern are left to its unit testbench.
-* ``hresetn`` in each cycle of a START's crossing. A START that the core
-  has taken then runs to its end, which is too long for the time budget,
-  so the sweep uses LOAD for ``hresetn`` and both commands for ``rst_n``.
+* A START's acknowledge in each cycle. It comes only at the end of a run
+  of about 7,000 cycles, which is too long for the time budget, so each
+  resets run meets it with one reset at one offset, and a one-word LOAD
+  stands in for the other cycles. Of the ``hresetn`` points that leave a
+  START running, only the first runs to its end.
+* BUSY between DONE and the core's release of the acknowledge. No run
+  writes a command in those cycles, and on a copy of ``pre_cdc`` whose
+  BUSY leaves out the acknowledge as ``hclk`` sees it, all ten runs passed.
+* The core's two guards on taking a request: that it has seen the request
+  low since its reset, and that it does not see the ``hclk`` reset. The
+  crossing sweeps pass on a copy of ``pre_cdc`` whose core is armed by its
+  reset, and on one that takes a request during the ``hclk`` reset, and
+  the first passes all ten runs. A reset of the minimum length outlasts
+  the ``hclk`` side's drop of the request, and a request taken in the first
+  cycles of ``hresetn`` still finds the configuration of its acceptance, so
+  these guards may show only with shorter resets or other clock phases.
 * The random start state of the RTL runs is the simulator's. The sign-off
-  gate simulation repeats every run from random and all-ones starts.
+  gate simulation repeats every run from random and all-ones starts. In
+  the crossing sweeps each point follows traffic that the seed picks.
 * Scan is held off (``scan_en`` low). The scan shift simulation covers the
   chains.
