@@ -273,7 +273,7 @@ proc next_flop {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [list flop $inst] }
-    if {[regexp {^(BUF|HB|INV)} $master]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           foreach deeper [next_flop [$out getNet]] { lappend found $deeper }
