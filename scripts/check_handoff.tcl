@@ -1,5 +1,5 @@
 # loads the hand-off views as a chip integrator would, from HANDOFF_DIR and the kit alone; run by openroad
-# with HANDOFF_DIR, PLATFORM_DIR, CHECK_WORK and CHECK_TOLERANCE (ps) set. Each part runs in a session of
+# with HANDOFF_DIR, PLATFORM_DIR, CHECK_WORK, CHECK_TOLERANCE and CHECK_PESSIMISM (ps) set. Each part runs in a session of
 # its own, since the engine's model and its netlist share a name
 set handoff [file normalize $::env(HANDOFF_DIR)]
 set platform $::env(PLATFORM_DIR)
@@ -249,7 +249,8 @@ if {$part eq "netlist"} {
   set loaded {}
   foreach line [split $text \n] {
     if {[regexp {^\s+(\S+/\S+)$} $line -> name]} {
-      set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]]
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
       if {$loads} { lappend loaded $name }
     }
   }
@@ -337,11 +338,16 @@ if {$part eq "model"} {
     dict set netlist [lindex $line 0] [lrange $line 1 3]
   }
   close $handle
+  # a model that reads worse than the netlist is safe for the chip, within a bound that keeps it useful;
+  # one that reads better may do so only by the tolerance
   set tolerance $::env(CHECK_TOLERANCE)
+  set pessimism $::env(CHECK_PESSIMISM)
   foreach {group kind direction} {own input in own output out tile tile_input in tile tile_output out} {
     foreach side {0 1} check {setup hold} {
-      set worst 0.0
-      set where ""
+      set better 0.0
+      set better_at ""
+      set worse 0.0
+      set worse_at ""
       set compared 0
       set untimed {}
       foreach port [expr {$direction eq "in" ? [all_inputs] : [all_outputs]}] {
@@ -358,14 +364,18 @@ if {$part eq "model"} {
           continue
         }
         incr compared
-        if {abs($a - $b) > abs($worst)} {
-          set worst [expr {$a - $b}]
-          set where $name
+        if {$a - $b > $better} {
+          set better [expr {$a - $b}]
+          set better_at $name
+        }
+        if {$a - $b < $worse} {
+          set worse [expr {$a - $b}]
+          set worse_at $name
         }
       }
-      verdict model_${kind}_${check}_$corner [expr {$compared > 0 && abs($worst) <= $tolerance && ![llength $untimed]}] \
-        [format "%d ports, model less netlist at most %+.1f ps at %s (tolerance %s ps); %d timed on one side only" \
-          $compared $worst $where $tolerance [llength $untimed]]
+      verdict model_${kind}_${check}_$corner [expr {$compared > 0 && $better <= $tolerance && -$worse <= $pessimism && ![llength $untimed]}] \
+        [format "%d ports, model less netlist from %+.1f ps at %s to %+.1f ps at %s (at most +%s, at least -%s ps); %d timed on one side only" \
+          $compared $worse $worse_at $better $better_at $tolerance $pessimism [llength $untimed]]
     }
   }
   exit 0

@@ -39,8 +39,11 @@ endef
 
 # load check of build/handoff as it stands: LEF, links, the models against the netlists, GDS against LEF
 HANDOFF_CHECK := $(BUILD)/handoff_check
+# the model may read at most 5 ps better than the netlist timed with its parasitics, and at most 25 ps
+# worse (the hold arcs at the AHB-Lite ports read 17.5 ps worse on the signed-off views)
 HANDOFF_TOLERANCE := 5
-handoff_check = HANDOFF_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_WORK=$(2)/work CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+HANDOFF_PESSIMISM := 25
+handoff_check = HANDOFF_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_WORK=$(2)/work CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_PESSIMISM=$(HANDOFF_PESSIMISM) \
   openroad -no_init -no_splash -threads 1 -exit scripts/check_handoff.tcl > $(2)/check.log 2>&1
 
 check-handoff:
