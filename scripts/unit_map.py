@@ -16,8 +16,9 @@ FANOUT_LIMIT = 16
 COLOURS = {
     "u_regs": "#e6194b", "u_cdc": "#f58231", "u_power": "#ffe119", "u_rowbuild": "#3cb44b",
     "u_hub": "#42d4f4", "u_wb": "#4363d8", "u_load": "#911eb4", "u_out": "#f032e6",
-    "u_seq": "#a9a9a9", "top": "#ffffff",
+    "u_seq": "#a9a9a9", "top": "#707070",
 }
+FILL = ("FILLER", "DECAP", "TAPCELL")
 
 
 def fail(message):
@@ -149,14 +150,25 @@ def picture(components, unit, lefs, png):
     top = layout.create_cell("units")
     layers = {}
     for name, (master, x, y) in components.items():
-        if master not in sizes:
+        if master not in sizes or master.startswith(FILL):
             continue
         width, height = sizes[master]
         key = unit[name] if unit[name] in COLOURS else ("blocks" if master in ("qr_tile", "fakeram_256x128") else "top")
         if key not in layers:
             layers[key] = layout.layer(len(layers) + 1, 0, key)
         top.shapes(layers[key]).insert(db.DBox(x, y, x + width, y + height))
+    labels = layout.layer(100, 0, "labels")
+    places = collections.defaultdict(list)
+    for name, (master, x, y) in components.items():
+        if unit[name] in COLOURS and unit[name] != "top" and not master.startswith(FILL):
+            places[unit[name]].append((x, y))
+    for name, points in places.items():
+        points.sort()
+        x, y = points[len(points) // 2][0], sorted(point[1] for point in points)[len(points) // 2]
+        top.shapes(labels).insert(db.DText(name, db.DTrans(x, y)))
     view = lay.LayoutView()
+    view.set_config("default-text-size", "8")
+    view.set_config("text-color", "#ffffff")
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
     index = view.show_layout(layout, False)
@@ -170,6 +182,10 @@ def picture(components, unit, lefs, png):
         properties.dither_pattern = 0 if key != "blocks" else 1
         properties.name = key
         view.insert_layer(view.end_layers(), properties)
+    text = lay.LayerPropertiesNode()
+    text.source = f"100/0@{index + 1}"
+    text.name = "labels"
+    view.insert_layer(view.end_layers(), text)
     view.max_hier()
     view.zoom_fit()
     view.save_image(png, 1400, 720)
