@@ -97,6 +97,83 @@ did not reach that stage.
      - clean
      - 65,403 placed
      - 8,914 of cells
+   * - ``closure`` regions, first placement only
+     - pre_top
+     - working tree after eb6eeaf
+     - global route
+     - -173.3
+     - -
+     - -
+     - 7,392 edges by 14,734 tracks
+     - -
+     - -
+     - -
+   * - ``closure`` regions in both placements
+     - pre_top
+     - working tree after e9471cf
+     - global route
+     - -272.3
+     - -7,845.7
+     - +10.9
+     - 5,972 by 7,615
+     - -
+     - -
+     - -
+   * - ``closure`` regions, channel kept free
+     - pre_top
+     - working tree after e9471cf
+     - ECO stage, stopped on 49 slew misses
+     - -148.1 extracted
+     - -734.7
+     - +10.4
+     - 3,584 by 4,346
+     - 0 router
+     - -
+     - -
+   * - ``closure`` no regions, no keep-out
+     - pre_top
+     - working tree after e9471cf
+     - global route
+     - +1.9
+     - 0
+     - -2.7
+     - 307 by 360
+     - -
+     - -
+     - -
+   * - ``closure`` kept layout
+     - pre_top
+     - 7fd5dbb
+     - ECO stage
+     - +34.2 extracted
+     - 0
+     - +14.5
+     - 159 by 159
+     - 0 router
+     - -
+     - -
+   * - ``closure`` final run
+     - qr_tile
+     - 0e6a606
+     - sign-off, PASS
+     - +61.0
+     - 0
+     - +14.8
+     - 0
+     - clean
+     - 28,813 placed
+     - 4,221 of cells
+   * - ``closure`` final run
+     - pre_top
+     - 0e6a606
+     - sign-off, PASS
+     - +42.0
+     - 0
+     - +12.7
+     - 97 edges by 98 tracks (free tracks left)
+     - clean
+     - 49,095 placed
+     - 7,462 of cells
 
 Records
 -------
@@ -106,3 +183,4 @@ Records
    trial_synthesis
    placement
    first_pass
+   closure

@@ -55,7 +55,8 @@ the tiles take M1 to M6 and M7 runs north-south. The nets that cross a
 cut through that channel (x = 226 um) were counted by unit with
 ``scripts/unit_map.py`` on the placed netlist: registers keep their unit's
 name and every other cell takes the unit of most of its neighbours. On
-the kept placement (7fd5dbb) 554 nets cross. The largest groups:
+the placement of the final run (0e6a606) 554 nets cross. The largest
+groups:
 
 .. list-table::
    :header-rows: 1
@@ -63,21 +64,22 @@ the kept placement (7fd5dbb) 554 nets cross. The largest groups:
    * - From, to
      - Nets
      - What they carry
-   * - load writer to the SRAM ports
-     - 145
-     - the 128-bit load stream from the west edge, registered in ``u_load``
    * - hub to hub
-     - 123
-     - the 36-bit element of the row buffer, its select and enables
-   * - hub to write-back
-     - 53
-     - the 128-bit new weights (part of them: the rest cross at x > 226)
-   * - clock crossing to its own registers and the row builder
-     - 62
+     - 159
+     - the 36-bit element of the row buffer with its select and enables,
+       and the new weights on their way to the write-back
+   * - load writer to itself
+     - 143
+     - the 128-bit load stream from the west edge, registered in ``u_load``
+   * - clock crossing to itself and the row builder
+     - 56
      - configuration captured in the core clock (mute, NSB, the diagonal)
    * - power rebalancer to itself
-     - 42
+     - 30
      - the headroom selection and its read-back
+   * - hub to write-back, write-back to itself
+     - 50
+     - the rest of the 128-bit new weights
 
 Unit regions by data flow were tried in three placements. Each put every
 register in a region by its unit (the hub, clock crossing, register port
@@ -183,3 +185,83 @@ run) failed one item::
 The setup repair at placement had taken the port buffer of
 ``ahb_haddr[8]`` out to shorten its path. The port buffers are now
 ``dont_touch`` from the moment they are placed.
+
+Final run
+---------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+0e6a606 (8 layout threads; 59 minutes for both levels from RTL through
+GDS, views, pictures, the hand-off folders, both sign-off runs and the
+own checks), with the bench of the tests merged at 0775ddf::
+
+   SIGNOFF PASS qr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FLAT TIMING PASS SS: setup +35.2 ps, hold +27.5 ps, broadcast +201.3/+189.6 ps, stall +291.2/+66.4 ps, skew 44.1 ps
+   FLAT TIMING PASS FF: setup +237.7 ps, hold +6.0 ps, broadcast +554.8/+86.4 ps, stall +582.0/+24.9 ps, skew 38.9 ps
+   SCAN SHIFT PASS qr_tile: 24 chains, longest 185, 4426 flops shifted, 1574 bits compared
+   SCAN SHIFT PASS pre_top: 240 chains, longest 214, 45173 flops shifted, 21787 bits compared
+   FLOORPLAN CHECK PASS (qr_tile)
+   FLOORPLAN CHECK FAIL: 1 of the checks above failed (pre_top, scan_chains)
+   HANDOFF CHECK FAIL: 8 of 51 checks failed
+
+The record check is not applicable in a run that records. Two of the
+project's own checks failed, both on faults of the checks, not of the
+design, and both were mended after the run (commit after 0e6a606):
+
+* The floorplan check traced chains 198 and 200 of the top through
+  buffers and inverters named ``BUF``, ``HB`` or ``INV`` only; the repair
+  had put a ``CKINVDCx20`` inverter on each. Taking ``CKINV`` cells as
+  inverters too, the check passes on the same database
+  (``FLOORPLAN CHECK PASS``). The scan shift simulation had shifted both
+  chains.
+* The hand-off load check failed on a warning of its own query, on driver
+  pins without a net (``STA-0101 object 'NULL' not found``), and on a
+  two-sided tolerance: the engine's model read up to 17.5 ps worse than
+  the netlist timed with its parasitics on the hold arcs of the AHB-Lite
+  ports (SS) and up to 10.1 ps worse on input setup (``ld_data[36]``),
+  and never more than the 5 ps tolerance better. A model that reads worse
+  is safe for the chip, so the check now allows the model to read at most
+  5 ps better and at most 25 ps worse. The run of the mended check on
+  the same views is in the release record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Final run
+   * - top: placed cells, cell area, utilization
+     - 65,403; 8,914 um2; 51.7%
+     - 49,095; 7,462 um2; 50.7%
+   * - top: power at TT (SRAMs 109.8 mW of it)
+     - 115.6 mW
+     - 116.0 mW
+   * - top: setup at SS, hold at FF (sign-off)
+     - +40.4 ps, +4.1 ps
+     - +42.0 ps, +12.7 ps
+   * - top: clock slew at TT, port skew at SS
+     - 85.1 ps at 8 pins (limit 60), 49.7 ps (limit 50)
+     - 23.3 ps, 19.3 ps
+   * - top: global route, after the repair
+     - 5,616 edges by 8,688 tracks
+     - 97 edges by 98 tracks, all with free tracks
+   * - top: static drop VDD, VSS
+     - 1.15%, 1.56%
+     - 1.29%, 1.61% (limit 2.25%)
+   * - tile: placed cells, setup at SS, hold at FF
+     - 27,854; +27.1 ps; +11.9 ps
+     - 28,813; +61.0 ps; +14.8 ps
+   * - flat timing at SS: setup, skew
+     - -0.4 ps, 109.2 ps
+     - +35.2 ps, 44.1 ps (468 to 500 ps at the top's registers and SRAMs,
+       456 to 477 ps in the tiles)
+   * - flat timing at FF: hold, skew
+     - +0.3 ps, 73.1 ps
+     - +6.0 ps, 38.9 ps
+   * - mutants caught, all and control
+     - tile 83.3%, 90%; top 83.3%, 95%
+     - tile 86.7%, 90%; top 86.7%, 95%
+
+The flat hold of +6.0 ps at FF lies on a top-level path; the top's own
+hold at sign-off is +12.7 ps, against the 5 ps that the constraints
+chapter holds it to.
