@@ -52,8 +52,14 @@ so a run repeats whatever seed the simulator uses. ``+cases=FOLDER`` reads
 the cases from another folder, which is how a changed expected word is
 shown to fail each run. All runs together are meant to stay near 40 s of
 processor time in Verilator, since gate simulation and the mutants repeat
-them. With the scales run they took 42.7 s, and sign-off notes that over
-40 s slows its gate simulation and mutants.
+them. With the scales run they took 42.7 s on a loaded machine, and sign-off
+notes that over 40 s slows its gate simulation and mutants. The figure moves
+by a quarter or more with the machine's load. In the sign-off run of the
+top's design, bench and mutants checks at commit e818368 the eleven runs
+took 35.3 s (``+test=edge`` 0.37 s, ``+test=reproj`` 11.5 s), and the tile's
+three runs 2.3 s. No wait in the runs outside the resets runs is long
+enough to save time, and drawing the idle load words and bus addresses less
+often gave no gain beyond the noise of repeated runs, so nothing was cut.
 
 Checks in every run
 -------------------
@@ -191,6 +197,20 @@ Runs
        each load, every ``HEADROOM`` register is written, read in the very
        next transfer, which must return the new value, and written back.
      - arithmetic chapter, Power totals and scale
+   * - ``+test=small``
+     - ``small`` (NSB 1)
+     - The case is loaded and run, and every word is checked. The run
+       belongs to the tile's bench only.
+     - arithmetic chapter, Reciprocal square root and Rotation
+   * - ``+test=edge``
+     - ``edge`` (NSB 1)
+     - The case is loaded and run, and every word is checked.
+     - arithmetic chapter, Rotation
+
+The top's bench (``design.json``) has every run of the table but
+``+test=small``. The tile's bench (``designs/qr_tile.json``) is the same
+testbench on the whole engine, with ``+test=workload``, ``+test=small`` and
+``+test=edge``.
 
 In the scale cases every port of both polarizations has a headroom below
 its total, so all 32 scales are formed by the reciprocal square root. Over
@@ -202,9 +222,152 @@ changes the port's output words. The generator
 ports, as the generator reports, the scale rounds above 1.0 before its
 limit, so the limit of 32768 is applied.
 
+With the array steering and ``REG_DIAG`` of 0.25 or more, the boundary
+unit's exponent h stays between 2 and 6 (``workload``, ``reproj``).
+``extremes_b1`` and ``extremes_sat`` reach 0 and 1, and ``extremes_b0``, with
+``REG_DIAG`` 0, every exponent from 2 to 17 but 10. In ``small`` the samples of port p are the array steering scaled by
+2^-p and ``REG_DIAG`` is one LSB, so the rotations meet every exponent from
+2 to 17, and the reciprocals 13 of them. The generator
+(``model/make_small_case.py``) fails if a rotation exponent in that range is
+missing.
+
+At exponent 0 the diagonal enters the product ``d * y`` unshifted, so its
+lowest bit can decide the rounding of c. That happens only with an odd
+diagonal just below the Q5.13 limit and an element of 1.7 or more, larger
+than any row element as loaded (at most 1.41), which only the rotations of
+earlier steps can build. In ``edge`` every sample is a full-scale corner,
+port 5 carries each row's base sample, one to three earlier ports carry the
+same sample, negated in a few late rows, and ``REG_DIAG`` lies near 14.
+Column 5's diagonal climbs to just below the limit and then meets such an
+element. The generator (``model/make_edge_case.py``) searches
+``REG_DIAG`` and the negated rows until a model run with that bit cleared
+at steps 5 and 10, the steps of tile 5, gives other output words.
+
 The second run of the stalls runs uses the ``workload`` case's
 ``expect2.hex``, the output of the same configuration and steering table on
 ``weights_after.hex``. A missing or short case file fails the run.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level and runs the level's bench on each (function chapter of the
+sign-off help). The tile's mutants stand in the tile module, so every tile
+of the engine carries the mutant, and the mutated tile has no assertions.
+The draw depends on the RTL text alone, so the numbers below stay while the
+RTL is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+     - Run
+   * - ``qr_tile``
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90%)
+     - ``--only design,bench,mutants`` at e818368 (``+test=small`` and
+       ``+test=edge`` in the bench)
+   * - ``pre_top``
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%)
+     - ``--only design,bench,mutants`` at e818368, 11 runs
+
+Both checks still fail on the pending row of their mutants, which nothing
+fails under any more.
+
+Two survivors of the first full pass are caught by the new cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Caught by
+   * - ``qr_tile`` 5
+     - bit 2 of the boundary unit's exponent stuck at 1 once the top
+       non-zero pair of the sum lies at or below pair 13
+     - ``+test=small``. The exponents 8 to 11 and 16 to 17, which have bit
+       2 clear, normalize the sum 16 times too far, so c, s and the new
+       diagonal go wrong, from word 4 on. The workload run stays at
+       exponents 2 to 6.
+   * - ``pre_top`` 27
+     - bit 0 of the scaled diagonal in tile 5's boundary unit stuck at 0
+     - ``+test=edge``. Tile 5 pivots steps 5 and 10, and the case makes c
+       at step 5 depend on that bit, which changes words 16 to 22 and
+       more.
+
+The other survivors change no output under any legal input, for the
+reasons below. The top's survivors pass all eleven runs of its bench. The
+tile's pass its three runs and also, simulated apart with the same mutated
+tile, the extremes, scales, loads, regs and resets runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, number
+     - Mutant
+     - Reason
+   * - ``qr_tile`` 3
+     - ``increment`` stuck at 1 in ``at_max && increment`` of the rotator's
+       weight rounding
+     - Equivalent. With the quotient at its largest value, adding an
+       increment of 0 gives the same largest value.
+   * - ``qr_tile`` 7, 102 (control)
+     - the reset term lost from the clock gate of factor entry 13, and of
+       own reciprocal 1
+     - Neither register has a reset value, so the mutant only keeps the old
+       value through a reset. The first row of every solve reads zero in
+       place of the stored entries and writes all of them, and the
+       reciprocals are written in the last row before they are sent (array
+       chapter), so the kept value is never read.
+   * - ``qr_tile`` 14
+     - bit 2 of the boundary's row number stuck at 1
+     - It changes only the low tag bits of a rotation beat, the row number
+       mod 16, which reach the other tiles' input registers and are read
+       only by the tile's assertions. No port of the engine shows them.
+   * - ``qr_tile`` 29
+     - ``bc_kind[1]`` stuck at 1 in the enable of rotation register 2
+     - The enable then also takes a broadcast beat of kind 1 (start). Start
+       beats travel only on the row feed, and the broadcast lane carries
+       only the kinds 3 to 7 that tiles send.
+   * - ``qr_tile`` 103 (control)
+     - the write flag stuck at 1 in the enable of accumulator 2
+     - The back-substitution table names accumulator 0 whenever its write
+       flag is clear, so accumulator 2 is never named without it.
+   * - ``pre_top`` 5
+     - bit 17 of weight register 6 of tile 7 inverted
+     - Tiles 4 to 7 write and read weight registers 0 to 2 only, in the
+       table and in the late path of layers 2 and 3, so register 6 of
+       tile 7 is never read.
+   * - ``pre_top`` 13
+     - the first-row condition inverted for the sequencer's open solve
+     - The solve window then opens at START, so the cycles to the first row
+       count as a solve. These are about 70, while every solve takes 3,399
+       cycles or more, and no freeze can come before the first row, since
+       the output FIFO is empty until polarization 0's weights leave.
+       SOLVE_CYCLES, the longest solve, never changes.
+   * - ``pre_top`` 25
+     - the row builder's SRAM select stuck at 1 for S4
+     - Every read of the row builder also reads S4 at the same address.
+       The row builder never writes, and a reader takes an SRAM's data only
+       in the cycle after its own read, so the extra reads reach no
+       output. Sign-off sets such reads aside by rule, but its analysis
+       does not finish on the top.
+   * - ``pre_top`` 31
+     - the lane select of tile 7's back-substitution stuck at 0
+     - The table never sets the lane flag for tiles 4 to 7, whose factor
+       entries and reciprocals come on the broadcast lane.
+   * - ``pre_top`` 101 (control)
+     - the register compare of the weight capture of register 2 in tile 6
+       stuck at 0
+     - Weight captures from the lanes exist in tiles 0 to 3 only.
+
+The table facts come from decoding ``back_entry`` of
+``rtl/tile/qr_schedule_pkg.sv`` for ``ROT_NMUL`` 5. A bench of the tile
+alone could compare ``po_tag`` and would see mutant 14, but the sign-off
+bench of the tile is the engine's.
 
 Four-state check
 ----------------

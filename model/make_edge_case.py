@@ -29,7 +29,8 @@ FULL = 32767
 ATTEMPTS = 2000
 SPAN = 200
 LIMIT = (1 << 17) - 1
-# the least element power at which c can depend on the lowest bit of an odd diagonal
+# the smallest element at which c can depend on the lowest bit of an odd diagonal, from a
+# search over every odd diagonal and every normalized sum at exponent 0
 LEAST_POWER = 13976 ** 2
 
 
