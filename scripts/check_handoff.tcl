@@ -250,7 +250,10 @@ if {$part eq "netlist"} {
   foreach line [split $text \n] {
     if {[regexp {^\s+(\S+/\S+)$} $line -> name]} {
       set net [get_nets -quiet -of_objects [get_pins $name]]
-      set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
+      set loads 0
+      if {[llength $net] && $net ne "NULL"} {
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      }
       if {$loads} { lappend loaded $name }
     }
   }
