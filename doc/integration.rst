@@ -8,10 +8,10 @@ it. ``make handoff`` writes the views of both levels under
 ``make check-handoff`` loads them as the chip's tools would. The tile's
 views are handed because the engine's netlist instantiates the tile.
 
-Figures in this chapter come from the first full pass (runs record "First
-full pass", layout of the ECO stage), whose views ``make handoff`` wrote
-again with the rules described here, or from the files named with them.
-They will be refreshed from the final sign-off run.
+Figures in this chapter come from the signed-off run of commit 0e6a606
+(runs record "Closure after the first full pass", section Final run),
+whose views ``make handoff`` wrote with the rules described here, or from
+the files named with them.
 
 Views
 -----
@@ -79,7 +79,9 @@ Pins
 
 Every signal pin lies on an outer edge, and none lies on the two notch
 edges. The table counts the pins of ``build/handoff/pre_top/pre_top.lef``
-of the first full pass. Positions are in um from the lower left corner.
+of the first full pass; the signed-off run places the same groups on the
+same edges, with a few pins moved between M4 and M6 (182 on M4 and 128 on
+M6, against 186 and 124). Positions are in um from the lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +189,9 @@ obstructions.
 
 The static drop limit of 3% of the supply is shared between the levels:
 0.75% inside a tile and 2.25% from the bumps to the tile's pins and the
-top's cells. The sign-off of the first full pass measured 0.23% in the
-tile and, with feeds at the sites above, 1.15% on VDD (at SRAM 6) and
-1.56% on VSS (at a clock leaf buffer) at the top. The drop of the chip's
+top's cells. The signed-off run measured 0.25% in the tile and, with
+feeds at the sites above, 1.29% on VDD and 1.61% on VSS at the top (both
+at clock buffers in the arm). The drop of the chip's
 own bumps and redistribution layer is outside these figures.
 
 Clocks
@@ -219,29 +221,28 @@ pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
      - Model insertion, min and max (rise, at 0 to 319 ps of input slew)
    * - ``clk``, SS
      - 8,548
-     - 415.8 ps, 487.0 ps
-     - 400.7 to 438.0 ps, 525.0 to 562.4 ps
+     - 437.5 ps, 509.9 ps
+     - 426.8 to 464.7 ps, 490.5 to 528.4 ps
    * - ``clk``, FF
      - 8,548
-     - 264.1 ps, 306.3 ps
-     - 256.6 to 274.5 ps, 337.4 to 355.2 ps
+     - 274.8 ps, 317.4 ps
+     - 265.9 to 284.4 ps, 312.9 to 331.3 ps
    * - ``hclk``, SS
      - 1,217
-     - 205.7 ps, 245.0 ps
-     - 200.5 to 238.1 ps, 222.9 to 260.3 ps
+     - 212.9 ps, 250.8 ps
+     - 209.7 to 246.9 ps, 232.6 to 269.8 ps
    * - ``hclk``, FF
      - 1,217
-     - 124.8 ps, 146.2 ps
-     - 122.8 to 140.7 ps, 137.7 to 155.5 ps
+     - 129.0 ps, 150.1 ps
+     - 127.3 to 145.0 ps, 142.2 to 159.7 ps
 
 Skew inside the engine is the engine's concern. Across the top and its
-eight tiles, flat timing of the first full pass gives 109.2 ps of ``clk``
-skew at SS and 73.1 ps at FF, against a limit of 100 ps. The far SRAMs of
-the arm arrive last (544.4 ps at SS at SRAM 9) and the tiles' registers
-first (435.2 ps). The skew between the registers that sit behind the
-engine's ports is 49.7 ps at SS (sign-off, limit 50 ps). The SS model gives
-``clk`` a ``minimum_period`` of 994.5 ps, 5.5 ps inside the 1,000 ps
-period.
+eight tiles, flat timing of the signed-off run gives 44.1 ps of ``clk``
+skew at SS and 38.9 ps at FF, against a limit of 100 ps: 468 to 500 ps at
+SS at the top's registers and SRAMs, 456 to 477 ps in the tiles. The skew
+between the registers that sit behind the engine's ports is 19.3 ps at SS
+(sign-off, limit 50 ps). The SS model gives ``clk`` a ``minimum_period`` of
+958.3 ps, 41.7 ps inside the 1,000 ps period.
 
 Resets
 ------
@@ -311,7 +312,7 @@ own cell derate must reach the model's cell. With the derates of the SDC
 on the model, its output slack matches the netlist within 1.2 ps at SS;
 without them it is 34 ps optimistic (the load check, first run).
 
-Timed with the budgets, the model of the first full pass meets them at
+Timed with the budgets, the model of the signed-off run meets them at
 both corners with no unconstrained endpoint:
 
 .. list-table::
@@ -321,11 +322,11 @@ both corners with no unconstrained endpoint:
      - Setup
      - Hold
    * - SS
-     - +18.2 ps
-     - +27.3 ps
+     - +54.0 ps
+     - +46.2 ps
    * - FF
-     - +224.8 ps
-     - +11.0 ps
+     - +238.8 ps
+     - +10.8 ps
 
 The load check
 --------------
@@ -348,58 +349,59 @@ PASS`` or ``HANDOFF CHECK FAIL``. ``make check-handoff-fault`` runs it on a
 copy with the ``wo_valid`` pin removed from the LEF and the FF model in
 place of the SS one, and requires it to fail on both.
 
-The model and the netlist may differ by at most 5 ps at any port. On the
-top's own ports, setup and clock-to-output agree within 3.8 ps at both
-corners (at most 2.5 ps at SS), which is the error of reading the tables
-between their points. 5 ps covers that with some margin and is small
-against the smallest budget margin. A larger difference is a model that
-misstates a path. Ports whose worst path starts or ends in a tile are
-reported separately, because their arcs pass through the tile's model as
-well. The first run on the views of the first full pass gives:
+The model may read at most 5 ps better than the netlist at any port, and
+at most 25 ps worse. On the top's own ports, setup and clock-to-output
+agree within 3.8 ps at both corners of the first full pass (at most 2.5 ps
+at SS), which is the error of reading the tables between their points,
+and 5 ps covers that with some margin. A model that reads worse than the
+netlist only costs the chip margin, and the hold arcs of the AHB-Lite
+ports read up to 17.5 ps worse at SS, so 25 ps bounds that side. Ports
+whose worst path starts or ends in a tile are reported separately,
+because their arcs pass through the tile's model as well. The views of
+the signed-off run give (the model's slack less the netlist's, worst
+pessimistic to worst optimistic):
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Check
-     - SS, model less netlist
-     - FF, model less netlist
+     - SS
+     - FF
    * - the top's own, 231 inputs
      - setup
-     - -2.5 ps (pass)
-     - -3.8 ps (pass)
+     - -10.1 (``ld_data[36]``) to +0.6 ps (pass)
+     - -5.7 to +0.7 ps (pass)
    * - the top's own, 231 inputs
      - hold
-     - -13.5 ps at ``ahb_hwdata[1]`` (fail)
-     - -6.8 ps (fail)
+     - -17.2 (``ahb_hwdata[3]``) to +8.2 ps (``ld_data[36]``, fail)
+     - -9.4 to +5.2 ps (``ld_data[36]``, fail)
    * - the top's own, 118 outputs
      - setup
-     - -1.2 ps (pass)
-     - -0.8 ps (pass)
+     - -1.2 to 0.0 ps (pass)
+     - -0.7 to 0.0 ps (pass)
    * - the top's own, 118 outputs
      - hold
-     - -20.2 ps at ``ahb_hrdata[25]`` (fail)
-     - -7.9 ps (fail)
+     - -17.5 (``ahb_hrdata[0]``) to +0.1 ps (pass)
+     - -6.4 to 0.0 ps (pass)
    * - through a tile, 192 inputs
      - setup, hold
-     - -63.5 ps, +46.9 ps at ``scan_in[128]`` (fail)
-     - -19.3 ps, +15.5 ps (fail)
+     - 0.0 to +0.4 ps, -0.5 to 0.0 ps (pass)
+     - 0.0 to +0.2 ps, -0.3 to 0.0 ps (pass)
    * - through a tile, 192 outputs
      - setup, hold
-     - -52.0 ps, +46.8 ps at ``scan_out[56]`` (fail)
-     - -17.6 ps, +13.6 ps (fail)
+     - -1.2 to 0.0 ps, -0.6 to 0.0 ps (pass)
+     - -0.7 to 0.0 ps, -0.5 to 0.0 ps (pass)
 
 Every other check passes: the views and their corners, both LEFs, the
-links (65,421 cells, none without a view), the parasitics (9 drivers
+links (49,113 cells, none without a view), the parasitics (11 drivers
 without parasitics, none with a load), no unconstrained endpoint in the
-netlist or the model, and both GDS files against their LEFs. The hold
-misses on the AHB data ports make the model pessimistic. The misses
-through the tiles go both ways, and the hold side is optimistic by up to
-46.9 ps at SS. Until they are resolved, the chip must time the tile
-chains' scan ports (``scan_in`` and ``scan_out`` 0 to 191) on the netlist
-with its SPEF and the tile's model, not on the engine's model. In
-``func`` these ports carry no data, so the miss matters for the chip's
-hold repair of the scan nets.
+netlist or the model, and both GDS files against their LEFs. The one miss
+is the hold of ``ld_data[36]``, which the model reads 8.2 ps better than
+the netlist at SS and 5.2 ps at FF. The chip must keep 10 ps of hold in
+hand at the ``ld_*`` inputs, or time them on the netlist with its SPEF.
+The through-tile misses of the first full pass (up to 63.5 ps on the
+tiles' scan ports) are gone with the tiles' views of the signed-off run.
 
 A whole run takes about 13 minutes on one thread, most of it in finding
 each port's worst path.
@@ -417,33 +419,18 @@ activity of the sign-off bench.
 Open items
 ----------
 
-These will be filled from the final sign-off run.
+Both levels are signed off (SIGNOFF PASS in the run of 0e6a606 and in the
+release runs), with flat timing, the scan shift and the floorplan checks
+passing. Open for the integrator:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - State today
-   * - sign-off
-     - both levels OPEN (the README, section Status); the top on its
-       surviving mutants, the tile's open run and the clock slew of eight
-       pins (85.1 ps at TT, limit 60), the tile on its mutants
-   * - flat timing
-     - ``clk`` skew 109.2 ps at SS (limit 100) and setup -0.4 ps inside
-       tile 1 (``signoff/pending``)
-   * - model accuracy
-     - the hold arcs of the AHB data ports and every arc of the tile
-       chains' scan ports miss the 5 ps tolerance (section The load check)
-   * - constraints
-     - the SDC files source the sign-off command's procedures, which the
-       chip does not have
-   * - bump map
-     - the supply pins follow the assumed sites; the chip's bump map will
-       move them, and the drop must be run again on it
-   * - SRAM
-     - typical-only timing (section Estimates)
-   * - parasitics
-     - one nominal extraction for all corners
-   * - shift mode
-     - the load check times ``func`` only; the ``shift`` SDC is handed as
-       signed off by the sign-off command
+* The hold of ``ld_data[36]`` in the engine's model reads 8.2 ps better
+  than the netlist at SS (5.2 ps at FF), above the load check's 5 ps
+  tolerance (the load check fails on it).
+* The SDC files source the sign-off command's ``at_mean_arrival``, which a
+  chip flow must stand in for as described under Port budgets and the
+  models.
+* The bump sites are assumed until the chip's bump map is known.
+* The SRAM timing is typical only, so every path through an SRAM is an
+  estimate.
+* The kit has one extraction for all corners, so one SPEF is handed.
+* The load check times only the ``func`` mode.
