@@ -174,6 +174,28 @@ did not reach that stage.
      - clean
      - 49,095 placed
      - 7,462 of cells
+   * - ``release``
+     - qr_tile
+     - 0e6a606 layout, release bars
+     - sign-off --release, PASS
+     - +61.0
+     - 0
+     - +14.8
+     - 0
+     - clean
+     - 28,813 placed
+     - 4,221 of cells
+   * - ``release``
+     - pre_top
+     - 0e6a606 layout, release bars
+     - sign-off --release, PASS
+     - +42.0
+     - 0
+     - +12.7
+     - 97 by 98 (free tracks left)
+     - clean
+     - 49,095 placed
+     - 7,462 of cells
 
 Records
 -------
@@ -184,3 +206,4 @@ Records
    placement
    first_pass
    closure
+   release
