@@ -265,3 +265,23 @@ design, and both were mended after the run (commit after 0e6a606):
 The flat hold of +6.0 ps at FF lies on a top-level path; the top's own
 hold at sign-off is +12.7 ps, against the 5 ps that the constraints
 chapter holds it to.
+
+Repeat from a clean clone
+-------------------------
+
+``make signoff`` (no flags) from a clean clone of 60db6bd, with the mended
+checks and the merged documents, 56 minutes::
+
+   SIGNOFF PASS qr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FLAT TIMING PASS SS: setup +35.2 ps, hold +27.5 ps, broadcast +201.3/+189.6 ps, stall +291.2/+66.4 ps, skew 44.1 ps
+   FLAT TIMING PASS FF: setup +237.7 ps, hold +6.0 ps, broadcast +554.8/+86.4 ps, stall +582.0/+24.9 ps, skew 38.9 ps
+   SCAN SHIFT PASS qr_tile: 24 chains, longest 185, 4426 flops shifted, 1574 bits compared
+   SCAN SHIFT PASS pre_top: 240 chains, longest 214, 45173 flops shifted, 21787 bits compared
+   FLOORPLAN CHECK PASS (both levels)
+   HANDOFF CHECK FAIL: 2 of 51 checks failed (input hold of ld_data[36], SS and FF)
+   HANDOFF CHECK FAIL: 17 of 51 checks failed (the fault inputs, as required)
+
+The record check passed on both levels, so the layouts and figures equal
+those of the run of 0e6a606, and ``runs/signoff.csv`` stands as recorded
+there. The target exits non-zero on the hand-off load check's one miss.
