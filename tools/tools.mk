@@ -4,6 +4,9 @@ SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 EQUIV_TOOL := eqcheck
 SIM_TOOL := poppy
+# the hand-off load check times the views with the layout tool; OpenROAD's timer passes no clock edge
+# through a clock gate whose test enable is held at 1, so it left every gated register untimed in shift
+HANDOFF_TIMER := $(LAYOUT_TOOL) -no_init -no_splash -threads 1 -exit
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1; $(EQUIV_TOOL) --version 2>&1 | head -1)
 
 # every tool must answer, or the checks fail before they start
@@ -36,6 +39,9 @@ LAYOUT_ALLOW_8_eco := STA-1122 STA-1556 DRT-9890 ANT-9700
 LAYOUT_ALLOW_views_SS := LPN-0006
 LAYOUT_ALLOW_views_TT := LPN-0006
 LAYOUT_ALLOW_views_FF := STA-1122 LPN-0006
+LAYOUT_ALLOW_views_shift_SS := LPN-0006
+LAYOUT_ALLOW_views_shift_TT := LPN-0006
+LAYOUT_ALLOW_views_shift_FF := STA-1122 LPN-0006
 # the tiles' timing views cannot see that the top ties tile_id
 LAYOUT_ALLOW_pre_top := STA-3793
 layout_allow = $(subst $(space),$(comma),$(strip $(LAYOUT_ALLOW_$(1)) $(LAYOUT_ALLOW_$(2))))
