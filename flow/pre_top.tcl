@@ -1,8 +1,10 @@
 set tile_views $::env(TILE_VIEWS)
 set sram_lib $platform/lib/NLDM/fakeram_256x128.lib
+# the top's own shift views take the tile's
+set tile_lib [expr {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift" ? "qr_tile_shift" : "qr_tile"}]
 set macro_views [list \
   [dict create lef $platform/lef/fakeram_256x128.lef lib_SS $sram_lib lib_TT $sram_lib lib_FF $stage_dir/views/fakeram_256x128_FF.lib] \
-  [dict create lef $tile_views/qr_tile.lef lib_SS $tile_views/qr_tile_SS.lib lib_TT $tile_views/qr_tile_TT.lib lib_FF $tile_views/qr_tile_FF.lib]]
+  [dict create lef $tile_views/qr_tile.lef lib_SS $tile_views/${tile_lib}_SS.lib lib_TT $tile_views/${tile_lib}_TT.lib lib_FF $tile_views/${tile_lib}_FF.lib]]
 
 # floorplan: a 2:1 box less its north-east quarter, with H = 3A + 2 channels + 2 margins;
 # channels and margins are whole rows and whole sites (0.27 um and 0.054 um); the corners then go onto
