@@ -1,14 +1,16 @@
-# loads the hand-off views as a chip integrator would, from HANDOFF_DIR and the kit alone; run by openroad
-# with HANDOFF_DIR, PLATFORM_DIR, CHECK_WORK, CHECK_TOLERANCE and CHECK_PESSIMISM (ps) set. Each part runs in a session of
-# its own, since the engine's model and its netlist share a name
+# loads the hand-off views as a chip integrator would, from HANDOFF_DIR and the kit alone; run by the timer
+# that CHECK_TIMER names, with HANDOFF_DIR, PLATFORM_DIR, CHECK_WORK, CHECK_TOLERANCE and CHECK_PESSIMISM (ps) set. Each part runs in a session of
+# its own, since the engine's model and its netlist share a name; both modes are timed at SS and FF
 set handoff [file normalize $::env(HANDOFF_DIR)]
 set platform $::env(PLATFORM_DIR)
 set work [file normalize $::env(CHECK_WORK)]
 set design pre_top
 set tile qr_tile
 set corners {SS FF}
+set modes {func shift}
 set part [expr {[info exists ::env(CHECK_PART)] ? $::env(CHECK_PART) : ""}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : ""}]
 
 proc verdict {name ok detail} {
   puts [format "%s  %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
@@ -32,8 +34,13 @@ proc read_lefs {} {
   read_lef $::handoff/$::design/$::design.lef
 }
 
+# a level's Liberty view of a mode and corner
+proc view_file {level mode corner} {
+  return $::handoff/$level/[expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}].lib
+}
+
 # the SRAM has one typical view, which stands for every corner
-proc read_libraries {corner views} {
+proc read_libraries {corner mode views} {
   set libdir $::platform/lib/NLDM
   foreach vt {LVT RVT SLVT} {
     foreach group {INVBUF_%s_%s_nldm_220122.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
@@ -42,67 +49,13 @@ proc read_libraries {corner views} {
   }
   read_liberty $libdir/fakeram_256x128.lib
   foreach view $views {
-    read_liberty $::handoff/$view/${view}_$corner.lib
+    read_liberty [view_file $view $mode $corner]
   }
 }
 
 proc is_block {inst} {
   set master [[ord::get_db] findMaster [get_property $inst ref_name]]
   expr {$master ne "NULL" && [$master isBlock]}
-}
-
-# {early late}: the mean clock arrival at the registers of a clock, blocks left out
-proc mean_arrival {clock} {
-  set early 0.0
-  set late 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[is_block [get_cells -of_objects $pin]]} continue
-    set early [expr {$early + [get_property $pin arrival_min_rise]}]
-    set late [expr {$late + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  if {!$count} { error "no register takes $clock" }
-  list [expr {$early / $count}] [expr {$late / $count}] $count
-}
-
-# The SDC's budgets count from the mean clock arrival at the engine's registers, for which it calls the
-# sign-off command's at_mean_arrival. Here that arrival is a virtual clock of the same period whose source
-# latency is the mean, taken from the netlist, so the model and the netlist read the budgets alike
-set uncertainty {}
-rename set_clock_uncertainty handoff_set_clock_uncertainty
-proc set_clock_uncertainty {args} {
-  lappend ::uncertainty $args
-  handoff_set_clock_uncertainty {*}$args
-}
-proc at_mean_arrival {clock} {
-  set virtual ${clock}_mean
-  if {![llength [get_clocks -quiet $virtual]]} {
-    if {![dict exists $::arrival $clock]} {
-      set_propagated_clock [get_clocks $clock]
-      dict set ::arrival $clock [lrange [mean_arrival $clock] 0 1]
-    }
-    lassign [dict get $::arrival $clock] early late
-    create_clock -name $virtual -period [get_property [get_clocks $clock] period]
-    set_clock_latency -source -early $early [get_clocks $virtual]
-    set_clock_latency -source -late $late [get_clocks $virtual]
-    foreach setting $::uncertainty {
-      if {[get_name [lindex $setting end]] eq $clock} {
-        handoff_set_clock_uncertainty {*}[lrange $setting 0 end-1] [get_clocks $virtual]
-      }
-    }
-  }
-  list -clock $virtual
-}
-
-proc read_budgets {sdc} {
-  set text [read [set handle [open $sdc]]]
-  close $handle
-  set budgets $::work/[file tail $sdc]
-  set handle [open $budgets w]
-  puts $handle [regsub -line {^source .*sdc\.tcl\s*$} $text "# at_mean_arrival is the load check's"]
-  close $handle
-  read_sdc $budgets
 }
 
 proc clock_ports {} {
@@ -224,7 +177,7 @@ if {$part eq "lef"} {
 # the netlist linked on the kit's cells and the tile's and SRAM's views, timed with its parasitics
 if {$part eq "netlist"} {
   read_lefs
-  read_libraries $corner [list $tile]
+  read_libraries $corner $mode [list $tile]
   read_verilog $handoff/$design/$design.v
   link_design $design
   set leaves 0
@@ -236,12 +189,12 @@ if {$part eq "netlist"} {
       lappend unresolved [get_full_name $inst]
     }
   }
-  verdict link_$corner [expr {$leaves > 0 && ![llength $unresolved]}] \
+  verdict link_${mode}_$corner [expr {$leaves > 0 && ![llength $unresolved]}] \
     "$leaves cells, [llength $unresolved] without a view ([lrange $unresolved 0 4])"
 
   set spef [glob -nocomplain $handoff/$design/$design*.spef]
   if {[llength $spef] != 1} {
-    verdict parasitics_$corner 0 "found [llength $spef] SPEF files"
+    verdict parasitics_${mode}_$corner 0 "found [llength $spef] SPEF files"
     exit 1
   }
   read_spef [lindex $spef 0]
@@ -259,19 +212,11 @@ if {$part eq "netlist"} {
   }
   regexp {Found (\d+) unannotated} $text -> none
   regexp {Found (\d+) partially} $text -> partial
-  verdict parasitics_$corner [expr {![llength $loaded] && $partial == 0}] \
+  verdict parasitics_${mode}_$corner [expr {![llength $loaded] && $partial == 0}] \
     "[file tail [lindex $spef 0]]: $none drivers without parasitics, [llength $loaded] of them with loads, $partial partly annotated"
 
-  set arrival {}
-  read_budgets $handoff/$design/${design}_func.sdc
+  read_sdc $handoff/$design/${design}_${mode}_$corner.sdc
   propagate
-  set handle [open $work/arrival_$corner.txt w]
-  dict for {clock times} $arrival {
-    lassign [mean_arrival $clock] early late count
-    puts $handle "$clock $early $late $count"
-    puts [format "arrival %s %s: %.1f ps early, %.1f ps late, mean of %d registers" $corner $clock $early $late $count]
-  }
-  close $handle
   # ports whose worst paths start or end in a tile are told apart, since their arcs come through the tile's model
   set slacks [port_slacks]
   dict for {port values} $slacks {
@@ -286,17 +231,19 @@ if {$part eq "netlist"} {
     }
     dict set slacks $port [concat $values $kind]
   }
-  write_slacks $work/netlist_$corner.txt $slacks
+  write_slacks $work/netlist_${mode}_$corner.txt $slacks
   set missing [unconstrained]
-  verdict netlist_constrained_$corner [expr {![llength $missing]}] "[llength $missing] unconstrained endpoints ([lrange $missing 0 4])"
-  puts [format "netlist %s: setup %.1f ps, hold %.1f ps" $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  verdict netlist_constrained_${mode}_$corner [expr {![llength $missing]}] "[llength $missing] unconstrained endpoints ([lrange $missing 0 4])"
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  verdict netlist_budgets_${mode}_$corner [expr {$setup >= 0 && $hold >= 0}] [format "setup %.1f ps, hold %.1f ps" $setup $hold]
   exit 0
 }
 
 # the engine's Liberty model in a wrapper of the same ports, with the same budgets
 if {$part eq "model"} {
   read_lefs
-  read_libraries $corner [list $design]
+  read_libraries $corner $mode [list $design]
   set text [read [set handle [open $handoff/$design/$design.v]]]
   close $handle
   if {![regexp "module $design \\(" $text]} { error "no module $design in the netlist" }
@@ -316,26 +263,19 @@ if {$part eq "model"} {
   read_verilog $work/${design}_model.v
   link_design ${design}_model
 
-  set arrival {}
-  set handle [open $work/arrival_$corner.txt]
-  foreach line [split [string trim [read $handle]] \n] {
-    lassign $line clock early late
-    dict set arrival $clock [list $early $late]
-  }
-  close $handle
-  read_budgets $handoff/$design/${design}_func.sdc
+  read_sdc $handoff/$design/${design}_${mode}_$corner.sdc
   propagate
 
   set missing [unconstrained]
-  verdict model_constrained_$corner [expr {![llength $missing]}] "[llength $missing] unconstrained endpoints ([lrange $missing 0 4])"
+  verdict model_constrained_${mode}_$corner [expr {![llength $missing]}] "[llength $missing] unconstrained endpoints ([lrange $missing 0 4])"
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  verdict model_budgets_$corner [expr {$setup >= 0 && $hold >= 0}] [format "setup %.1f ps, hold %.1f ps" $setup $hold]
+  verdict model_budgets_${mode}_$corner [expr {$setup >= 0 && $hold >= 0}] [format "setup %.1f ps, hold %.1f ps" $setup $hold]
 
   # port by port against the netlist: inputs' setup and hold, outputs' clock-to-output
   set model [port_slacks]
-  write_slacks $work/model_$corner.txt $model
-  set handle [open $work/netlist_$corner.txt]
+  write_slacks $work/model_${mode}_$corner.txt $model
+  set handle [open $work/netlist_${mode}_$corner.txt]
   set netlist {}
   foreach line [split [string trim [read $handle]] \n] {
     dict set netlist [lindex $line 0] [lrange $line 1 3]
@@ -376,7 +316,7 @@ if {$part eq "model"} {
           set worse_at $name
         }
       }
-      verdict model_${kind}_${check}_$corner [expr {$compared > 0 && $better <= $tolerance && -$worse <= $pessimism && ![llength $untimed]}] \
+      verdict model_${mode}_${kind}_${check}_$corner [expr {$compared > 0 && $better <= $tolerance && -$worse <= $pessimism && ![llength $untimed]}] \
         [format "%d ports, model less netlist from %+.1f ps at %s to %+.1f ps at %s (at most +%s, at least -%s ps); %d timed on one side only" \
           $compared $worse $worse_at $better $better_at $tolerance $pessimism [llength $untimed]]
     }
@@ -397,52 +337,75 @@ proc record {line} {
 # files, and the corner that each Liberty view says it is for
 set files {}
 foreach level [list $design $tile] {
-  foreach suffix {.gds .lef .v _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib} {
+  foreach suffix {.gds .lef .v} {
     lappend files $handoff/$level/$level$suffix
+  }
+  foreach mode $modes {
+    foreach view_corner {SS TT FF} {
+      lappend files [view_file $level $mode $view_corner] $handoff/$level/${level}_${mode}_$view_corner.sdc
+    }
   }
 }
 set absent [lmap file $files { if {[file exists $file]} continue; set file }]
 set spefs [glob -nocomplain $handoff/$design/*.spef $handoff/$tile/*.spef]
-record [format "%s  handoff_files: %d of %d views, %d SPEF" [expr {![llength $absent] && [llength $spefs] >= 2 ? "PASS" : "FAIL"}] \
-  [expr {[llength $files] - [llength $absent]}] [llength $files] [llength $spefs]]
+record [format "%s  handoff_files: %d of %d views, %d SPEF%s" [expr {![llength $absent] && [llength $spefs] >= 2 ? "PASS" : "FAIL"}] \
+  [expr {[llength $files] - [llength $absent]}] [llength $files] [llength $spefs] \
+  [expr {[llength $absent] ? " (missing [lmap file [lrange $absent 0 2] { file tail $file }])" : ""}]]
 foreach level [list $design $tile] {
-  foreach view_corner {SS TT FF} {
-    set file $handoff/$level/${level}_$view_corner.lib
-    set kit [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${view_corner}_nldm_*.lib]
-    if {![file exists $file] || [llength $kit] != 1} {
-      record "FAIL  liberty_${level}_$view_corner: [file tail $file] or the kit's $view_corner library is missing"
-      continue
+  foreach mode $modes {
+    foreach view_corner {SS TT FF} {
+      set file [view_file $level $mode $view_corner]
+      set name [file rootname [file tail $file]]
+      set kit [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${view_corner}_nldm_*.lib]
+      if {![file exists $file] || [llength $kit] != 1} {
+        record "FAIL  liberty_$name: [file tail $file] or the kit's $view_corner library is missing"
+        continue
+      }
+      set header {}
+      foreach path [list $file [lindex $kit 0]] {
+        set handle [open $path]
+        set text [read $handle 20000]
+        close $handle
+        set library ""
+        set voltage ""
+        set temperature ""
+        regexp {library\s*\(\s*"?(\w+)"?\s*\)} $text -> library
+        regexp {nom_voltage\s*:\s*([\d.]+)} $text -> voltage
+        regexp {nom_temperature\s*:\s*(-?[\d.]+)} $text -> temperature
+        lappend header $library $voltage $temperature
+      }
+      lassign $header library voltage temperature - kit_voltage kit_temperature
+      set ok [expr {$library eq $name && $voltage ne "" && $voltage == $kit_voltage && $temperature == $kit_temperature}]
+      record [format "%s  liberty_%s: library %s at %s V, %s C; the kit's %s cells at %s V, %s C" [expr {$ok ? "PASS" : "FAIL"}] \
+        $name $library $voltage $temperature $view_corner $kit_voltage $kit_temperature]
     }
-    set header {}
-    foreach path [list $file [lindex $kit 0]] {
-      set handle [open $path]
-      set text [read $handle 20000]
-      close $handle
-      set library ""
-      set voltage ""
-      set temperature ""
-      regexp {library\s*\(\s*"?(\w+)"?\s*\)} $text -> library
-      regexp {nom_voltage\s*:\s*([\d.]+)} $text -> voltage
-      regexp {nom_temperature\s*:\s*(-?[\d.]+)} $text -> temperature
-      lappend header $library $voltage $temperature
-    }
-    lassign $header library voltage temperature - kit_voltage kit_temperature
-    set ok [expr {$library eq "${level}_$view_corner" && $voltage ne "" && $voltage == $kit_voltage && $temperature == $kit_temperature}]
-    record [format "%s  liberty_%s_%s: library %s at %s V, %s C; the kit's %s cells at %s V, %s C" [expr {$ok ? "PASS" : "FAIL"}] \
-      $level $view_corner $library $voltage $temperature $view_corner $kit_voltage $kit_temperature]
   }
 }
 
-# warnings that the kit's own libraries give on every read
-set known {STA-1212}
-proc run_part {name command} {
+# warnings that the kit's own libraries give on every read, and the tile's tied identity, which its view
+# cannot see
+set known {STA-1212 STA-3793}
+
+# the parts run side by side, each in a process of its own, which leaves its exit status beside its log
+proc start_part {name command} {
   set log $::work/$name.log
-  set status [catch {exec {*}$command > $log 2>@1} message]
+  file delete $log $log.status
+  exec sh -c {log=$1; shift; "$@" > "$log" 2>&1; echo $? > "$log.status"} sh $log {*}$command &
+}
+
+# a part's verdicts, and one of its own on how the session ended and what it warned of
+proc finish_part {name} {
+  set log $::work/$name.log
+  while {![file exists $log.status]} { after 1000 }
+  after 200
+  set handle [open $log.status]
+  set status [string trim [read $handle]]
+  close $handle
   set handle [open $log]
   set text [read $handle]
   close $handle
   foreach line [split $text \n] {
-    if {[regexp {^(PASS|FAIL)  } $line]} { record $line } elseif {[regexp {^(arrival|netlist) } $line]} { puts $line }
+    if {[regexp {^(PASS|FAIL)  } $line]} { record $line }
   }
   set unknown {}
   foreach {line id} [regexp -all -inline -line {^\[(?:WARNING|ERROR) (\S+)\].*$} $text] {
@@ -450,27 +413,40 @@ proc run_part {name command} {
   }
   foreach line [regexp -all -inline -line {^(?:Error|Warning):.*$} $text] { lappend unknown $line }
   set unknown [lsort -unique $unknown]
+  set stopped [expr {$status ne "0"}]
   record [format "%s  session_%s: %s, %d warnings or errors beyond the kit's own%s" \
-    [expr {(!$status && ![llength $unknown]) ? "PASS" : "FAIL"}] $name [expr {$status ? "stopped: [lindex [split $message \n] end]" : "ran through"}] \
+    [expr {(!$stopped && ![llength $unknown]) ? "PASS" : "FAIL"}] $name \
+    [expr {$stopped ? "stopped with status $status: [lindex [split [string trim $text] \n] end]" : "ran through"}] \
     [llength $unknown] [expr {[llength $unknown] ? " ([lindex $unknown 0])" : ""}]]
 }
 
-set openroad [list openroad -no_init -no_splash -threads 1 -exit [file normalize [info script]]]
+# the LEF and the netlists first, then the models against the netlists and the GDS against the LEF
+set timer [list {*}$::env(CHECK_TIMER) [file normalize [info script]]]
+set timed {}
+foreach mode $modes {
+  foreach corner $corners { lappend timed ${mode}_$corner [list $mode $corner] }
+}
 set env(CHECK_PART) lef
-run_part lef $openroad
-foreach corner $corners {
-  set env(CHECK_CORNER) $corner
-  set env(CHECK_PART) netlist
-  run_part netlist_$corner $openroad
-  set env(CHECK_PART) model
-  run_part model_$corner $openroad
+start_part lef $timer
+set env(CHECK_PART) netlist
+dict for {name setting} $timed {
+  lassign $setting env(CHECK_MODE) env(CHECK_CORNER)
+  start_part netlist_$name $timer
+}
+finish_part lef
+dict for {name setting} $timed { finish_part netlist_$name }
+
+set env(CHECK_PART) model
+dict for {name setting} $timed {
+  lassign $setting env(CHECK_MODE) env(CHECK_CORNER)
+  start_part model_$name $timer
 }
 unset env(CHECK_PART)
-
-# the GDS against the LEF
 set script [file join [file dirname [file normalize [info script]]] check_handoff_gds.py]
-run_part gds [list klayout -b -r $script -rd handoff=$handoff -rd shapes=$work/lef_shapes.txt \
+start_part gds [list klayout -b -r $script -rd handoff=$handoff -rd shapes=$work/lef_shapes.txt \
   -rd lyt=$platform/KLayout/asap7.lyt -rd "levels=$design $tile"]
+dict for {name setting} $timed { finish_part model_$name }
+finish_part gds
 
 if {$failures} {
   puts "HANDOFF CHECK FAIL: $failures of $checks checks failed"

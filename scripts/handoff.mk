@@ -1,4 +1,4 @@
-# hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes
+# hand-off views of each level: GDS, LEF, netlist, SPEF, and for each mode Liberty and SDC at SS, TT and FF
 
 .PHONY: check-handoff check-handoff-fault
 
@@ -8,7 +8,11 @@ KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # the kit's technology LEF leaves its OVERLAP layer commented out, so a copy with it goes along with a
 # level whose outline is not a rectangle
-handoff-%: $$(BUILD)/$$*/8_eco.gds $$(BUILD)/$$*/8_eco.def $$(BUILD)/$$*/views/$$*_SS.lib scripts/handoff_lef.py $$(HANDOFF_BUMPS_$$*)
+# the handed SDC stands alone: its port budgets hold the mean clock arrival of each corner
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+handoff-%: $$(BUILD)/$$*/8_eco.gds $$(BUILD)/$$*/8_eco.def $$(BUILD)/$$*/views/$$*_SS.lib scripts/handoff_lef.py scripts/handoff_sdc.py \
+  $$(foreach mode,$$(VIEW_MODES),constraints/$$*_$$(mode).sdc) $$(HANDOFF_BUMPS_$$*)
 	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
 	cp $(BUILD)/$*/8_eco.gds $(HANDOFF)/$*/$*.gds
 	python3 scripts/handoff_lef.py $(BUILD)/$*/views/$*.lef $(BUILD)/$*/8_eco.def $(HANDOFF)/$*/$*.lef \
@@ -16,10 +20,11 @@ handoff-%: $$(BUILD)/$$*/8_eco.gds $$(BUILD)/$$*/8_eco.def $$(BUILD)/$$*/views/$
 	if grep -q "LAYER OVERLAP" $(HANDOFF)/$*/$*.lef; then \
 	  sed '/^#LAYER OVERLAP/,/^#END OVERLAP/s/^#//' $(KIT_TECH_LEF) > $(HANDOFF)/$*/$(basename $(notdir $(KIT_TECH_LEF)))_overlap.lef; \
 	  grep -q "^  TYPE OVERLAP ;" $(HANDOFF)/$*/$(basename $(notdir $(KIT_TECH_LEF)))_overlap.lef; fi
-	cp $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*_TT.lib $(BUILD)/$*/views/$*_FF.lib $(HANDOFF)/$*/
+	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$*/views/$*_$(corner).lib $(BUILD)/$*/views/$*_shift_$(corner).lib) $(HANDOFF)/$*/
 	cp $(BUILD)/$*/8_eco.v $(HANDOFF)/$*/$*.v
 	$(call handoff_spef,$*)
-	cp constraints/$*_func.sdc constraints/$*_shift.sdc $(HANDOFF)/$*/
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),python3 scripts/handoff_sdc.py constraints/$*_$(mode).sdc \
+	  $(BUILD)/$*/views/$*_$(mode)_$(corner).arrival $(corner) $(HANDOFF)/$*/$*_$(mode)_$(corner).sdc && )) true
 	ls $(HANDOFF)/$*
 
 handoff: handoff-qr_tile handoff-pre_top
@@ -43,15 +48,17 @@ HANDOFF_CHECK := $(BUILD)/handoff_check
 # worse (the hold arcs at the AHB-Lite ports read 17.5 ps worse on the signed-off views)
 HANDOFF_TOLERANCE := 5
 HANDOFF_PESSIMISM := 25
+# the timer is named with the tools
 handoff_check = HANDOFF_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_WORK=$(2)/work CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_PESSIMISM=$(HANDOFF_PESSIMISM) \
-  openroad -no_init -no_splash -threads 1 -exit scripts/check_handoff.tcl > $(2)/check.log 2>&1
+  CHECK_TIMER="$(HANDOFF_TIMER)" $(HANDOFF_TIMER) scripts/check_handoff.tcl > $(2)/check.log 2>&1
 
 check-handoff:
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
 	$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK)) || { grep -E "^(PASS|FAIL)  |^HANDOFF CHECK|rror" $(HANDOFF_CHECK)/check.log; exit 1; }
 	grep -E "^(PASS|FAIL)  |^HANDOFF CHECK" $(HANDOFF_CHECK)/check.log
 
-# the check must fail on a LEF without one of its pins and on a slow view that holds the fast corner
+# the check must fail on a LEF without one of its pins, on a slow view that holds the fast corner, and on
+# shift constraints whose budgets hold no clock arrival
 HANDOFF_FAULT := $(BUILD)/handoff_fault
 check-handoff-fault:
 	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/views $(HANDOFF_FAULT)/run
@@ -60,10 +67,15 @@ check-handoff-fault:
 	sed '/^  PIN wo_valid$$/,/^  END wo_valid$$/d' $(HANDOFF)/pre_top/pre_top.lef > $(HANDOFF_FAULT)/views/pre_top/pre_top.lef
 	! grep -q "PIN wo_valid" $(HANDOFF_FAULT)/views/pre_top/pre_top.lef
 	cp $(HANDOFF)/pre_top/pre_top_FF.lib $(HANDOFF_FAULT)/views/pre_top/pre_top_SS.lib
+	rm $(HANDOFF_FAULT)/views/pre_top/pre_top_shift_FF.sdc
+	sed 's/-clock \(h*clk\) -\(max\|min\) [0-9.-]*/-clock \1 -\2 0/' $(HANDOFF)/pre_top/pre_top_shift_FF.sdc \
+	  > $(HANDOFF_FAULT)/views/pre_top/pre_top_shift_FF.sdc
+	! cmp -s $(HANDOFF)/pre_top/pre_top_shift_FF.sdc $(HANDOFF_FAULT)/views/pre_top/pre_top_shift_FF.sdc
 	! $(call handoff_check,$(HANDOFF_FAULT)/views,$(HANDOFF_FAULT)/run)
 	grep -E "^(PASS|FAIL)  |^HANDOFF CHECK" $(HANDOFF_FAULT)/run/check.log
 	grep -q "^FAIL  gds_pre_top_pins: .* 1 labels without a LEF pin \['wo_valid'\]" $(HANDOFF_FAULT)/run/check.log
 	grep -q "^FAIL  liberty_pre_top_SS: library pre_top_FF" $(HANDOFF_FAULT)/run/check.log
-	grep -qE "^FAIL  (model_output_setup_SS|session_model_SS)" $(HANDOFF_FAULT)/run/check.log
+	grep -qE "^FAIL  (model_func_output_setup_SS|session_model_func_SS)" $(HANDOFF_FAULT)/run/check.log
+	grep -qE "^FAIL  netlist_budgets_shift_FF" $(HANDOFF_FAULT)/run/check.log
 	grep -q "^HANDOFF CHECK FAIL" $(HANDOFF_FAULT)/run/check.log
-	@echo "hand-off load check fails on a missing LEF pin and a view of the wrong corner, as it must"
+	@echo "hand-off load check fails on a missing LEF pin, a view of the wrong corner and shift budgets without the clock's arrival, as it must"
