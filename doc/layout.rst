@@ -162,3 +162,39 @@ With several corners in one session every view would take the slow
 corner's clock-to-output, and a driving cell on the clock port would enter
 every arc. ``make handoff`` collects the GDS, LEF, Liberty, netlist, SPEF
 and SDC of both levels under ``build/handoff``.
+
+Crosstalk
+---------
+
+Nothing in the flow or in sign-off guards against crosstalk. The
+router's noise repair, which would buffer nets into and over the tiles
+for sharper edges, is off at both levels: the global-placement hook
+(``tools/hooks/3_global_place.tcl``) sets ``set_signoff_parts
+-noise_cures 0``, and the database keeps the setting for every later
+stage (Timing repair above). No sign-off check analyses crosstalk at
+either level, nor does flat timing. The timing reads extracted
+parasitics whose coupling capacitance counts as load only, so neither
+the delay a switching neighbour adds or takes away nor a glitch on a
+quiet net is timed. The SPEF handed over holds the coupling
+capacitances for a chip flow that does analyse crosstalk.
+
+What the layout offers instead is its geometry, surveyed by
+``scripts/coupling_survey.py`` from the routed DEFs of the ECO stage
+(runs record "Crosstalk survey of the routed layout", which gives the
+figures):
+
+* every routing layer of both levels carries its wires in its preferred
+  direction only, so wires on adjacent layers cross at right angles;
+* the tiles' abstracts take M1 to M6, so the top's wires cross a tile
+  on M7 alone, north-south, at right angles to the tile's top signal
+  layer M6; the tile's M5 wires run parallel to them two layers down,
+  with M6 between;
+* the longest side-by-side runs of two nets on neighbouring tracks lie
+  in the channels between the tiles, across a tile on M7 and on M6 over
+  the SRAMs; those in the hub-to-arm channel are shorter;
+* most of the clock tree's nets above the leaves are routed with a
+  double-spacing rule, which keeps a free track either side of them.
+
+These are lengths and directions, not capacitances or noise figures:
+they say where a crosstalk analysis would look first, not whether any
+path or net fails it.

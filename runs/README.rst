@@ -207,3 +207,4 @@ Records
    first_pass
    closure
    release
+   crosstalk
