@@ -19,7 +19,8 @@ abstract ``build/qr_tile/views/qr_tile.lef``, from the project's root::
    python3 scripts/coupling_survey.py build/pre_top/8_eco.def build/qr_tile/8_eco.def \
        > build/pre_top/coupling_survey.txt
 
-It took 10 s on one thread (390 MB). The SRAM and technology LEFs are
+It took 10 to 15 s on one thread (390 MB), the longer time with
+another job running. The SRAM and technology LEFs are
 the kit's (``fakeram_256x128.lef``, ``asap7_tech_1x_201209.lef``), and
 the channel's slots and the tiles' slots are read from
 ``flow/pre_top.tcl``. The script stops with a message and exit status 1
@@ -59,10 +60,11 @@ Figures
 
 The figures come from the DEFs the run read: copies of
 ``build/pre_top/8_eco.def`` and ``build/qr_tile/8_eco.def`` from the main
-checkout's rebuild of a9a3e39 (md5 ff1b0440... and 6a0f1aec...). A rerun
-on the final database replaces this table only, and the report's file
-holds the full lists (15 longest runs, 10 in the channel). Lengths in
-um.
+checkout's second rebuild (finished 17:54 UTC on 23 December, at a9a3e39
+with ``flow/place.tcl`` changed in that working tree; md5 a0f0aba3...
+and 9d6f9d71...). A rerun on the final database replaces this table
+only, and the report's file holds the full lists (15 longest runs, 10 in
+the channel). Lengths in um.
 
 .. list-table::
    :header-rows: 1
@@ -70,58 +72,59 @@ um.
    * - Item
      - Figure
    * - nets of the top
-     - 51,746 signal, 1,528 clock (545 of them with the clock tree's
+     - 51,220 signal, 1,509 clock (529 of them with the clock tree's
        double-spacing rule ``CTS_NDR_0``), 18 without wires
    * - signal wire length per layer (LEF direction)
-     - M2 (H) 87,098; M3 (V) 109,802; M4 (H) 154,946; M5 (V) 105,807;
-       M6 (H) 173,070; M7 (V) 55,543; all 686,267
+     - M2 (H) 89,118; M3 (V) 109,535; M4 (H) 155,343; M5 (V) 104,872;
+       M6 (H) 171,025; M7 (V) 56,910; all 686,804
    * - direction as used
      - every layer carries its wires in its LEF direction only (100.0% H
        on M2, M4, M6; 100.0% V on M3, M5, M7), at both levels
    * - signal wire over the tiles
-     - 12,443: M7 12,388 (all north-south), and the ends onto the tiles'
+     - 13,882: M7 13,826 (all north-south), and the ends onto the tiles'
        pins, M4 30.9 and M5 24.6, at most 0.036 inside the tile's edge
    * - signal wire over the SRAMs
-     - 84,033: M5 10,625, M6 70,646, M7 2,730 (M4 31.9 of pin ends)
+     - 84,199: M5 10,548, M6 70,238, M7 3,381 (M4 31.9 of pin ends)
    * - signal wire in the hub-to-arm channel
-     - 29,492: M2 9,821, M3 705, M4 10,515, M5 822, M6 6,944, M7 685
+     - 29,767: M2 11,179, M3 782, M4 9,848, M5 894, M6 6,440, M7 625
    * - clock wire
-     - 36,353, of which 0.3 over the tiles, 1,326 over the SRAMs and 690
+     - 36,052, of which 0.3 over the tiles, 1,056 over the SRAMs and 665
        in the channel
    * - hub-to-arm channel box
      - (185.544, 84.240) to (265.464, 95.040) um, 79.92 by 10.8 um
    * - the tile's own signal routing
-     - M2 25,809 (H); M3 43,943 (V); M4 27,894 (H); M5 23,504 (V);
-       M6 10,838 (H); highest layer M6; the tile's LEF obstructs M1 to M6
+     - M2 25,669 (H); M3 43,501 (V); M4 27,316 (H); M5 23,608 (V);
+       M6 11,185 (H); highest layer M6; the tile's LEF obstructs M1 to M6
        over the whole tile
    * - the top's wires over the tiles against the tile's
      - M7 north-south over the tile's M6 east-west: 100% crosswise; the
        tile's M5 runs parallel to them two layers down, with M6 between
    * - parallel runs, all signal nets
-     - 205,731 on 169,517 net pairs; by layer M2 18,981, M3 30,263,
-       M4 51,455, M5 31,104, M6 62,565, M7 11,363; in the channel 14,073,
-       over the tiles 1,998, over the SRAMs 30,775, elsewhere 158,886
+     - 204,090 on 168,554 net pairs; by layer M2 20,667, M3 29,977,
+       M4 50,403, M5 31,043, M6 59,737, M7 12,263; in the channel 13,052,
+       over the tiles 2,797, over the SRAMs 29,622, elsewhere 158,618
    * - net pairs by their summed run
-     - 3,806 of at least 10 um, 1,458 of at least 20, 126 of at least 50,
-       none of 100
+     - 3,742 of at least 10 um, 1,491 of at least 20, 154 of at least 50,
+       1 of at least 100
    * - longest runs overall
-     - 96.7 ``ahb_hwdata[26]`` and ``net8887``, M6, in the row channel
-       between tiles 7 and 6 (y 178.3, x 6.5 to 99.1);
-       96.3 ``net9347`` and ``net9356``, M7, 79.9 of it over tile 6;
-       93.5 ``net9358`` and ``net9361``, M7, in the column channel between
-       tiles 6 and 5 (x 87.5); 88.9 ``net10108`` and ``net7822``, M6, 66.9
-       of it over the SRAMs; 88.4 ``net9338`` and ``net9346``, M7, column
-       channel between tiles 6 and 5; the other ten of the 15 longest,
-       81.7 to 87.9 each, are nine M7 pairs across a tile's full height
-       (79.9 over it) and one M6 pair over the SRAMs
+     - 101.6 ``net8969`` and ``net8986``, M6, in the row channel between
+       tiles 0 and 7 (y 89.4, from the west edge); 96.2 ``net9398`` and
+       ``net9399``, 92.0 ``net9392`` and ``net9396``, 91.6 ``net9383`` and
+       ``net9387``, M7 (the last partly M5), in the column channel west
+       of the middle slot and tile 5 (x 86.7 to 87.6); 91.1 ``_11484_``
+       and ``_11487_``, M4, in the row channel north of tiles 0 and 1
+       (y 86.9); the other ten of the 15 longest, 83.3 to 90.7
+       each, are eight M7 pairs across the full height of tile 7 or tile
+       3 (79.9 over it), one M6 pair over the SRAMs and one M5 pair along
+       the east side of SRAM 9
    * - longest runs in the hub-to-arm channel
-     - 60.0 ``net2206`` and ``net7714``, M6; 54.4 ``net1772`` and
-       ``net7725``, M4; 42.5 ``net798`` and ``net8707``, M2; 41.3
-       ``_25076_`` and ``net10824``, M6; 38.9 ``net14300`` and
-       ``net2078``, M2; the 10th longest 34.9
+     - 68.5 ``net7153`` and ``net7714``, M4; 65.2 ``net1812`` and
+       ``net794``, M2; 55.9 ``net1780`` and ``net3703``, M4; 48.1
+       ``net802`` and ``net9751``, M2; 45.4 ``net802`` and ``net8720``,
+       M2; the 10th longest 36.0
    * - clock nets beside signal nets
-     - 2,337 on 9,229 pairs; the longest 9.2 (``clknet_leaf_1__11642_``
-       and ``_13242_``, M4, in the arm)
+     - 2,001 on 8,668 pairs; the longest 15.1 (``clknet_leaf_1__11693_``
+       and ``net2266``, M6, in the hub-to-arm channel)
 
 What it means
 -------------
@@ -131,8 +134,8 @@ both levels runs in one direction only, so wires on adjacent
 layers cross at right angles, and where the top crosses a tile it does
 so on M7 alone, at right angles to the tile's top signal layer M6; the
 tile's M5 wires, parallel to the top's M7, lie two layers down with M6
-between. The side-by-side runs between two nets are no longer than about
-one tile's side (table). The longest lie in the channels between the
+between. The side-by-side runs between two nets reach about one tile's
+side (table). The longest lie in the channels between the
 tiles, across a tile on M7 and on M6 over the SRAMs. In the hub-to-arm
 channel, where the load stream and the new weights run as buses, the
 longest runs are shorter. The clock nets hardly run beside signal nets
