@@ -138,8 +138,16 @@ fast corner for hold. The tile keeps 40 ps of setup and 15 ps of hold in
 hand, for what it loses in flat timing under the top's clock, and the top
 10 ps of hold (the constraints chapter derives both). ``scan_en`` is left
 free during repair, so that the chains' shift paths get hold repair too,
-and held at 0 for every report. The port buffers are ``dont_touch`` from
-the moment they are placed, since a setup repair once took one out. The
+and held at 0 for every report. Every input gets a port buffer at its
+pin at placement. ``buffer_ports`` skips an input whose net already
+drives a buffer, and the timed global placement had left rebuffers on 51
+of the top's inputs, up to 90 um from the pins. Those ports now get a
+buffer of their own by ``insert_buffer``. The port buffers and the port
+nets are ``dont_touch`` from then on. A setup repair once took a port
+buffer out, and hold repair had put buffers on port nets ahead of the
+port buffer. With a long port net the timing model of the level holds
+the wire as one lumped pin load, and read input hold up to 8.2 ps better
+than the netlist (runs record "Hand-off model at long input nets"). The
 ECO stage first evens out the top's routed clock tree for 40 ps of slew at
 SS and then repairs on extracted parasitics with the level's margins (at
 least 5 ps), rerouting what it touched.
@@ -155,13 +163,17 @@ inputs, which ask 50 ps of hold.
 Views
 -----
 
-Each level's LEF abstract and its Liberty views at SS, TT and FF are
-written from the ECO stage's database and parasitics, one corner a
-session, from the functional SDC without its ``set_driving_cell`` lines.
+Each level's LEF abstract and its Liberty views of ``func`` and
+``shift`` at SS, TT and FF are written from the ECO stage's database and
+parasitics, one mode and corner a session, from that mode's SDC without
+its ``set_driving_cell`` lines. The top's ``shift`` views take the tile's.
 With several corners in one session every view would take the slow
 corner's clock-to-output, and a driving cell on the clock port would enter
-every arc. ``make handoff`` collects the GDS, LEF, Liberty, netlist, SPEF
-and SDC of both levels under ``build/handoff``.
+every arc. Each session also records the mean clock arrival at the
+level's registers. ``make handoff`` collects the GDS, LEF, Liberty,
+netlist and SPEF of both levels under ``build/handoff``, together with
+an SDC for each mode and corner in which the port budgets hold that
+arrival (Integration chapter, section Port budgets and the models).
 
 Crosstalk
 ---------
@@ -173,9 +185,10 @@ for sharper edges, is off at both levels: the global-placement hook
 -noise_cures 0``, and the database keeps the setting for every later
 stage (Timing repair above). No sign-off check analyses crosstalk at
 either level, nor does flat timing. The timing reads extracted
-parasitics whose coupling capacitance counts as load only, so neither
-the delay a switching neighbour adds or takes away nor a glitch on a
-quiet net is timed. The SPEF handed over holds the coupling
+parasitics with no crosstalk analysis, so neither the delay a switching
+neighbour adds or takes away nor a glitch on a quiet net is timed. How
+each timer folds the coupling capacitance into the load was not
+examined. The SPEF handed over holds the coupling
 capacitances for a chip flow that does analyse crosstalk.
 
 What the layout offers instead is its geometry, surveyed by

@@ -208,3 +208,4 @@ Records
    closure
    release
    crosstalk
+   handoff_model

@@ -154,6 +154,6 @@ may not. The survey does not count wires on the layers above and below,
 tracks two pitches apart, the tile's own nets against each other, or
 wire width (only centre distance). The layout flow's extracted
 parasitics (``8_eco.spef``, the SPEF handed over) do hold coupling
-capacitances, and timing without a crosstalk analysis counts them as
-load only: nothing times what a switching neighbour does to a delay or
-to a quiet net.
+capacitances; nothing times what a switching neighbour does to a delay
+or to a quiet net, and how each timer folds the coupling capacitance
+into the load was not examined.
