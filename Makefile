@@ -130,12 +130,12 @@ $(TILE)/views/view_%.sdc: constraints/qr_tile_%.sdc
 $(TILE)/sums/views.sum: $(TILE)/8_eco.odb $(TILE)/views/view_func.sdc $(TILE)/views/view_shift.sdc FORCE
 	@$(call sum,$@,$(TILE_FLOW) flow/views.tcl $(TILE)/8_eco.odb $(TILE)/8_eco.spef $(TILE)/views/view_func.sdc $(TILE)/views/view_shift.sdc)
 $(TILE)/views/qr_tile_SS.lib: $(TILE)/sums/views.sum
-	VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=$(TILE)/views/view_func.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_SS)
-	VIEW_MODE=func VIEW_CORNER=TT VIEW_SDC=$(TILE)/views/view_func.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_TT)
-	VIEW_MODE=func VIEW_CORNER=FF VIEW_SDC=$(TILE)/views/view_func.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_FF)
-	VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=$(TILE)/views/view_shift.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_shift_SS)
-	VIEW_MODE=shift VIEW_CORNER=TT VIEW_SDC=$(TILE)/views/view_shift.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_shift_TT)
-	VIEW_MODE=shift VIEW_CORNER=FF VIEW_SDC=$(TILE)/views/view_shift.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_shift_FF)
+	VIEW_MODE=func MODE_SDC=constraints/qr_tile_func.sdc VIEW_CORNER=SS VIEW_SDC=$(TILE)/views/view_func.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_SS)
+	VIEW_MODE=func MODE_SDC=constraints/qr_tile_func.sdc VIEW_CORNER=TT VIEW_SDC=$(TILE)/views/view_func.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_TT)
+	VIEW_MODE=func MODE_SDC=constraints/qr_tile_func.sdc VIEW_CORNER=FF VIEW_SDC=$(TILE)/views/view_func.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_FF)
+	VIEW_MODE=shift MODE_SDC=constraints/qr_tile_shift.sdc VIEW_CORNER=SS VIEW_SDC=$(TILE)/views/view_shift.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_shift_SS)
+	VIEW_MODE=shift MODE_SDC=constraints/qr_tile_shift.sdc VIEW_CORNER=TT VIEW_SDC=$(TILE)/views/view_shift.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_shift_TT)
+	VIEW_MODE=shift MODE_SDC=constraints/qr_tile_shift.sdc VIEW_CORNER=FF VIEW_SDC=$(TILE)/views/view_shift.sdc $(TILE_ENV) $(call layout,qr_tile,flow/views.tcl,views_shift_FF)
 $(TILE)/views/qr_tile.lef $(TILE)/views/qr_tile_TT.lib $(TILE)/views/qr_tile_FF.lib $(foreach corner,SS TT FF,$(TILE)/views/qr_tile_shift_$(corner).lib): $(TILE)/views/qr_tile_SS.lib
 
 views-qr_tile: $(TILE)/views/qr_tile_SS.lib
@@ -234,12 +234,12 @@ $(TOP)/views/view_%.sdc: constraints/pre_top_%.sdc
 $(TOP)/sums/views.sum: $(TOP)/8_eco.odb $(TOP)/views/view_func.sdc $(TOP)/views/view_shift.sdc $(TILE)/views/qr_tile_shift_SS.lib FORCE
 	@$(call sum,$@,$(TOP_FLOW) flow/views.tcl $(TOP)/8_eco.odb $(TOP)/8_eco.spef $(TOP)/views/view_func.sdc $(TOP)/views/view_shift.sdc $(TILE)/views/qr_tile_shift_SS.lib $(TILE)/views/qr_tile_shift_TT.lib $(TILE)/views/qr_tile_shift_FF.lib)
 $(TOP)/views/pre_top_SS.lib: $(TOP)/sums/views.sum
-	VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=$(TOP)/views/view_func.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_SS)
-	VIEW_MODE=func VIEW_CORNER=TT VIEW_SDC=$(TOP)/views/view_func.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_TT)
-	VIEW_MODE=func VIEW_CORNER=FF VIEW_SDC=$(TOP)/views/view_func.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_FF)
-	VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=$(TOP)/views/view_shift.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_shift_SS)
-	VIEW_MODE=shift VIEW_CORNER=TT VIEW_SDC=$(TOP)/views/view_shift.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_shift_TT)
-	VIEW_MODE=shift VIEW_CORNER=FF VIEW_SDC=$(TOP)/views/view_shift.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_shift_FF)
+	VIEW_MODE=func MODE_SDC=constraints/pre_top_func.sdc VIEW_CORNER=SS VIEW_SDC=$(TOP)/views/view_func.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_SS)
+	VIEW_MODE=func MODE_SDC=constraints/pre_top_func.sdc VIEW_CORNER=TT VIEW_SDC=$(TOP)/views/view_func.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_TT)
+	VIEW_MODE=func MODE_SDC=constraints/pre_top_func.sdc VIEW_CORNER=FF VIEW_SDC=$(TOP)/views/view_func.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_FF)
+	VIEW_MODE=shift MODE_SDC=constraints/pre_top_shift.sdc VIEW_CORNER=SS VIEW_SDC=$(TOP)/views/view_shift.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_shift_SS)
+	VIEW_MODE=shift MODE_SDC=constraints/pre_top_shift.sdc VIEW_CORNER=TT VIEW_SDC=$(TOP)/views/view_shift.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_shift_TT)
+	VIEW_MODE=shift MODE_SDC=constraints/pre_top_shift.sdc VIEW_CORNER=FF VIEW_SDC=$(TOP)/views/view_shift.sdc $(TOP_ENV) $(call layout,pre_top,flow/views.tcl,views_shift_FF)
 $(TOP)/views/pre_top.lef $(TOP)/views/pre_top_TT.lib $(TOP)/views/pre_top_FF.lib $(foreach corner,SS TT FF,$(TOP)/views/pre_top_shift_$(corner).lib): $(TOP)/views/pre_top_SS.lib
 
 views-pre_top: $(TOP)/views/pre_top_SS.lib

@@ -22,7 +22,14 @@ if {$corner eq "SS" && $mode eq "func"} {
 }
 
 # mean clock arrival at the registers, hardened blocks and SRAMs aside, early and late, which the
-# handed constraints' port budgets count from
+# handed constraints' port budgets count from; it is taken with the mode's drivers on the ports, as
+# sign-off times the level, since an ideal edge at the clock port reached the top's registers 12 to
+# 15 ps early at SS
+set handle [open $::env(MODE_SDC)]
+set drivers [regexp -all -inline -line {^\s*set_driving_cell\s.*$} [read $handle]]
+close $handle
+require {[llength $drivers] > 0} "no set_driving_cell in $::env(MODE_SDC)"
+foreach line $drivers { eval $line }
 set handle [open $view_dir/${design}_${mode}_$corner.arrival w]
 foreach clock [all_clocks] {
   set early 0.0
