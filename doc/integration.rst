@@ -8,10 +8,9 @@ it. ``make handoff`` writes the views of both levels under
 ``make check-handoff`` loads them as the chip's tools would. The tile's
 views are handed because the engine's netlist instantiates the tile.
 
-Figures in this chapter come from the signed-off run of commit 0e6a606
-(runs record "Closure after the first full pass", section Final run),
-whose views ``make handoff`` wrote with the rules described here, or from
-the files named with them.
+Figures in this chapter come from the signed-off run of release 1.0.1
+(runs record "Releases", section Release 1.0.1), whose views ``make handoff``
+wrote with the rules described here, or from the files named with them.
 
 Views
 -----
@@ -32,13 +31,17 @@ Views
      - the kit's technology LEF with its OVERLAP layer enabled, which
        ``pre_top.lef`` needs
    * - ``pre_top_SS.lib``, ``pre_top_TT.lib``, ``pre_top_FF.lib``
-     - timing models, one corner each
+     - timing models of ``func``, one corner each
+   * - ``pre_top_shift_SS.lib``, ``pre_top_shift_TT.lib``,
+       ``pre_top_shift_FF.lib``
+     - timing models of ``shift``, one corner each
    * - ``pre_top.v``
      - netlist of the ECO stage, with the tile and the SRAM as cells
    * - ``pre_top_nominal.spef``
      - parasitics of the ECO stage
-   * - ``pre_top_func.sdc``, ``pre_top_shift.sdc``
-     - the engine's constraints in both modes
+   * - ``pre_top_func_SS.sdc`` to ``pre_top_shift_FF.sdc``
+     - the engine's constraints, one file for each mode and corner, with
+       the port budgets resolved for that corner
    * - ``qr_tile.*``
      - the same views of the tile, without a technology LEF of its own
 
@@ -207,10 +210,13 @@ exchange data with the engine, which must see their clock edge at the
 engine's mean register arrival after the edge at the engine's pin.
 
 The mean arrival below is taken over the engine's own registers, blocks
-left out, with the handed netlist and SPEF and the derates of the SDC
-(``make check-handoff``, files ``arrival_SS.txt`` and ``arrival_FF.txt``
-of its work folder). The Liberty models carry the insertion as the clock
-pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
+left out, with the ECO database, its SPEF, and the drivers and derates of
+the SDC, one corner a session (the views rule, files
+``pre_top_func_SS.arrival`` and so on in each level's views folder; the
+handed SDC files repeat them in a comment). ``shift`` gives the same
+figures. The Liberty models carry the insertion
+as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``
+tables.
 
 .. list-table::
    :header-rows: 1
@@ -218,31 +224,31 @@ pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
    * - Clock, corner
      - Registers
      - Mean arrival, early and late
-     - Model insertion, min and max (rise, at 0 to 319 ps of input slew)
+     - Model insertion, min and max (rise, over the table's input slews)
    * - ``clk``, SS
      - 8,548
-     - 437.5 ps, 509.9 ps
-     - 426.8 to 464.7 ps, 490.5 to 528.4 ps
+     - 462.6 ps, 534.3 ps
+     - 436.9 to 474.1 ps, 510.8 to 547.8 ps
    * - ``clk``, FF
      - 8,548
-     - 274.8 ps, 317.4 ps
-     - 265.9 to 284.4 ps, 312.9 to 331.3 ps
+     - 273.5 ps, 313.6 ps
+     - 259.9 to 277.7 ps, 305.5 to 323.2 ps
    * - ``hclk``, SS
      - 1,217
-     - 212.9 ps, 250.8 ps
-     - 209.7 to 246.9 ps, 232.6 to 269.8 ps
+     - 229.3 ps, 269.1 ps
+     - 222.3 to 259.6 ps, 245.0 to 282.2 ps
    * - ``hclk``, FF
      - 1,217
-     - 129.0 ps, 150.1 ps
-     - 127.3 to 145.0 ps, 142.2 to 159.7 ps
+     - 137.7 ps, 159.5 ps
+     - 135.9 to 153.2 ps, 149.3 to 166.5 ps
 
 Skew inside the engine is the engine's concern. Across the top and its
-eight tiles, flat timing of the signed-off run gives 44.1 ps of ``clk``
-skew at SS and 38.9 ps at FF, against a limit of 100 ps: 468 to 500 ps at
-SS at the top's registers and SRAMs, 456 to 477 ps in the tiles. The skew
-between the registers that sit behind the engine's ports is 19.3 ps at SS
+eight tiles, flat timing of the signed-off run gives 54.9 ps of ``clk``
+skew at SS and 39.8 ps at FF, against a limit of 100 ps: 491.7 to 527.9 ps
+at SS at the top's registers and SRAMs, 473.0 to 506.6 ps in the tiles. The skew
+between the registers that sit behind the engine's ports is 17.7 ps at SS
 (sign-off, limit 50 ps). The SS model gives ``clk`` a ``minimum_period`` of
-958.3 ps, 41.7 ps inside the 1,000 ps period.
+968.7 ps, 31.3 ps inside the 1,000 ps period.
 
 Resets
 ------
@@ -286,7 +292,7 @@ Every chain shifts in the scan shift simulation of the final netlists
 ``shift`` mode ``scan_en`` is held high, which also opens every clock
 gate, and both clocks run at 10 ns. Every scan port then has a budget of
 4,000 ps. ``scan_en`` is a static control and is set by case analysis in
-both SDC files, so it has no timing arc in the models. It must be
+every SDC file, so it has no timing arc in the models. It must be
 settled before the first shift edge and held until the last. In
 ``func`` it must be low.
 
@@ -295,71 +301,112 @@ Port budgets and the models
 
 The port budgets are derived in the Constraints chapter, section
 Top-level ports. Each counts from the mean clock arrival at the engine's
-registers, not from the edge at the clock pin. The SDC files express this
-with ``at_mean_arrival``, a procedure of the sign-off command that the
-files source. A chip flow has no copy of it. It can read the files after
-defining ``at_mean_arrival`` to return ``-clock`` with a virtual clock of
-the same period whose early and late source latency is the mean arrival
-of the table above. That is how the load check reads them.
+registers, not from the edge at the clock pin. The project's SDC files
+express this with ``at_mean_arrival``, a procedure of the sign-off
+command, which a chip flow does not have. The handed files are therefore
+written by the hand-off rule (``scripts/handoff_sdc.py``), one for each
+mode and corner, from the project's files and the mean arrivals of that
+corner. Each budget is resolved against the port's own clock: the
+external delay of an input is its budget plus the late mean arrival for
+``-max`` and plus the early mean for ``-min``. An output's is its budget
+less the early mean for ``-max`` and less the late mean for ``-min``. A
+virtual clock with the mean arrival as its source latency times the same.
+Resolved this way, every exception between ``clk`` and ``hclk`` still
+names the real clocks. For example, at SS the load stream's
+``-max 450`` becomes ``set_input_delay -clock clk -max 984.3``. The
+handed files need nothing but an SDC reader. They differ between
+corners only in these numbers, so the chip picks the file of the corner
+it times.
+
+Sign-off resolves ``at_mean_arrival`` to the register nearest the mean,
+and the handed files use the mean of all registers. At SS and FF the
+register that sign-off chose for each clock lies within 1.2 ps of the
+handed means (its early and late arrival in the handed netlist with its
+SPEF). The arrivals are taken with the SDC's drivers on the ports. With
+an ideal edge at the clock port, as the models are written, the top's
+registers saw ``clk`` 12 to 15 ps early at SS.
 
 The Liberty models were written from the ECO database and its parasitics
-with the ``func`` SDC, one corner a session. Their setup and hold arcs and
-their clock-to-output arcs include the clock insertion to the registers
-at the ports, so that the chip times the engine from its clock pin alone.
-The setup and hold arcs also include the on-chip variation derates of the
-SDC (5%, 10% on the SRAM). The clock-to-output arcs do not, so the chip's
-own cell derate must reach the model's cell. With the derates of the SDC
-on the model, its output slack matches the netlist within 1.2 ps at SS;
-without them it is 34 ps optimistic (the load check, first run).
+with the SDC of their mode, one mode and corner a session. Their setup
+and hold arcs and their clock-to-output arcs include the clock insertion
+to the registers at the ports, so that the chip times the engine from its
+clock pin alone. The setup and hold arcs also include the on-chip
+variation derates of the SDC (5%, 10% on the SRAM). The clock-to-output
+arcs do not, so the chip's own cell derate must reach the model's cell.
+With the derates of the SDC on the model, its output slack matches the
+netlist within 1.2 ps at SS.
 
-Timed with the budgets, the model of the signed-off run meets them at
-both corners with no unconstrained endpoint:
+Every port of the engine drives or is driven by a port buffer at its pin
+(Layout chapter, section Timing repair), so that no model holds a long wire
+as a lumped pin load. Before that, 51 inputs of the top had their first
+cell up to 90 um inside, and the model read their hold up to 8.2 ps
+better than the netlist (runs record "Hand-off model at long input
+nets").
+
+Timed with the handed SDC, the models of the signed-off run meet the
+budgets in both modes at both corners, with no unconstrained endpoint:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Mode, corner
      - Setup
      - Hold
-   * - SS
-     - +54.0 ps
-     - +46.2 ps
-   * - FF
-     - +238.8 ps
-     - +10.8 ps
+   * - ``func``, SS
+     - +46.5 ps
+     - +39.3 ps
+   * - ``func``, FF
+     - +248.2 ps
+     - +18.2 ps
+   * - ``shift``, SS
+     - +5,246.3 ps
+     - +39.3 ps
+   * - ``shift``, FF
+     - +5,591.4 ps
+     - +18.2 ps
 
 The load check
 --------------
 
 ``make check-handoff`` starts from ``build/handoff`` and the kit alone
 and prints one PASS or FAIL line for each check. It checks that every view
-is present and that each Liberty view names its own corner and the kit's
-voltage and temperature for it. It reads the technology LEF, the kit's
-cell LEFs and the SRAM's, and both levels' LEFs, and checks each macro's
-class, outline and pins. It links the engine's netlist on the kit's SS
-and FF libraries, the SRAM's typical view and the tile's model, reads its
-SPEF, and times it with the ``func`` budgets. It times the engine's model
-in a wrapper of the same ports with the same budgets. It compares the two
-port by port (input setup and hold, output setup and hold), and it
-compares each level's GDS with its LEF (top cell, bounding box and die
-area, every pin label on its LEF shape, every supply pin on GDS metal).
-Each part runs in a session of its own, and a warning that the kit's own
-libraries do not give fails the part. The last line is ``HANDOFF CHECK
-PASS`` or ``HANDOFF CHECK FAIL``. ``make check-handoff-fault`` runs it on a
-copy with the ``wo_valid`` pin removed from the LEF and the FF model in
-place of the SS one, and requires it to fail on both.
+is present and that each Liberty view of either mode names its own mode
+and corner and the kit's voltage and temperature for it. It reads the
+technology LEF, the kit's cell LEFs and the SRAM's, and both levels'
+LEFs, and checks each macro's class, outline and pins. For each mode at SS
+and FF, it links the engine's netlist on the kit's libraries, the SRAM's
+typical view and the tile's model of that mode, reads its SPEF and times
+it with the handed SDC of that mode and corner as it is. It times the
+engine's model of the mode in a wrapper of the same ports with the same
+file, and compares the two port by port (input setup and hold, output
+setup and hold). It also compares each level's GDS with its LEF (top
+cell, bounding box and die area, every pin label on its LEF shape, every
+supply pin on GDS metal). Each part runs in a session of its own, and a
+warning that the kit's own libraries do not give fails the part. The
+last line is ``HANDOFF CHECK PASS`` or ``HANDOFF CHECK FAIL``.
+
+The check times with the layout tool's timer. OpenSTA passes no clock
+edge through a clock gate whose test enable is held at 1, as it is in
+``shift``, and left 16,271 endpoints of the netlist untimed there. A chip
+flow that times ``shift`` on the netlist needs a timer that propagates
+the clock through the gates, or must time ``shift`` on the models.
+
+``make check-handoff-fault`` runs the check on a copy with three faults:
+the ``wo_valid`` pin removed from the LEF, the FF model in place of the
+SS one, and a ``shift`` SDC at FF whose budgets have lost the clock
+arrival. It requires the check to fail on each of them.
 
 The model may read at most 5 ps better than the netlist at any port, and
 at most 25 ps worse. On the top's own ports, setup and clock-to-output
 agree within 3.8 ps at both corners of the first full pass (at most 2.5 ps
 at SS), which is the error of reading the tables between their points,
 and 5 ps covers that with some margin. A model that reads worse than the
-netlist only costs the chip margin, and the hold arcs of the AHB-Lite
-ports read up to 17.5 ps worse at SS, so 25 ps bounds that side. Ports
+netlist only costs the chip margin, so 25 ps bounds that side. Ports
 whose worst path starts or ends in a tile are reported separately,
 because their arcs pass through the tile's model as well. The views of
-the signed-off run give (the model's slack less the netlist's, worst
-pessimistic to worst optimistic):
+the signed-off run give the following, as the model's slack less the
+netlist's, from the worst pessimistic to the worst optimistic. The figures
+are the same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -369,42 +416,30 @@ pessimistic to worst optimistic):
      - SS
      - FF
    * - the top's own, 231 inputs
-     - setup
-     - -10.1 (``ld_data[36]``) to +0.6 ps (pass)
-     - -5.7 to +0.7 ps (pass)
-   * - the top's own, 231 inputs
-     - hold
-     - -17.2 (``ahb_hwdata[3]``) to +8.2 ps (``ld_data[36]``, fail)
-     - -9.4 to +5.2 ps (``ld_data[36]``, fail)
+     - setup, hold
+     - 0.0 to +0.4 ps, -0.5 to 0.0 ps
+     - 0.0 to +0.4 ps, -0.4 to 0.0 ps
    * - the top's own, 118 outputs
-     - setup
-     - -1.2 to 0.0 ps (pass)
-     - -0.7 to 0.0 ps (pass)
-   * - the top's own, 118 outputs
-     - hold
-     - -17.5 (``ahb_hrdata[0]``) to +0.1 ps (pass)
-     - -6.4 to 0.0 ps (pass)
+     - setup, hold
+     - -1.1 to 0.0 ps, -0.7 to +0.1 ps
+     - -0.9 to 0.0 ps, -0.3 to +0.2 ps
    * - through a tile, 192 inputs
      - setup, hold
-     - 0.0 to +0.4 ps, -0.5 to 0.0 ps (pass)
-     - 0.0 to +0.2 ps, -0.3 to 0.0 ps (pass)
+     - 0.0 to +0.4 ps, -0.5 to 0.0 ps
+     - 0.0 to +0.3 ps, -0.4 to 0.0 ps
    * - through a tile, 192 outputs
      - setup, hold
-     - -1.2 to 0.0 ps, -0.6 to 0.0 ps (pass)
-     - -0.7 to 0.0 ps, -0.5 to 0.0 ps (pass)
+     - -1.2 to 0.0 ps, -0.6 to 0.0 ps
+     - -0.8 to 0.0 ps, -0.3 to 0.0 ps
 
-Every other check passes: the views and their corners, both LEFs, the
-links (49,113 cells, none without a view), the parasitics (11 drivers
-without parasitics, none with a load), no unconstrained endpoint in the
-netlist or the model, and both GDS files against their LEFs. The one miss
-is the hold of ``ld_data[36]``, which the model reads 8.2 ps better than
-the netlist at SS and 5.2 ps at FF. The chip must keep 10 ps of hold in
-hand at the ``ld_*`` inputs, or time them on the netlist with its SPEF.
-The through-tile misses of the first full pass (up to 63.5 ps on the
-tiles' scan ports) are gone with the tiles' views of the signed-off run.
-
-A whole run takes about 13 minutes on one thread, most of it in finding
-each port's worst path.
+All 91 checks pass. They cover the views of both modes and their
+corners, both LEFs, the links (48,567 cells, none without a view), the
+parasitics (11 drivers without parasitics, none with a load), the
+netlist and the models meeting the budgets with no unconstrained
+endpoint, and both GDS files against their LEFs. The netlist meets the
+budgets at SS with +31.3 ps of setup and +36.9 ps of hold in ``func``,
+and at FF with +248.6 ps and +15.3 ps. Its parts run side by side, and
+a whole run takes about a minute.
 
 Estimates
 ---------
@@ -419,18 +454,27 @@ activity of the sign-off bench.
 Open items
 ----------
 
-Both levels are signed off (SIGNOFF PASS in the run of 0e6a606 and in the
-release runs), with flat timing, the scan shift and the floorplan checks
-passing. Open for the integrator:
+Both levels are signed off in release 1.0.1 (SIGNOFF PASS, release
+record), with flat timing, the scan shift, the floorplan checks and the
+hand-off load check passing. Open for the integrator:
 
-* The hold of ``ld_data[36]`` in the engine's model reads 8.2 ps better
-  than the netlist at SS (5.2 ps at FF), above the load check's 5 ps
-  tolerance (the load check fails on it).
-* The SDC files source the sign-off command's ``at_mean_arrival``, which a
-  chip flow must stand in for as described under Port budgets and the
-  models.
+* No check analyses crosstalk at either level. The router's noise repair
+  is off for both, and neither sign-off nor flat timing times the delay
+  that a switching neighbour adds or a glitch on a quiet net. The chip
+  flow's signal-integrity analysis must cover both blocks from the
+  handed SPEF, which holds the coupling capacitances.
+* What the layout offers instead is geometry (runs record "Crosstalk
+  survey of the routed layout"). The top crosses the tiles on M7 alone,
+  at right angles to the tiles' M6. The longest side-by-side runs of two
+  nets, about a tile's side, lie in the channels between the tiles, on
+  M7 across the tiles and on M6 over the SRAMs. Those in the hub-to-arm
+  channel reach 68.5 um.
 * The bump sites are assumed until the chip's bump map is known.
 * The SRAM timing is typical only, so every path through an SRAM is an
   estimate.
 * The kit has one extraction for all corners, so one SPEF is handed.
-* The load check times only the ``func`` mode.
+* The models' clock-to-output arcs carry no derate (Port budgets and the
+  models).
+* OpenSTA does not time the netlist in ``shift`` (The load check); the chip
+  times ``shift`` on the models or with a timer that propagates the
+  clock through gates held open by the test enable.

@@ -197,6 +197,29 @@ did not reach that stage.
      - 49,095 placed
      - 7,462 of cells
 
+   * - ``release`` 1.0.1
+     - qr_tile
+     - bf6f4a4
+     - sign-off and --release, PASS
+     - +60.7
+     - 0
+     - +14.9
+     - 0
+     - clean
+     - 28,669 placed
+     - 4,219 of cells
+   * - ``release`` 1.0.1
+     - pre_top
+     - bf6f4a4
+     - sign-off and --release, PASS
+     - +36.2
+     - 0
+     - +14.5
+     - 45 edges by 47 tracks (free tracks left)
+     - clean
+     - 48,549 placed
+     - 7,398 of cells
+
 Records
 -------
 

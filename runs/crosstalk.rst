@@ -58,13 +58,11 @@ How the figures are made
 Figures
 -------
 
-The figures come from the DEFs the run read: copies of
-``build/pre_top/8_eco.def`` and ``build/qr_tile/8_eco.def`` from the main
-checkout's second rebuild (finished 17:54 UTC on 23 December, at a9a3e39
-with ``flow/place.tcl`` changed in that working tree; md5 a0f0aba3...
-and 9d6f9d71...). A rerun on the final database replaces this table
-only, and the report's file holds the full lists (15 longest runs, 10 in
-the channel). Lengths in um.
+The figures come from the routed ECO databases of release 1.0.1: the
+DEFs that the run read (md5 a0f0aba3... for the top, 9d6f9d71... for the
+tile) are byte for byte those of ``make signoff`` from a clean clone of
+bf6f4a4 (runs record "Releases", section Release 1.0.1). The report's file holds
+the full lists (15 longest runs, 10 in the channel). Lengths in um.
 
 .. list-table::
    :header-rows: 1

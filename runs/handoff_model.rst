@@ -162,5 +162,5 @@ clock gate whose test enable is held at 1, and it left 16,271 endpoints
 of the netlist untimed. The load check therefore times with the layout
 tool (Tools, section Steps).
 
-Figures of the signed-off layout are in the release record, section
+Figures of the signed-off layout are in the runs record "Releases", section
 Release 1.0.1.

@@ -1,7 +1,15 @@
-Release 1.0
-===========
+Releases
+========
 
-The release runs read the layouts, views and recorded figures of the
+Each release is named by the commit that was built. Tags may mark the
+same commits in a clone, but the records cite the commit.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 0e6a606. This section was written at 60db6bd, and
+the repeat from a clean clone of 60db6bd is recorded at a9a3e39. The
+release runs read the layouts, views and recorded figures of the
 final run (runs record "Closure after the first full pass", section Final
 run), built by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
 of commit 0e6a606 with the installed tools. Each level was then run with
@@ -30,7 +38,7 @@ the kit has no deck; the command traced the GDS's metal and vias to the
 cells' pins and extracted no device.
 
 Own checks on the same databases
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +67,103 @@ GDS, LEF with the L outline and the supply pins at the bump sites, the
 technology LEF with its OVERLAP layer, Liberty at SS, TT and FF, the
 netlist, one SPEF (the kit has one extraction) and the SDC of ``func``
 and ``shift`` for each level. The integration chapter describes them.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit bf6f4a4. Against 1.0 it gives every input port a
+buffer at its pin (runs record "Hand-off model at long input nets"). It
+also hands an SDC for each mode and corner that stands alone, and
+``shift`` models of both levels. The load check now times both modes at
+SS and FF. The crosstalk survey is in its own runs record.
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of
+bf6f4a4, with ``build`` on an empty folder, and exited 0 after 52 min 52 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS qr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FLAT TIMING PASS SS: setup +29.1 ps, hold +27.7 ps, broadcast +215.0/+205.8 ps, stall +263.8/+72.1 ps, skew 54.9 ps
+   FLAT TIMING PASS FF: setup +245.7 ps, hold +11.9 ps, broadcast +586.8/+95.1 ps, stall +580.8/+32.5 ps, skew 39.8 ps
+   SCAN SHIFT PASS qr_tile: 24 chains, longest 185, 4426 flops shifted, 1574 bits compared
+   SCAN SHIFT PASS pre_top: 240 chains, longest 214, 45173 flops shifted, 21787 bits compared
+   FLOORPLAN CHECK PASS (both levels)
+   HANDOFF CHECK PASS: 91 checks
+   hand-off load check fails on a missing LEF pin, a view of the wrong corner and shift budgets without the clock's arrival, as it must
+
+The run renewed ``runs/signoff.csv``. Then, in the same clone, each level
+ran under the release bars, each with its own folder::
+
+   signoff run signoff/qr_tile.toml --release --out build/signoff/qr_tile.release
+   SIGNOFF PASS qr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   signoff run signoff/pre_top.toml --release --out build/signoff/pre_top.release
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS pre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (0e6a606)
+     - 1.0.1 (bf6f4a4)
+   * - tile: placed cells, cell area
+     - 28,813, 4,220.7 um2
+     - 28,669, 4,219.4 um2
+   * - tile: setup SS, hold FF
+     - +61.0 ps, +14.8 ps
+     - +60.7 ps, +14.9 ps
+   * - tile: power at TT
+     - 7.06 mW
+     - 6.99 mW
+   * - top: placed cells, cell area
+     - 49,095, 7,462.2 um2
+     - 48,549, 7,397.8 um2
+   * - top: setup SS, hold FF
+     - +42.0 ps, +12.7 ps
+     - +36.2 ps, +14.5 ps
+   * - top: power at TT
+     - 116.0 mW
+     - 115.3 mW
+   * - top: drop, VDD and VSS
+     - 1.29%, 1.61%
+     - 1.15%, 1.59%
+   * - top: clock slew at TT, port skew at SS
+     - 23.3 ps, 19.3 ps
+     - 26.4 ps, 17.7 ps
+   * - flat: setup SS, hold FF, skew SS
+     - +35.2 ps, +6.0 ps, 44.1 ps
+     - +29.1 ps, +11.9 ps, 54.9 ps
+   * - hand-off load check
+     - FAIL, 2 of 51 (``func`` only)
+     - PASS, 91 (both modes)
+
+The port buffers changed the top's placement, its clock tree and its
+repair, and the tile by two port buffers. The top's setup at SS fell by
+5.8 ps, and flat setup at SS by 6.1 ps. Flat skew at SS grew by 10.8 ps.
+The top's latest registers now see ``clk`` at 527.9 ps, where they saw
+about 500 ps before, and the tiles' range is much as it was (473.0 to
+506.6 ps). Neither was traced further, and both stay inside their limits.
+Hold improved at every level.
+
+Hand-off
+~~~~~~~~
+
+``build/handoff`` holds, for each level, the GDS, the LEF, the netlist and
+the one SPEF, with Liberty and SDC for ``func`` and ``shift`` at SS, TT
+and FF. The top's LEF needs the technology LEF with its OVERLAP layer,
+which goes with it. The load check reads them as they are. The models
+agree with the netlists within 0.5 ps on every input and within 1.2 ps
+on every output in both modes at SS and FF (Integration chapter, section
+The load check).
