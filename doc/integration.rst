@@ -336,7 +336,7 @@ arcs do not, so the chip's own cell derate must reach the model's cell.
 With the derates of the SDC on the model, its output slack matches the
 netlist within 1.2 ps at SS.
 
-Every port of the engine drives or is driven by a port buffer at its pin
+Every data port of the engine drives or is driven by a port buffer at its pin
 (Layout chapter, section Timing repair), so that no model holds a long wire
 as a lumped pin load. Before that, 51 inputs of the top had their first
 cell up to 90 um inside, and the model read their hold up to 8.2 ps
