@@ -232,3 +232,4 @@ Records
    release
    crosstalk
    handoff_model
+   power
