@@ -7,6 +7,9 @@ source $flow_dir/$design.tcl
 # cells that crowd the pins, and flops without a scan twin, are never added by repair
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 
+# options of hold repair beyond the margin, which a stage's hook may give
+set hold_repair_args {}
+
 # fillers and decaps of each threshold, since a gap takes the implant of its neighbours
 set fill_cells {}
 foreach vt {R L SL} {

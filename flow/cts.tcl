@@ -29,9 +29,11 @@ set_propagated_clock [all_clocks]
 # scan_en is left free here so that the chains' shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+source $flow_dir/scan_order.tcl
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 

@@ -74,6 +74,10 @@ set cts_options {-max_sink_slew 40}
 set hold_margin 10
 set timing_corners {SS FF}
 
+# the chains are ordered again on the built tree, leaf by leaf; a link may run into a clock up to this
+# much later at FF, which still leaves a register-to-register shift path its hold margin
+set scan_order_skew 6
+
 # routing
 # the top's cells are few and far between, so the detailed router needs a smaller share of each
 # layer kept back than in the tile; the share held back only pushed the channel's wires into detours

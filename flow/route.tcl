@@ -10,13 +10,14 @@ set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
 global_route -congestion_report_file $stage_dir/logs/6_congestion.rpt
 
-# repair on the routes' parasitics; scan_en free again for the shift paths' hold
+# repair on the routes' parasitics, with a tenth of each slew limit in hand since a routed net of the top
+# came out 1% over the limit at sign-off; scan_en free again for the shift paths' hold
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/logs/6_congestion_repaired.rpt
 set_case_analysis 0 [get_ports scan_en]
