@@ -1038,9 +1038,10 @@ Stall
 The tile registers ``stall_in`` on the ungated clock, and that register is
 the tile's only view of the stall. Its complement enables every register
 bank in the next cycle, with the bank's own enable and the reset as the
-other terms of the clock gate, and it is the ``advance`` input of both
-units. The hub freezes on ``frozen``, the top's register matched to the
-tiles'. At a frozen edge no register of the array changes, so the schedule,
+other terms of the clock gate. It is also the ``advance`` input of both
+units, and a term of every clock gate in them (Datapath units chapter,
+Flow control). The hub freezes on ``frozen``, the top's register matched
+to the tiles'. At a frozen edge no register of the array changes, so the schedule,
 the lanes and the units' pipelines resume where they stopped, and the new
 weights after any pattern of stalls equal those of an unstalled run. The
 testbench checks this with random stalls of up to 60 percent in bursts of

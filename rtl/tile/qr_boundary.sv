@@ -27,7 +27,9 @@ module qr_boundary #(
 
   localparam logic [13:0] ONE_C = 14'd4096;
 
-  logic gated_clk;
+  // valid bits, which a reset reaches even while the tile is stalled
+  logic               gated_clk;
+  logic [LATENCY-1:0] valid_q;
 
   cg_clock_gate u_clock_gate (
     .clk         (clk),
@@ -36,16 +38,6 @@ module qr_boundary #(
     .gated_clk   (gated_clk)
   );
 
-  // control pipeline
-  logic [LATENCY-1:0] valid_q;
-  logic [LATENCY-1:0] recip_q;
-  logic [LATENCY-2:0] identity_q;
-  logic [LATENCY-1:0] zero_q;
-  logic [TAG_W-1:0]   tag_q [LATENCY];
-  logic               in_identity;
-
-  assign in_identity = !in_recip && in_x_re == '0 && in_x_im == '0;
-
   always_ff @(posedge gated_clk) begin
     if (!rst_n)
       valid_q <= '0;
@@ -53,30 +45,100 @@ module qr_boundary #(
       valid_q <= {valid_q[LATENCY-2:0], in_valid};
   end
 
-  always_ff @(posedge gated_clk) begin
-    recip_q <= {recip_q[LATENCY-2:0], in_recip};
-    identity_q <= {identity_q[LATENCY-3:0], in_identity};
-    zero_q <= {zero_q[LATENCY-2:0], in_d == '0};
-    tag_q[0] <= in_tag;
-    for (int stage = 1; stage < LATENCY; stage++)
-      tag_q[stage] <= tag_q[stage - 1];
+  // stage clocks, each opened only by an operation moving into the stage
+  logic [LATENCY:1] stage_load;
+  logic [LATENCY:1] stage_clk;
+
+  assign stage_load = {valid_q[LATENCY-2:0], in_valid};
+
+  for (genvar stage = 1; stage <= LATENCY; stage++) begin : g_stage_gate
+    cg_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (advance & stage_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
   end
 
-  // operands carried down the pipeline
-  logic [16:0]        d_q    [1:8];
-  logic signed [17:0] x_re_q [1:3];
-  logic signed [17:0] x_im_q [1:3];
+  // control fields, the diagonal and the element carried down the pipeline
+  logic               recip_q    [1:LATENCY];
+  logic               zero_q     [1:LATENCY];
+  logic [TAG_W-1:0]   tag_q      [1:LATENCY];
+  logic               identity_q [1:LATENCY-1];
+  logic [16:0]        d_q        [1:LATENCY-1];
+  logic signed [17:0] x_re_q     [1:3];
+  logic signed [17:0] x_im_q     [1:3];
+  logic               in_identity;
 
-  always_ff @(posedge gated_clk) begin
-    d_q[1] <= in_d[16:0];
-    x_re_q[1] <= in_recip ? '0 : in_x_re;
-    x_im_q[1] <= in_recip ? '0 : in_x_im;
-    for (int stage = 2; stage <= 8; stage++)
-      d_q[stage] <= d_q[stage - 1];
-    for (int stage = 2; stage <= 3; stage++) begin
-      x_re_q[stage] <= x_re_q[stage - 1];
-      x_im_q[stage] <= x_im_q[stage - 1];
+  assign in_identity = !in_recip && in_x_re == '0 && in_x_im == '0;
+
+  // each stage's copy is declared in a generate block of its own, so that no array is written
+  // under two clocks
+  for (genvar stage = 1; stage <= LATENCY; stage++) begin : g_control
+    logic             recip;
+    logic             zero;
+    logic [TAG_W-1:0] tag;
+
+    if (stage == 1) begin : g_entry
+      always_ff @(posedge stage_clk[stage]) begin
+        recip <= in_recip;
+        zero <= in_d == '0;
+        tag <= in_tag;
+      end
     end
+    else begin : g_shift
+      always_ff @(posedge stage_clk[stage]) begin
+        recip <= recip_q[stage - 1];
+        zero <= zero_q[stage - 1];
+        tag <= tag_q[stage - 1];
+      end
+    end
+
+    assign recip_q[stage] = recip;
+    assign zero_q[stage] = zero;
+    assign tag_q[stage] = tag;
+  end
+
+  for (genvar stage = 1; stage < LATENCY; stage++) begin : g_diagonal
+    logic        identity;
+    logic [16:0] d;
+
+    if (stage == 1) begin : g_entry
+      always_ff @(posedge stage_clk[stage]) begin
+        identity <= in_identity;
+        d <= in_d[16:0];
+      end
+    end
+    else begin : g_shift
+      always_ff @(posedge stage_clk[stage]) begin
+        identity <= identity_q[stage - 1];
+        d <= d_q[stage - 1];
+      end
+    end
+
+    assign identity_q[stage] = identity;
+    assign d_q[stage] = d;
+  end
+
+  for (genvar stage = 1; stage <= 3; stage++) begin : g_element
+    logic signed [17:0] x_re;
+    logic signed [17:0] x_im;
+
+    if (stage == 1) begin : g_entry
+      always_ff @(posedge stage_clk[stage]) begin
+        x_re <= in_recip ? '0 : in_x_re;
+        x_im <= in_recip ? '0 : in_x_im;
+      end
+    end
+    else begin : g_shift
+      always_ff @(posedge stage_clk[stage]) begin
+        x_re <= x_re_q[stage - 1];
+        x_im <= x_im_q[stage - 1];
+      end
+    end
+
+    assign x_re_q[stage] = x_re;
+    assign x_im_q[stage] = x_im;
   end
 
   // stage 2: squares
@@ -89,7 +151,7 @@ module qr_boundary #(
   assign re_square = x_re_q[1] * x_re_q[1];
   assign im_square = x_im_q[1] * x_im_q[1];
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     d_square_q <= d_q[1] * d_q[1];
     re_square_q <= re_square[34:0];
     im_square_q <= im_square[34:0];
@@ -112,11 +174,25 @@ module qr_boundary #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     v_q <= sum_squares;
-    h_q[3] <= exponent;
-    for (int stage = 4; stage <= 8; stage++)
-      h_q[stage] <= h_q[stage - 1];
+  end
+
+  for (genvar stage = 3; stage <= 8; stage++) begin : g_exponent
+    logic [4:0] h;
+
+    if (stage == 3) begin : g_entry
+      always_ff @(posedge stage_clk[stage]) begin
+        h <= exponent;
+      end
+    end
+    else begin : g_shift
+      always_ff @(posedge stage_clk[stage]) begin
+        h <= h_q[stage - 1];
+      end
+    end
+
+    assign h_q[stage] = h;
   end
 
   // stage 4: normalization, seed, and the operands scaled by 2^h
@@ -143,26 +219,56 @@ module qr_boundary #(
   assign x_re_scaled = 19'(x_re_q[3]) <<< h_q[3];
   assign x_im_scaled = 19'(x_im_q[3]) <<< h_q[3];
 
-  always_ff @(posedge gated_clk) begin
-    m_q[4] <= normalized[35:18];
-    g_q[4] <= seed;
-    d_n_q[4] <= d_scaled;
-    x_re_n_q[4] <= x_re_scaled;
-    x_im_n_q[4] <= x_im_scaled;
-    for (int stage = 5; stage <= 7; stage++) begin
-      m_q[stage] <= m_q[stage - 1];
-      d_n_q[stage] <= d_n_q[stage - 1];
-      x_re_n_q[stage] <= x_re_n_q[stage - 1];
-      x_im_n_q[stage] <= x_im_n_q[stage - 1];
+  for (genvar stage = 4; stage <= 7; stage++) begin : g_scaled
+    logic [17:0]        m;
+    logic [17:0]        d_n;
+    logic signed [18:0] x_re_n;
+    logic signed [18:0] x_im_n;
+
+    if (stage == 4) begin : g_entry
+      always_ff @(posedge stage_clk[stage]) begin
+        m <= normalized[35:18];
+        d_n <= d_scaled;
+        x_re_n <= x_re_scaled;
+        x_im_n <= x_im_scaled;
+      end
     end
-    for (int stage = 5; stage <= 6; stage++)
-      g_q[stage] <= g_q[stage - 1];
+    else begin : g_shift
+      always_ff @(posedge stage_clk[stage]) begin
+        m <= m_q[stage - 1];
+        d_n <= d_n_q[stage - 1];
+        x_re_n <= x_re_n_q[stage - 1];
+        x_im_n <= x_im_n_q[stage - 1];
+      end
+    end
+
+    assign m_q[stage] = m;
+    assign d_n_q[stage] = d_n;
+    assign x_re_n_q[stage] = x_re_n;
+    assign x_im_n_q[stage] = x_im_n;
+  end
+
+  for (genvar stage = 4; stage <= 6; stage++) begin : g_seed
+    logic [11:0] g;
+
+    if (stage == 4) begin : g_entry
+      always_ff @(posedge stage_clk[stage]) begin
+        g <= seed;
+      end
+    end
+    else begin : g_shift
+      always_ff @(posedge stage_clk[stage]) begin
+        g <= g_q[stage - 1];
+      end
+    end
+
+    assign g_q[stage] = g;
   end
 
   // stage 5: m * g
   logic [29:0] mg_q;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     mg_q <= m_q[4] * g_q[4];
   end
 
@@ -176,7 +282,7 @@ module qr_boundary #(
   assign mg_g = mg_q * g_q[5];
   assign newton = 34'((1 << 20) - 1) - mg_g;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     delta_q <= newton[33:20];
   end
 
@@ -185,7 +291,8 @@ module qr_boundary #(
   logic signed [26:0] g_delta;
   logic signed [31:0] seed_product;
   logic signed [15:0] y_rounded;
-  logic [14:0]        y_q [7:8];
+  logic [14:0]        y_q;
+  logic [14:0]        y_out_q;
 
   assign g_signed = {1'b0, g_q[6]};
   assign g_delta = g_signed * delta_q;
@@ -197,9 +304,8 @@ module qr_boundary #(
     .result (y_rounded)
   );
 
-  always_ff @(posedge gated_clk) begin
-    y_q[7] <= y_rounded[14:0];
-    y_q[8] <= y_q[7];
+  always_ff @(posedge stage_clk[7]) begin
+    y_q <= y_rounded[14:0];
   end
 
   // stage 8: products with y
@@ -213,13 +319,14 @@ module qr_boundary #(
   logic signed [33:0] s_im_product_q;
   logic signed [33:0] d_product_q;
 
-  assign y_signed = {1'b0, y_q[7]};
+  assign y_signed = {1'b0, y_q};
   assign s_re_product = x_re_n_q[7] * y_signed;
   assign s_im_product = x_im_n_q[7] * y_signed;
-  assign c_product = d_n_q[7] * y_q[7];
-  assign d_product = m_q[7] * y_q[7];
+  assign c_product = d_n_q[7] * y_q;
+  assign d_product = m_q[7] * y_q;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[8]) begin
+    y_out_q <= y_q;
     c_product_q <= {1'b0, c_product};
     s_re_product_q <= s_re_product;
     s_im_product_q <= s_im_product;
@@ -259,19 +366,19 @@ module qr_boundary #(
     .result (d_rounded)
   );
 
-  always_ff @(posedge gated_clk) begin
-    out_c <= identity_q[7] ? ONE_C : c_rounded;
-    out_s_re <= identity_q[7] ? '0 : s_re_rounded;
-    out_s_im <= identity_q[7] ? '0 : s_im_rounded;
-    out_d <= identity_q[7] ? {1'b0, d_q[8]} : d_rounded;
-    out_y <= {1'b0, y_q[8]};
+  always_ff @(posedge stage_clk[9]) begin
+    out_c <= identity_q[8] ? ONE_C : c_rounded;
+    out_s_re <= identity_q[8] ? '0 : s_re_rounded;
+    out_s_im <= identity_q[8] ? '0 : s_im_rounded;
+    out_d <= identity_q[8] ? {1'b0, d_q[8]} : d_rounded;
+    out_y <= {1'b0, y_out_q};
     out_h <= h_q[8];
   end
 
   assign out_valid = valid_q[LATENCY-1];
-  assign out_recip = recip_q[LATENCY-1];
-  assign out_zero = zero_q[LATENCY-1];
-  assign out_tag = tag_q[LATENCY-1];
+  assign out_recip = recip_q[LATENCY];
+  assign out_zero = zero_q[LATENCY];
+  assign out_tag = tag_q[LATENCY];
 
   // issue rules
   always_ff @(posedge clk) begin
