@@ -4,7 +4,7 @@
 # to the level's margins (5 ps at least), what was touched is rerouted and extracted again, and a
 # round that loses is taken back; the kit has no antenna rules to repair
 if {$::design eq "pre_top"} {
-  repair_clock_tree -max_slew 40 -judge_by skew -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+  repair_clock_tree -max_slew 40 -judge_by skew -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -exact]
 }
-repair_routed_timing -skip_antennas -setup_margin [expr {max(5, $::setup_margin)}] -hold_margin [expr {max(5, $::hold_margin)}] -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+repair_routed_timing -skip_antennas -setup_margin [expr {max(5, $::setup_margin)}] -hold_margin [expr {max(5, $::hold_margin)}] -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -exact]
 check_run {placement routed route_violations clocked limits}
