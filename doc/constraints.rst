@@ -145,15 +145,23 @@ the top.
 
 Flat timing of the first full pass showed what the tile loses inside the
 engine. Its worst setup path inside ``u_tile_1`` had +27.1 ps with the
-tile alone and -0.4 ps in flat timing, a loss of 27.5 ps. Hold inside a
-hardened block is known to read 4 to 6 ps worse in flat timing than alone.
-The tile's layout therefore repairs setup with 40 ps in hand and hold
-with 15 ps in hand (the ``setup_margin`` and ``hold_margin`` of its
-settings), which leaves about 12 ps of setup and 9 ps of hold beyond
-those losses.
+tile alone and -0.4 ps in flat timing, a loss of 27.5 ps, so the tile's
+layout repairs setup with 40 ps in hand (its ``setup_margin``).
+
+Hold inside a hardened block is known to read 4 to 6 ps worse in flat
+timing than alone. Under the top's tree of release 1.0.1 it read no worse:
++14.9 ps at FF inside every tile in flat timing and in the tile's own
+sign-off (run of 5e6b24d), since the top's part of every path inside the
+tile is common to launch and capture. The tile's layout repairs hold with
+10 ps in hand (its ``hold_margin``): the 5 ps that the top keeps at
+sign-off, and 5 ps for a loss in flat timing that a later floorplan of
+the top may bring. The 15 ps of earlier releases left 9 ps beyond that
+loss, which the measurement does not support.
 
 The top repairs hold with 10 ps in hand at every stage, the ECO stage
-included, which repairs on the extracted layout. A pass by a few
+included, which repairs on the extracted layout. Only ends that miss the
+margin are mended, and an end repaired on estimated wires can come out a
+few picoseconds lower once extracted. A pass by a few
 picoseconds at sign-off is lost at the next floorplan drop, so the top's
 hold at FF is held to at least 5 ps at sign-off, and its port skew to at
 least 5 ps under the limit.

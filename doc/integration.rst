@@ -8,8 +8,8 @@ it. ``make handoff`` writes the views of both levels under
 ``make check-handoff`` loads them as the chip's tools would. The tile's
 views are handed because the engine's netlist instantiates the tile.
 
-Figures in this chapter come from the signed-off run of release 1.0.1
-(runs record "Releases", section Release 1.0.1), whose views ``make handoff``
+Figures in this chapter come from the signed-off run of release 1.1
+(runs record "Releases", section Release 1.1), whose views ``make handoff``
 wrote with the rules described here, or from the files named with them.
 
 Views
@@ -227,28 +227,28 @@ tables.
      - Model insertion, min and max (rise, over the table's input slews)
    * - ``clk``, SS
      - 8,548
-     - 462.6 ps, 534.3 ps
-     - 436.9 to 474.1 ps, 510.8 to 547.8 ps
+     - 470.2 ps, 545.0 ps
+     - 460.9 to 498.9 ps, 528.1 to 566.0 ps
    * - ``clk``, FF
      - 8,548
-     - 273.5 ps, 313.6 ps
-     - 259.9 to 277.7 ps, 305.5 to 323.2 ps
+     - 283.6 ps, 326.2 ps
+     - 278.3 to 296.7 ps, 319.0 to 337.3 ps
    * - ``hclk``, SS
      - 1,217
-     - 229.3 ps, 269.1 ps
-     - 222.3 to 259.6 ps, 245.0 to 282.2 ps
+     - 220.3 ps, 262.5 ps
+     - 216.4 to 253.5 ps, 239.6 to 276.5 ps
    * - ``hclk``, FF
      - 1,217
-     - 137.7 ps, 159.5 ps
-     - 135.9 to 153.2 ps, 149.3 to 166.5 ps
+     - 133.5 ps, 156.5 ps
+     - 133.0 to 150.6 ps, 146.8 to 164.3 ps
 
 Skew inside the engine is the engine's concern. Across the top and its
-eight tiles, flat timing of the signed-off run gives 54.9 ps of ``clk``
-skew at SS and 39.8 ps at FF, against a limit of 100 ps: 491.7 to 527.9 ps
-at SS at the top's registers and SRAMs, 473.0 to 506.6 ps in the tiles. The skew
-between the registers that sit behind the engine's ports is 17.7 ps at SS
+eight tiles, flat timing of the signed-off run gives 44.4 ps of ``clk``
+skew at SS and 30.8 ps at FF, against a limit of 100 ps: at SS from
+495.1 ps at a tile's register to 539.6 ps at one of the hub's. The skew
+between the registers that sit behind the engine's ports is 24.6 ps at SS
 (sign-off, limit 50 ps). The SS model gives ``clk`` a ``minimum_period`` of
-968.7 ps, 31.3 ps inside the 1,000 ps period.
+988.5 ps, 11.5 ps inside the 1,000 ps period.
 
 Resets
 ------
@@ -313,16 +313,16 @@ less the early mean for ``-max`` and less the late mean for ``-min``. A
 virtual clock with the mean arrival as its source latency times the same.
 Resolved this way, every exception between ``clk`` and ``hclk`` still
 names the real clocks. For example, at SS the load stream's
-``-max 450`` becomes ``set_input_delay -clock clk -max 984.3``. The
+``-max 450`` becomes ``set_input_delay -clock clk -max 995.0``. The
 handed files need nothing but an SDC reader. They differ between
 corners only in these numbers, so the chip picks the file of the corner
 it times.
 
 Sign-off resolves ``at_mean_arrival`` to the register nearest the mean,
-and the handed files use the mean of all registers. At SS and FF the
-register that sign-off chose for each clock lies within 1.2 ps of the
-handed means (its early and late arrival in the handed netlist with its
-SPEF). The arrivals are taken with the SDC's drivers on the ports. With
+and the handed files use the mean of all registers. In release 1.0.1, at
+SS and FF, the register that sign-off chose for each clock lay within
+1.2 ps of the handed means (its early and late arrival in the handed
+netlist with its SPEF). That was not measured again for release 1.1. The arrivals are taken with the SDC's drivers on the ports. With
 an ideal edge at the clock port, as the models are written, the top's
 registers saw ``clk`` 12 to 15 ps early at SS.
 
@@ -333,8 +333,8 @@ to the registers at the ports, so that the chip times the engine from its
 clock pin alone. The setup and hold arcs also include the on-chip
 variation derates of the SDC (5%, 10% on the SRAM). The clock-to-output
 arcs do not, so the chip's own cell derate must reach the model's cell.
-With the derates of the SDC on the model, its output slack matches the
-netlist within 1.2 ps at SS.
+With the derates of the SDC on the model, its output slack matched the
+netlist within 1.2 ps at SS in release 1.0.1.
 
 Every data port of the engine drives or is driven by a port buffer at its pin
 (Layout chapter, section Timing repair), so that no model holds a long wire
@@ -353,17 +353,17 @@ budgets in both modes at both corners, with no unconstrained endpoint:
      - Setup
      - Hold
    * - ``func``, SS
-     - +46.5 ps
-     - +39.3 ps
+     - +19.7 ps
+     - +20.1 ps
    * - ``func``, FF
-     - +248.2 ps
-     - +18.2 ps
+     - +241.9 ps
+     - +3.3 ps
    * - ``shift``, SS
-     - +5,246.3 ps
-     - +39.3 ps
+     - +5,216.8 ps
+     - +20.1 ps
    * - ``shift``, FF
-     - +5,591.4 ps
-     - +18.2 ps
+     - +5,582.3 ps
+     - +3.3 ps
 
 The load check
 --------------
@@ -417,28 +417,31 @@ are the same in both modes:
      - FF
    * - the top's own, 231 inputs
      - setup, hold
-     - 0.0 to +0.4 ps, -0.5 to 0.0 ps
-     - 0.0 to +0.4 ps, -0.4 to 0.0 ps
+     - -0.4 to +0.3 ps, -0.4 to +0.7 ps
+     - -0.6 to +0.2 ps, -0.3 to +0.4 ps
    * - the top's own, 118 outputs
      - setup, hold
-     - -1.1 to 0.0 ps, -0.7 to +0.1 ps
-     - -0.9 to 0.0 ps, -0.3 to +0.2 ps
+     - -1.1 to 0.0 ps, -0.7 to 0.0 ps
+     - -0.7 to 0.0 ps, -0.4 to 0.0 ps
    * - through a tile, 192 inputs
      - setup, hold
-     - 0.0 to +0.4 ps, -0.5 to 0.0 ps
      - 0.0 to +0.3 ps, -0.4 to 0.0 ps
+     - 0.0 to +0.2 ps, -0.3 to 0.0 ps
    * - through a tile, 192 outputs
      - setup, hold
-     - -1.2 to 0.0 ps, -0.6 to 0.0 ps
-     - -0.8 to 0.0 ps, -0.3 to 0.0 ps
+     - -1.0 to 0.0 ps, -0.5 to 0.0 ps
+     - -0.6 to 0.0 ps, -0.3 to 0.0 ps
 
 All 91 checks pass. They cover the views of both modes and their
-corners, both LEFs, the links (48,567 cells, none without a view), the
+corners, both LEFs, the links (41,167 cells, none without a view), the
 parasitics (11 drivers without parasitics, none with a load), the
 netlist and the models meeting the budgets with no unconstrained
 endpoint, and both GDS files against their LEFs. The netlist meets the
-budgets at SS with +31.3 ps of setup and +36.9 ps of hold in ``func``,
-and at FF with +248.6 ps and +15.3 ps. Its parts run side by side, and
+budgets at SS with +11.5 ps of setup and +20.5 ps of hold in ``func``,
+and at FF with +241.7 ps and +3.5 ps. Hold at the ports at FF is thinner
+than in release 1.0.1 (+15.3 ps), since hold repair no longer pads the
+ends that meet its margin narrowly (Layout chapter, section Timing
+repair). Its parts run side by side, and
 a whole run takes about a minute.
 
 Estimates
@@ -454,7 +457,7 @@ activity of the sign-off bench.
 Open items
 ----------
 
-Both levels are signed off in release 1.0.1 (SIGNOFF PASS, release
+Both levels are signed off in release 1.1 (SIGNOFF PASS, release
 record), with flat timing, the scan shift, the floorplan checks and the
 hand-off load check passing. Open for the integrator:
 

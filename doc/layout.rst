@@ -14,8 +14,15 @@ Tile
 
 The tile is square. Its side follows from the synthesized cell area at a
 starting utilization of 60% and a core margin of 1.08 um, rounded up to
-whole rows and sites (1.08 um steps). With 3,532 um2 of cells the core
-side is 76.7 um and the die 79.92 um.
+whole rows and sites (1.08 um steps). With 3,550 um2 of cells the core
+side is 76.9 um and the die 79.92 um. The area counted is synthesis's,
+before the scan flops are swapped in, which adds about 320 um2 with the
+taps. So an RTL change that takes the synthesized area below about
+3,528 um2 makes the die a step smaller than placement at its density of
+0.65 needs, and global placement stops. A gating of the rotation unit met
+this and was not landed (runs record "Power recovery"). The sizing has not
+been changed to count the scan flops, since that would grow the die of
+the present tile by three steps (3.24 um).
 
 .. list-table::
    :header-rows: 1
@@ -126,17 +133,60 @@ of a leaf where none lay within 20 um. The copy beside SRAM 9 hung on a
 118 um wire, and its clock arrived at 544 ps against 435 to 464 ps at the
 tiles' registers, 109 ps of skew in flat timing against the 100 ps limit.
 
+The SRAMs' inputs need no hold buffers of their own. Their launching
+registers (load writer, write-back, row builder and output unit) hang on
+the same tree, and every path into an SRAM passes at least one gate or
+buffer after the register's clock-to-output delay. In release 1.1
+(f4deda2) no hold buffer drives an SRAM pin, directly or through other
+buffers, and the 50 ps that the SRAM asks is met with +11.9 ps to spare at
+FF (+32.2 ps in release 1.0.1). At SS the SRAMs' clocks arrive at 539 to
+545 ps, and the register that launches the worst write path at 548 ps.
+The worst read path, from an SRAM's clock through its 218 ps access to
+the output unit's capture register, has +352.1 ps of setup, and the
+worst SRAM input +192.5 ps. Each picosecond by which an SRAM's clock were
+pulled ahead of its launching registers would add one to the read paths'
+setup and to the inputs' hold, and take one from the inputs' setup. No
+such offset is built, since the inputs meet hold without it.
+
 Behind the tree the constraints are read again with the tree marked built,
 so that each port's budget follows the mean clock arrival at the
 registers.
+
+Scan chains
+-----------
+
+The chains are stitched by place after the first global placement, and
+ordered again once the tree is built. Each chain keeps its flops. They are
+taken leaf by leaf, from the leaf whose clock arrives latest, and the next
+leaf is the nearest one that the link can reach with its capture clock at
+most 6 ps later at FF (``scan_order_skew``). That lateness counts the
+capture's late arrival against the launch's early one, less the pessimism
+that their common path gives back, with the constraints' 5% derates on
+every stage of the tree. Where no leaf is within reach the least late one
+follows. Within a leaf the flops go nearest first. A register-to-register
+shift path has a clock-to-output delay of 34 to 45 ps at FF against a scan
+input hold time of 4 to 9 ps and 8 ps of hold uncertainty, so a link with
+6 ps of skew still keeps the hold margin.
+
+Ordered by place alone, neighbours on a chain often hung on leaves of
+different arrival, and the chains' links took 5,853 hold buffers at the
+top and 1,787 in each tile. Ordered by leaf in release 1.1 (f4deda2), the
+links take 88 hold buffers at the top and 68 in the tile. The top's shift
+wire is 10% shorter (47.3 mm against 52.6 mm by the placement order), the
+tile's 6% longer (12.9 mm against 12.2 mm), as the 5_cts stage's log
+gives (runs record "Power recovery").
 
 Timing repair
 -------------
 
 Repair runs at the slow corner for setup and at both the slow and the
-fast corner for hold. The tile keeps 40 ps of setup and 15 ps of hold in
+fast corner for hold. The tile keeps 40 ps of setup and 10 ps of hold in
 hand, for what it loses in flat timing under the top's clock, and the top
-10 ps of hold (the constraints chapter derives both). ``scan_en`` is left
+10 ps of hold (the constraints chapter derives both). Hold repair mends
+only the ends that miss the margin. The layout tool's repair also pads, by
+default, every end that meets the margin narrowly, up to about 12 ps,
+whichever margin is asked. At the top that padding came to over a thousand
+buffers at each of the tree, global-route and ECO stages. ``scan_en`` is left
 free during repair, so that the chains' shift paths get hold repair too,
 and held at 0 for every report. Every input gets a port buffer at its
 pin at placement. ``buffer_ports`` skips an input whose net already
@@ -152,13 +202,18 @@ ECO stage first evens out the top's routed clock tree for 40 ps of slew at
 SS and then repairs on extracted parasitics with the level's margins (at
 least 5 ps), rerouting what it touched.
 
+At global route, ``repair_design`` keeps a tenth of each slew limit in
+hand. Without it one routed net of the top, 80 um from an inverter, came
+out at 324 ps of slew at SS against the limit of 320 ps.
+
 The router's repair would also buffer nets into or over the tiles for
 sharper edges against crosstalk, which no limit asks for. In the first
 pass that came to 15,960 buffers on 14,925 nets of the top at global
 route, and it crowded the channel into the arm; it is turned off for both
-levels at global placement. Most of the hold buffers that remain (about
-7,000 at the top) pad the scan chains' short links at FF and the SRAMs'
-inputs, which ask 50 ps of hold.
+levels at global placement. Most of the hold buffers that remain pad
+short register-to-register paths whose launch and capture clocks part
+high in the top's tree, behind different clock gates, where the 5% derates
+on the branches that are not shared outweigh the path.
 
 Views
 -----

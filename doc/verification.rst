@@ -57,7 +57,9 @@ notes that over 40 s slows its gate simulation and mutants. The figure moves
 by a quarter or more with the machine's load. In the sign-off run of the
 top's design, bench and mutants checks at commit e818368 the eleven runs
 took 35.3 s (``+test=edge`` 0.37 s, ``+test=reproj`` 11.5 s), and the tile's
-three runs 2.3 s. No wait in the runs outside the resets runs is long
+three runs 2.3 s. In the release 1.1 run (f4deda2) sign-off noted 40 s
+for all runs, and 43 s and 49 s in later runs of the same commit with
+other runs beside them, over the 40 s aim. No wait in the runs outside the resets runs is long
 enough to save time, and drawing the idle load words and bus addresses less
 often gave no gain beyond the noise of repeated runs, so nothing was cut.
 

@@ -220,6 +220,51 @@ did not reach that stage.
      - 48,549 placed
      - 7,398 of cells
 
+   * - ``power`` trial 5
+     - qr_tile
+     - tree of f4deda2
+     - slack, electrical and power
+     - +63.4
+     - 0
+     - +9.3
+     - -
+     - -
+     - 27,125 placed
+     - -
+   * - ``power`` trial 5
+     - pre_top
+     - tree of f4deda2
+     - slack and electrical
+     - +20.6
+     - 0
+     - +9.3
+     - -
+     - -
+     - 41,167 placed
+     - -
+   * - ``release`` 1.1
+     - qr_tile
+     - f4deda2
+     - sign-off and --release, PASS
+     - +63.4
+     - 0
+     - +9.3
+     - 0
+     - clean
+     - 27,125 placed
+     - 4,109 of cells
+   * - ``release`` 1.1
+     - pre_top
+     - f4deda2
+     - sign-off and --release, PASS
+     - +20.6
+     - 0
+     - +9.3
+     - 11 edges by 11 tracks (free tracks left)
+     - clean
+     - 41,149 placed
+     - 6,864 of cells
+
 Records
 -------
 

@@ -163,7 +163,7 @@ Hold buffers by the pin that they end on, in the routed netlists:
 
 The SRAMs' inputs take no hold buffers. Their clock pins are sinks of the
 register tree, and the worst hold at an SRAM input is +32.2 ps at FF with
-no buffer on the path (see the layout chapter, Clock tree).
+no buffer on the path (layout chapter, section Clock trees).
 
 Items the engine does not need
 ------------------------------
@@ -188,3 +188,175 @@ The rotation unit's registers are clocked every cycle too, but their
 outputs change on most edges, since the operand registers load zeros
 between rotations. What of them can be gated is found with the gating of
 the boundary unit.
+
+Attempts
+--------
+
+Each trial below rebuilt both levels from the tree of 5e6b24d with the
+changes of its row, which then landed in the commits named. Hold buffers
+are counted in the ECO stage's netlist, placed cells without fillers and
+taps, and the sign-off figures come from ``signoff run --only
+slack,electrical`` (and ``power`` for the tile) on the trial's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Top hold buffers
+     - Top placed
+     - Tile hold buffers
+     - Tile placed
+     - Sign-off
+   * - release 1.0.1 (5e6b24d)
+     - 7,562
+     - 48,567
+     - 2,101
+     - 28,669
+     - tile +60.7 / +14.9 ps, 6.985 mW; top +36.2 / +14.5 ps
+   * - 1: chains ordered by leaf
+     - 3,010 (655 on scan links)
+     - 43,722
+     - 931
+     - 27,543
+     - not run
+   * - 2: as 1, top repairs hold to 5 ps at global route and 7 ps in the ECO
+     - 2,512
+     - 43,224
+     - 931
+     - 27,543
+     - not run
+   * - 3: as 1, hold repair mends only ends that miss (374d360, 1cc59ef)
+     - 1,399 (95 on scan links)
+     - 42,366
+     - 552
+     - 27,164
+     - tile +64.9 / +14.2 ps, 6.983 mW; top +30.5 / +9.1 ps, one slew over its limit
+   * - 4: as 3, tile hold margin 10 ps, slew kept in hand at global route
+     - 956
+     - 41,625
+     - 305
+     - 26,815
+     - tile +56.8 / +10.4 ps; top +17.6 / +8.5 ps
+   * - 5: as 4, boundary unit gated by stage (a085257), exact extraction in the ECO (f4deda2)
+     - 464
+     - 41,167
+     - 308
+     - 27,125
+     - tile +63.4 / +9.3 ps, 5.096 mW; top +20.6 / +9.3 ps
+
+Sign-off figures are setup at SS and hold at FF.
+
+Ordering the chains by leaf on the built tree (trial 1) took the scan
+links' hold buffers at the top from 5,853 to 655, but the top's hold
+buffers on data inputs rose from 1,511 to 2,210. The logs showed why. At
+each stage the hold repair found a few ends under the margin and then
+padded hundreds more that met it narrowly, ending at +11.6 ps at global
+route and +12.3 ps in the ECO, and trial 2 with lower margins ended at the
+same figures. The layout tool's hold repair pads every end within about
+12 ps unless it is told to mend only the ends that miss, which trial 3
+does. Those data-input paths are short register-to-register paths whose
+clocks part high in the top's tree, behind different clock gates, where
+the 5% derates on the branches that are not shared take about 16 ps.
+
+Trial 3 failed sign-off's slew check on one net of the top: an inverter
+driving 34 fF over 80 um to the write-back path into SRAM 7 gave 323.8 ps
+at SS against 320 ps. The global-route repair now keeps a tenth of each
+slew limit in hand. In trial 4 the ECO stage's repair read +10.2 ps where
+its final extraction read +4.5 ps, on a chain of full adders in the power
+rebalancer whose arcs grow negative with a sharper slew. The ECO's rounds
+now extract every net exactly, and in trial 5 the final extraction and
+sign-off agree with the repair's figure to within 1 ps.
+
+The tile's hold margin came down from 15 to 10 ps (constraints chapter,
+section The tile's clock and margins). The flat timing of 5e6b24d read
++14.9 ps at FF inside every tile, the same as the tile alone, so no flat
+loss was seen under the top's present tree. The top's setup fell from
++36.2 to about +20 ps. Its worst path now runs from the ``wo_ready`` port,
+whose budget counts from the mean clock arrival at the registers, into the
+output FIFO's counter, whose leaf behind its clock gate comes 78 ps
+earlier than that mean at SS.
+
+Gating the boundary unit's nine pipeline stages by the valid bit of the
+operation moving in took the tile's registers from 3.185 to 1.865 mW and
+its clock tree from 1.386 to 0.910 mW in the RTL trial, with the locked
+testbench's figures unchanged, equivalence proved and no mutant surviving
+in the unit. A second RTL change gated the rotation unit's operand,
+product and result registers by their loads. It passed the locked
+testbench, mutants and coverage, but its smaller synthesized area took the
+tile's die one step (1.08 um) smaller. The die is sized from the
+synthesized area before the scan flops are swapped in, and global
+placement then found the density of 0.65 too low (0.6534 needed). With the
+boundary unit alone the tile is at 5.1 mW against the target of 6.5 mW,
+so the rotation unit's change was not landed. The die's sizing is listed
+as an open weakness in the layout chapter.
+
+Result
+------
+
+Release 1.1 (f4deda2, runs record "Releases", section Release 1.1) is the
+tree of trial 5, and its clean ``make signoff`` gave the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - 1.0.1
+     - 1.1
+   * - tile power at TT
+     - at most 6.5 mW
+     - 6.985 mW
+     - 5.096 mW
+   * - engine power at TT
+     - at most 116.0 mW
+     - 115.3 mW
+     - 100.2 mW
+   * - top hold buffers
+     - fewer than 2,000
+     - 7,562
+     - 464
+   * - top placed cells
+     - at most 43,000
+     - 48,549
+     - 41,149
+   * - top hold at FF
+     - at least 5 ps
+     - +14.5 ps
+     - +9.3 ps
+
+.. list-table:: ``qr_tile`` of release 1.1 at TT, 5.096 mW
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - mW
+   * - registers
+     - 4,426
+     - 1.872
+   * - combinational logic
+     - 20,048
+     - 1.810
+   * - clock tree buffers
+     - 487
+     - 0.865
+   * - repair buffers
+     - 1,577
+     - 0.458
+   * - clock gates
+     - 77
+     - 0.045
+   * - hold buffers
+     - 308
+     - 0.024
+   * - port buffers
+     - 202
+     - 0.022
+
+The boundary unit's registers take 0.073 mW, against 1.396 mW in release
+1.0.1: 1,144 of them are now clocked on 2 to 20% of cycles, and only the
+nine valid bits every cycle.
+
+What was not done: the rotation unit, the control tables and the input
+register still see every unstalled edge (about 1.6 mW a tile together),
+and the SRAMs' 28.3 mW and the 2.5 mW each that the sign-off
+configuration adds are estimates that no change here touches.

@@ -167,3 +167,124 @@ which goes with it. The load check reads them as they are. The models
 agree with the netlists within 0.5 ps on every input and within 1.2 ps
 on every output in both modes at SS and FF (Integration chapter, section
 The load check).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit f4deda2. Against 1.0.1 it gates the boundary unit's
+pipeline by stage, orders the scan chains by clock leaf once the tree is
+built, has hold repair mend only the ends that miss its margin, repairs
+the tile's hold with 10 ps in hand where it kept 15, keeps a tenth of each
+slew limit in hand at global route, and extracts every net exactly in the
+ECO stage's rounds (runs record "Power recovery"). The testbench and its
+cases are unchanged, and so are its figures.
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of
+f4deda2, with ``build`` on an empty folder, and exited 0 after 49 min 29 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS qr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FLAT TIMING PASS SS: setup +20.3 ps, hold +15.8 ps, broadcast +249.7/+196.3 ps, stall +293.1/+55.8 ps, skew 44.4 ps
+   FLAT TIMING PASS FF: setup +234.6 ps, hold +9.3 ps, broadcast +627.8/+89.4 ps, stall +630.6/+21.4 ps, skew 30.8 ps
+   SCAN SHIFT PASS qr_tile: 24 chains, longest 185, 4426 flops shifted, 1574 bits compared
+   SCAN SHIFT PASS pre_top: 240 chains, longest 214, 45173 flops shifted, 21787 bits compared
+   FLOORPLAN CHECK PASS (both levels)
+   HANDOFF CHECK PASS: 91 checks
+   hand-off load check fails on a missing LEF pin, a view of the wrong corner and shift budgets without the clock's arrival, as it must
+
+The run renewed ``runs/signoff.csv``. Then, in the same clone, each level
+ran under the release bars, each with its own folder::
+
+   signoff run signoff/qr_tile.toml --release --out build/signoff/qr_tile.release
+   SIGNOFF PASS qr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   signoff run signoff/pre_top.toml --release --out build/signoff/pre_top.release
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS pre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Figures against release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1 (bf6f4a4)
+     - 1.1 (f4deda2)
+   * - tile: placed cells, cell area
+     - 28,669, 4,219.4 um2
+     - 27,125, 4,109.2 um2
+   * - tile: hold buffers
+     - 2,101
+     - 308
+   * - tile: setup SS, hold FF
+     - +60.7 ps, +14.9 ps
+     - +63.4 ps, +9.3 ps
+   * - tile: power at TT
+     - 6.99 mW
+     - 5.10 mW
+   * - tile: SLVT share
+     - 20.6%
+     - 24.7%
+   * - top: placed cells, cell area
+     - 48,549, 7,397.8 um2
+     - 41,149, 6,864.1 um2
+   * - top: hold buffers
+     - 7,562
+     - 464
+   * - top: setup SS, hold FF
+     - +36.2 ps, +14.5 ps
+     - +20.6 ps, +9.3 ps
+   * - top: power at TT
+     - 115.3 mW
+     - 100.2 mW
+   * - top: drop, VDD and VSS
+     - 1.15%, 1.59%
+     - 1.32%, 1.72%
+   * - top: clock slew at TT, port skew at SS
+     - 26.4 ps, 17.7 ps
+     - 23.2 ps, 24.6 ps
+   * - flat: setup SS, hold FF, skew SS
+     - +29.1 ps, +11.9 ps, 54.9 ps
+     - +20.3 ps, +9.3 ps, 44.4 ps
+   * - hand-off: budgets at FF, netlist hold
+     - +15.3 ps
+     - +3.5 ps
+
+Power fell by 1.89 mW a tile and 15.1 mW over the engine, nearly all of
+it the boundary unit's registers and the clock tree behind them. The top's
+own cells stayed at 34.4 mW, of which the SRAMs take 28.3 mW.
+
+Several figures got worse, each for a reason that was traced:
+
+* Hold at FF is now close to each level's repair margin (10 ps), at
+  +9.3 ps in both levels and in flat timing, because hold repair no longer
+  pads the ends that meet the margin narrowly. The top's sign-off bar of
+  5 ps (constraints chapter) holds. At the engine's ports the handed
+  budgets leave +3.5 ps of hold at FF in the netlist and +3.3 ps in the
+  model, against +15.3 ps and +18.2 ps before.
+* The top's setup at SS fell from +36.2 to +20.6 ps. Its worst path runs
+  from the ``wo_ready`` port into the output FIFO's counter, whose leaf
+  behind its clock gate comes about 78 ps before the mean arrival that the
+  port's budget counts from. Flat setup at SS fell from +29.1 to +20.3 ps
+  on a path inside the power rebalancer.
+* The top's port skew at SS grew from 17.7 to 24.6 ps (limit 50 ps, with
+  the constraints chapter's 5 ps in hand), and its drop from 1.59% to
+  1.72% on VSS (limit 2.25%). Both follow the new tree and placement and
+  were not traced further.
+* The tile's SLVT share rose from 20.6% to 24.7% (limit 28%): it has
+  6,700 SLVT cells against 5,906, and 1,793 fewer hold buffers, which
+  are of the regular threshold, in the count.
+
+The hold buffers that remain at the top (242 on data inputs, 88 on scan
+links, 91 before outputs and 43 before logic) are those of ends that miss
+the margin without them.
