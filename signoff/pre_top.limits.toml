@@ -68,8 +68,8 @@ max = 3500
 figure = "bench_full_reproj_cycles"  # one full re-projection, 32 subbands and both polarizations
 max = 230000
 
-# outline at RTL freeze: the 2:1 bounding box of three 80 um tiles, two channels of at most 12 um
-# and the core margins (about 545 by 272.5 um)
+# outline: the 2:1 bounding box of three tiles of at most 83.3 um, two channels and the core
+# margins (about 562 by 281 um)
 [[goal]]
 figure = "die_area_um2"
-max = 148500
+max = 158000

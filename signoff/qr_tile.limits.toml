@@ -24,7 +24,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# outline at RTL freeze: a square of at most 80 um a side, from 60% starting utilization
+# outline: a square of at most 83.3 um a side, from 60% starting utilization counted on the cells
+# that enter placement (scan flops and taps included)
 [[goal]]
 figure = "die_area_um2"
-max = 6400
+max = 6950
