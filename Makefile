@@ -9,7 +9,7 @@ export NUM_THREADS PLATFORM_DIR
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all signoff own-checks check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-early check-floorplan-fault clean
+.PHONY: all signoff own-checks check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-early check-floorplan-fault check-start-fault clean
 
 all: tile top
 
@@ -278,6 +278,22 @@ check-floorplan-fault: $(TILE)/$(CHECK_STAGE).odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/flow/fault/check.log 2>&1
 	grep -q "^FAIL  pin_sides" $(BUILD)/flow/fault/check.log
 	@echo "floorplan check fails on a misplaced pin, as it must"
+	$(MAKE) --no-print-directory check-start-fault
+
+# and on a tile sized the old way, from the synthesized area before the scan swap and without the taps
+FAULT_START := $(BUILD)/flow/fault/start
+check-start-fault: $(TILE)/synth/synth.v
+	rm -rf $(FAULT_START) && mkdir -p $(FAULT_START)/logs
+	sed -e 's|^source \[file dirname \[info script\]\]/common.tcl|source $(CURDIR)/flow/common.tcl|' \
+	  -e '/^source $$flow_dir\/scan_swap.tcl/d' -e 's/^  if {$$utilization <= $$core_utilization} break/  break/' \
+	  -e 's/^save_stage 1_floorplan/source $$flow_dir\/scan_swap.tcl\n&/' flow/tile_floorplan.tcl > $(FAULT_START)/floorplan.tcl
+	test $$(diff flow/tile_floorplan.tcl $(FAULT_START)/floorplan.tcl | grep -c '^[<>]') -eq 6
+	DESIGN=qr_tile STAGE_DIR=$(FAULT_START) FLOW_SDC=constraints/qr_tile_func.sdc SYNTH_NETLIST=$(TILE)/synth/synth.v \
+	  $(call layout,flow/fault/start,$(FAULT_START)/floorplan.tcl,1_floorplan)
+	! PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=qr_tile CHECK_DEF=$(FAULT_START)/1_floorplan.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FAULT_START)/check.log 2>&1
+	grep "^FAIL  start_utilization" $(FAULT_START)/check.log
+	@echo "floorplan check fails on a tile sized the old way, as it must"
 
 # sign-off of every level, from a clean checkout through GDS: the command on each level, the tile first,
 # then the project's own checks on the routed levels; every step runs, and any failure fails the target

@@ -56,7 +56,10 @@ set scan_max_length 250
 set scan_not_last {*stage1*}
 
 # placement
-set place_density 0.60
+# growth of the placed cell area from global placement to the ECO stage in release 1.1; the tile's final
+# fill bounds a bin here too (layout chapter)
+set place_growth 0.15
+set place_final_fill 0.68
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set setup_margin 0

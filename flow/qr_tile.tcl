@@ -20,7 +20,10 @@ set scan_max_length 250
 set scan_not_last {*stage1*}
 
 # placement
-set place_density 0.65
+# growth of the placed cell area from global placement to the ECO stage in release 1.1, and the final fill
+# that then routed clean; the density follows from them (layout chapter)
+set place_growth 0.065
+set place_final_fill 0.68
 set routing_layers M2-M6
 set setup_margin 40
 set clock_routing_layers M4-M6

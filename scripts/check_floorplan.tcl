@@ -115,6 +115,50 @@ if {$design eq "qr_tile"} {
   verdict utilization [expr {$core_utilization == 0.60 && $utilization >= 0.55 && $utilization <= 0.70}] \
     [format "floorplan set for %.2f, placed cells fill %.1f%% of the core" $core_utilization [expr {100 * $utilization}]]
 
+  # starting utilization, on the floorplan stage's cells after the scan swap and the taps: at most the
+  # specification's 60%, and above it for a die one step smaller
+  set floorplan_def $stage_dir/1_floorplan.def
+  set start_area 0.0
+  set row_area 0.0
+  set unknown {}
+  set handle [open $floorplan_def]
+  set in_components 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^ROW \S+ (\S+) \d+ \d+ \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)} $line -> site_name count_x count_y step_x step_y]} {
+      set site NULL
+      foreach lib [[ord::get_db] getLibs] {
+        if {[set found [$lib findSite $site_name]] ne "NULL"} { set site $found }
+      }
+      if {$site eq "NULL"} {
+        lappend unknown $site_name
+        continue
+      }
+      set row_area [expr {$row_area + $count_x * $count_y * [um [$site getWidth]] * [um [$site getHeight]]}]
+    } elseif {[regexp {^COMPONENTS } $line]} {
+      set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      set in_components 0
+    } elseif {$in_components && [regexp {^\s*- \S+ (\S+)} $line -> master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        lappend unknown $master_name
+        continue
+      }
+      set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  close $handle
+  set readable [expr {$row_area > 0 && $start_area > 0 && [llength $unknown] == 0}]
+  if {$readable} {
+    set start [expr {$start_area / $row_area}]
+    set smaller [expr {$start_area / pow(sqrt($row_area) - $die_step, 2)}]
+    verdict start_utilization [expr {$start <= 0.600 && $smaller > 0.600}] \
+      [format "%.1f um2 of cells with scan flops and taps fill %.2f%% of the core at the floorplan, at most 60%%; one die step smaller, %.2f%%" \
+        $start_area [expr {100 * $start}] [expr {100 * $smaller}]]
+  } else {
+    verdict start_utilization 0 "floorplan stage unreadable: rows $row_area um2, cells $start_area um2, unknown masters [lrange $unknown 0 4]"
+  }
+
   # signal pins on the north and east edges, in the half next to their corner
   set near_x [expr {$die_width * (1 - $pin_edge_share)}]
   set near_y [expr {$die_height * (1 - $pin_edge_share)}]
