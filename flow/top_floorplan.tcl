@@ -28,18 +28,20 @@ initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # tiles: a ring of eight in the west square, the middle slot left to the hub; each corner goes on the
-# placement grid and, after its flip, onto the M4 and M5 tracks of its pins (0.048 um from 0.012), so a
-# flipped copy takes the other half-pitch
+# placement grid and, after its flip, onto the M4 and M5 tracks of its pins (0.048 um from 0.012); a
+# flipped copy's pins land at its corner plus the side less their offset, so its corner takes twice the
+# tracks' offset less the side, modulo the pitch (half a pitch for a side of whole pitches); a corner
+# halfway between two points goes to the upper one, which widens the wire channel
 proc on_grid {value grid pitch flipped} {
   set step [expr {round($grid * 1000)}]
   set track [expr {round($pitch * 1000)}]
-  set want [expr {$flipped ? $track / 2 : 0}]
+  set want [expr {$flipped ? (24 - round($::side * 1000)) % $track : 0}]
   set best ""
   foreach k [list [expr {int(floor($value * 1000 / $step))}] [expr {int(ceil($value * 1000 / $step))}]] {
     for {set n [expr {$k - 8}]} {$n <= $k + 8} {incr n} {
       set candidate [expr {$n * $step}]
       if {$candidate % $track != $want} continue
-      if {$best eq "" || abs($candidate - $value * 1000) < abs($best - $value * 1000)} { set best $candidate }
+      if {$best eq "" || abs($candidate - $value * 1000) < abs($best - $value * 1000) + 0.5} { set best $candidate }
     }
   }
   return [expr {$best / 1000.0}]

@@ -30,8 +30,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# tiles: their M6 supply pins meet the M7 straps
-define_pdn_grid -name tiles -macro -cells qr_tile -voltage_domains CORE -halo 0
+# tiles: their M6 supply pins meet the M7 straps; the top's M5 and M6 straps stop 0.2 um short of a
+# tile, since one that ended flush beside a tile's corner broke the M6 spacing rule there
+define_pdn_grid -name tiles -macro -cells qr_tile -voltage_domains CORE -halo 0.2
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs: their M4 supply pins meet the M5 straps
