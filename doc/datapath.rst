@@ -33,8 +33,21 @@ condition.
      - an operation moves into stage s (``in_valid`` for stage 1, the
        valid bit of stage s - 1 otherwise)
    * - rotation
-     - all others
-     - every advancing edge, on the gate of the valid bits
+     - copy of a ROT's inputs for its later phases
+     - a ROT is taken
+   * - rotation
+     - stage 1: operands, operation, tag, accumulator, shift and zero flag
+     - ``in_valid``, or a ROT in a later phase
+   * - rotation
+     - stage 2: products, the products of the phase before, operation,
+       phase, tag, shift and zero flag
+     - the valid bit of stage 1
+   * - rotation
+     - place p of the result line
+     - a result enters place p, or the one in place p - 1 moves on
+   * - rotation
+     - e' output register
+     - stage 2 holds the products of a ROT's last phase
 
 A gated register keeps its value at the edges where its group does not
 load. Such a value belongs to no operation in flight and is never read.

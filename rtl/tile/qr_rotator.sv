@@ -145,6 +145,7 @@ module qr_rotator #(
       mac_b = '0;
   endfunction
 
+  // phase counter and valid bits, which a reset reaches even while the tile is stalled
   logic gated_clk;
 
   cg_clock_gate u_clock_gate (
@@ -181,17 +182,25 @@ module qr_rotator #(
       phase_q <= phase_q + 2'd1;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (rot_issue) begin
-      keep_tag_q <= in_tag;
-      keep_c_q <= in_c;
-      keep_s_re_q <= in_s_re;
-      keep_s_im_q <= in_s_im;
-      keep_f_re_q <= in_f_re;
-      keep_f_im_q <= in_f_im;
-      keep_e_re_q <= in_e_re;
-      keep_e_im_q <= in_e_im;
-    end
+  // copy of a rotation's inputs for its later phases
+  logic keep_clk;
+
+  cg_clock_gate u_keep_gate (
+    .clk         (clk),
+    .enable      (advance & rot_issue),
+    .test_enable (scan_en),
+    .gated_clk   (keep_clk)
+  );
+
+  always_ff @(posedge keep_clk) begin
+    keep_tag_q <= in_tag;
+    keep_c_q <= in_c;
+    keep_s_re_q <= in_s_re;
+    keep_s_im_q <= in_s_im;
+    keep_f_re_q <= in_f_re;
+    keep_f_im_q <= in_f_im;
+    keep_e_re_q <= in_e_re;
+    keep_e_im_q <= in_e_im;
   end
 
   // reciprocal step operand e = rs(acc, 15, 18)
@@ -221,6 +230,14 @@ module qr_rotator #(
   logic                     op_zero_q;
   logic signed [18:0]       operand_a_q [ROT_NMUL];
   logic signed [16:0]       operand_b_q [ROT_NMUL];
+  logic                     operand_clk;
+
+  cg_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (advance & (in_valid | busy)),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
 
   for (genvar mult = 0; mult < ROT_NMUL; mult++) begin : g_operands
     logic signed [18:0] next_a;
@@ -255,7 +272,7 @@ module qr_rotator #(
       end
     end
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge operand_clk) begin
       operand_a_q[mult] <= next_a;
       operand_b_q[mult] <= next_b;
     end
@@ -268,7 +285,7 @@ module qr_rotator #(
       op_valid_q <= in_valid || busy;
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge operand_clk) begin
     op_q <= busy ? OP_ROT : in_op;
     op_phase_q <= phase_q;
     op_tag_q <= busy ? keep_tag_q : in_tag;
@@ -286,6 +303,14 @@ module qr_rotator #(
   logic [4:0]               product_shift_q;
   logic                     product_zero_q;
   logic signed [37:0]       product_q [ROT_NMUL];
+  logic                     product_clk;
+
+  cg_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (advance & op_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
 
   // the accumulator of a MAC enters the trees of k3 and -k2, and is zero otherwise
   for (genvar mult = 0; mult < ROT_NMUL; mult++) begin : g_multiply
@@ -301,7 +326,7 @@ module qr_rotator #(
       assign addend = '0;
     end
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge product_clk) begin
       product_q[mult] <= addend + operand_a_q[mult] * operand_b_q[mult];
     end
   end
@@ -313,7 +338,7 @@ module qr_rotator #(
       product_valid_q <= op_valid_q;
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge product_clk) begin
     product_op_q <= op_q;
     product_phase_q <= op_phase_q;
     product_tag_q <= op_tag_q;
@@ -321,12 +346,13 @@ module qr_rotator #(
     product_zero_q <= op_zero_q;
   end
 
-  // products of the phase before, for sums that span two phases
+  // products of the phase before, for sums that span two phases; they share the gate of the
+  // products, so each holds the product that the same edge replaces
   logic signed [33:0] held_q [ROT_NMUL];
   logic signed [35:0] slot_value [10];
 
   for (genvar mult = 0; mult < ROT_NMUL; mult++) begin : g_held
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge product_clk) begin
       held_q[mult] <= product_q[mult][33:0];
     end
   end
@@ -433,21 +459,58 @@ module qr_rotator #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int place = 0; place <= LAST; place++) begin
-      if (f_sum_now && entry == place) begin
-        line_op_q[place] <= product_op_q;
-        line_tag_q[place] <= product_tag_q;
-        line_re_q[place] <= f_result_re;
-        line_im_q[place] <= f_result_im;
-      end
-      else if (place > 0) begin
-        line_op_q[place] <= line_op_q[place - 1];
-        line_tag_q[place] <= line_tag_q[place - 1];
-        line_re_q[place] <= line_re_q[place - 1];
-        line_im_q[place] <= line_im_q[place - 1];
+  // a place loads only when a result enters it or moves into it
+  for (genvar place = 0; place <= LAST; place++) begin : g_line
+    logic               take;
+    logic               load;
+    logic               line_clk;
+    logic [1:0]         op;
+    logic [TAG_W-1:0]   tag;
+    logic signed [37:0] re;
+    logic signed [37:0] im;
+
+    assign take = f_sum_now && entry == place;
+
+    cg_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (advance & load),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    if (place == 0) begin : g_entry
+      assign load = take;
+
+      always_ff @(posedge line_clk) begin
+        op <= product_op_q;
+        tag <= product_tag_q;
+        re <= f_result_re;
+        im <= f_result_im;
       end
     end
+    else begin : g_shift
+      assign load = take || line_valid_q[place - 1];
+
+      always_ff @(posedge line_clk) begin
+        if (take) begin
+          op <= product_op_q;
+          tag <= product_tag_q;
+          re <= f_result_re;
+          im <= f_result_im;
+        end
+        else begin
+          op <= line_op_q[place - 1];
+          tag <= line_tag_q[place - 1];
+          re <= line_re_q[place - 1];
+          im <= line_im_q[place - 1];
+        end
+      end
+    end
+
+    assign line_op_q[place] = op;
+    assign line_tag_q[place] = tag;
+    assign line_re_q[place] = re;
+    assign line_im_q[place] = im;
   end
 
   // sum of e', straight into the output register
@@ -457,6 +520,8 @@ module qr_rotator #(
   logic signed [17:0] e_rounded_im;
   logic signed [17:0] e_re_q;
   logic signed [17:0] e_im_q;
+  logic               e_sum_now;
+  logic               e_clk;
 
   assign e_sum_re = slot_value[5] + slot_value[7] + slot_value[9];
   assign e_sum_im = slot_value[6] + slot_value[7] + slot_value[8];
@@ -473,7 +538,17 @@ module qr_rotator #(
     .result (e_rounded_im)
   );
 
-  always_ff @(posedge gated_clk) begin
+  // loaded only from the products of a rotation's last phase
+  assign e_sum_now = product_valid_q && product_op_q == OP_ROT && product_phase_q == 2'(E_PHASE);
+
+  cg_clock_gate u_e_gate (
+    .clk         (clk),
+    .enable      (advance & e_sum_now),
+    .test_enable (scan_en),
+    .gated_clk   (e_clk)
+  );
+
+  always_ff @(posedge e_clk) begin
     e_re_q <= e_rounded_re;
     e_im_q <= e_rounded_im;
   end
