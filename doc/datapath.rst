@@ -20,7 +20,9 @@ bits and the rotation unit's phase counter sit behind a gate whose enable is
 ``advance | ~rst_n``, so a reset reaches them even while the tile is
 stalled. The other registers are grouped by the edges at which they must
 load, and each group's gate is enabled by ``advance`` and its load
-condition.
+condition. The tile's control tables and input register are gated in the
+same way through their ``qr_bank`` wrappers, with ``run`` in place of
+``advance``.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +50,25 @@ condition.
    * - rotation
      - e' output register
      - stage 2 holds the products of a ROT's last phase
+   * - control
+     - back-substitution beat counter, ``bk_active`` and table
+     - a back-substitution is triggered or running
+   * - control
+     - fields of the row entry's boundary, reciprocal, rotation and pass
+       groups
+     - the entry looked up for the next cycle has the group's valid bit set
+   * - input register
+     - tag and data of the row feed, and of the broadcast
+     - a beat on the lane (``rf_valid``, ``bc_valid``)
 
 A gated register keeps its value at the edges where its group does not
 load. Such a value belongs to no operation in flight and is never read.
+The control reads a row group's fields only when the group's valid bit is
+set, and the tile's assertions check that each lane read by the schedule
+has its valid bit high. The back-substitution table loads zero at the edge
+after the last beat, so it holds zero between back-substitutions as it
+did before. The phase counter, the row entry's valid bits and
+``cap_reg`` still load at every edge with ``run``.
 
 An operation is taken at a rising edge of ``clk`` at which ``in_valid`` and
 ``advance`` are both high. Its result is on the outputs, with ``out_valid``

@@ -168,34 +168,106 @@ module qr_control
   // back-substitution beat, started at a fixed point of the row flagged last
   logic               trigger;
   logic               active_next;
+  logic               back_load;
   logic [BEAT_W-1:0]  beat_q;
   logic [BEAT_W-1:0]  beat_next;
 
   assign trigger = int'(phase_q) == TRIGGER_PHASE && valid_at[TRIGGER_ROW] && last_at[TRIGGER_ROW];
   assign beat_next = trigger ? '0 : beat_q + 1'b1;
   assign active_next = trigger || (bk_active && int'(beat_q) != BEATS - 1);
+  assign back_load = trigger || bk_active;
 
   qr_bank #(.W(1 + BEAT_W), .HAS_RESET(1'b1)) u_beat (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (run),
+    .enable  (run && back_load),
     .d       ({active_next, beat_next}),
     .q       ({bk_active, beat_q})
   );
 
-  // schedule tables, looked up one cycle ahead
-  row_entry_t  row_q;
+  // back-substitution table, cleared by the edge after the last beat and held at zero until the next trigger
   back_entry_t back_q;
 
-  qr_bank #(.W($bits(row_entry_t) + $bits(back_entry_t)), .HAS_RESET(1'b1)) u_tables (
+  qr_bank #(.W($bits(back_entry_t)), .HAS_RESET(1'b1)) u_back (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (run && back_load),
+    .d       (active_next ? back_entry(ROT_NMUL, beat_next) : back_entry_t'('0)),
+    .q       (back_q)
+  );
+
+  // row table, looked up one cycle ahead
+  row_entry_t  row_next;
+  row_entry_t  row_q;
+  logic [4:0]  row_valid_q;
+  logic [1:0]  cap_reg_q;
+  logic [9:0]  bnd_fields_q;
+  logic [6:0]  rcp_fields_q;
+  logic [14:0] rot_fields_q;
+  logic [4:0]  pass_fields_q;
+
+  assign row_next = row_entry(ROT_NMUL, tile, phase_next);
+
+  // cap_reg is only two registers and loads with the valid bits at every edge
+  qr_bank #(.W(5 + 2), .HAS_RESET(1'b1)) u_row_valid (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (run),
-    .d       ({row_entry(ROT_NMUL, tile, phase_next), active_next ? back_entry(ROT_NMUL, beat_next) : back_entry_t'('0)}),
-    .q       ({row_q, back_q})
+    .d       ({row_next.bnd_valid, row_next.rcp_valid, row_next.rot_valid, row_next.cap_valid, row_next.pass_valid,
+               row_next.cap_reg}),
+    .q       ({row_valid_q, cap_reg_q})
   );
+
+  // every other group loads only with an entry whose own valid bit is set
+  qr_bank #(.W(10), .HAS_RESET(1'b1)) u_row_bnd (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (run && row_next.bnd_valid),
+    .d       ({row_next.bnd_step, row_next.bnd_row, row_next.bnd_slot, row_next.bnd_bypass}),
+    .q       (bnd_fields_q)
+  );
+
+  qr_bank #(.W(7), .HAS_RESET(1'b1)) u_row_rcp (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (run && row_next.rcp_valid),
+    .d       ({row_next.rcp_step, row_next.rcp_row}),
+    .q       (rcp_fields_q)
+  );
+
+  qr_bank #(.W(15), .HAS_RESET(1'b1)) u_row_rot (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (run && row_next.rot_valid),
+    .d       ({row_next.rot_step, row_next.rot_role, row_next.rot_row, row_next.rot_slot, row_next.rot_direct,
+               row_next.rot_reg, row_next.rot_drop}),
+    .q       (rot_fields_q)
+  );
+
+  qr_bank #(.W(5), .HAS_RESET(1'b1)) u_row_pass (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (run && row_next.pass_valid),
+    .d       ({row_next.pass_row, row_next.pass_slot}),
+    .q       (pass_fields_q)
+  );
+
+  always_comb begin
+    {row_q.bnd_valid, row_q.rcp_valid, row_q.rot_valid, row_q.cap_valid, row_q.pass_valid} = row_valid_q;
+    row_q.cap_reg = cap_reg_q;
+    {row_q.bnd_step, row_q.bnd_row, row_q.bnd_slot, row_q.bnd_bypass} = bnd_fields_q;
+    {row_q.rcp_step, row_q.rcp_row} = rcp_fields_q;
+    {row_q.rot_step, row_q.rot_role, row_q.rot_row, row_q.rot_slot, row_q.rot_direct, row_q.rot_reg,
+     row_q.rot_drop} = rot_fields_q;
+    {row_q.pass_row, row_q.pass_slot} = pass_fields_q;
+  end
 
   // boundary unit
   logic [SLOT_W-1:0] bnd_count;

@@ -102,13 +102,23 @@ module qr_tile
     .q       ({rf_valid_q, bc_valid_q})
   );
 
-  qr_bank #(.W(12 + 36 + 12 + 42)) u_in_data (
+  // each lane's tag and data load only with a beat on that lane
+  qr_bank #(.W(12 + 36)) u_in_rf (
     .clk     (clk),
     .rst_n   (rst_q),
     .scan_en (scan_en),
-    .enable  (run),
-    .d       ({rf_tag, rf_data, bc_tag, bc_data}),
-    .q       ({rf_tag_q, rf_data_q, bc_tag_q, bc_data_q})
+    .enable  (run && rf_valid),
+    .d       ({rf_tag, rf_data}),
+    .q       ({rf_tag_q, rf_data_q})
+  );
+
+  qr_bank #(.W(12 + 42)) u_in_bc (
+    .clk     (clk),
+    .rst_n   (rst_q),
+    .scan_en (scan_en),
+    .enable  (run && bc_valid),
+    .d       ({bc_tag, bc_data}),
+    .q       ({bc_tag_q, bc_data_q})
   );
 
   logic [2:0] rf_kind;
@@ -754,12 +764,14 @@ module qr_tile
     end
 
     if (rst_q && run && bk_issue && !bk_fin) begin
-      assert ((bk_lane ? rf_tag_q : bc_tag_q) == {KIND_ENTRY, 1'b0, bk_row, bk_column})
+      assert ((bk_lane ? rf_valid_q : bc_valid_q) &&
+              (bk_lane ? rf_tag_q : bc_tag_q) == {KIND_ENTRY, 1'b0, bk_row, bk_column})
       else $error("qr_tile %0d: factor entry R[%0d][%0d] not on its lane", tile, bk_row, bk_column);
     end
 
     if (rst_q && run && bk_issue && bk_fin && !bk_rcp_src) begin
-      assert ((bk_lane ? rf_tag_q[11:4] : bc_tag_q[11:4]) == {KIND_RECIP, 1'b0, bk_row})
+      assert ((bk_lane ? rf_valid_q : bc_valid_q) &&
+              (bk_lane ? rf_tag_q[11:4] : bc_tag_q[11:4]) == {KIND_RECIP, 1'b0, bk_row})
       else $error("qr_tile %0d: reciprocal %0d not on its lane", tile, bk_row);
     end
 
@@ -774,18 +786,19 @@ module qr_tile
     end
 
     if (rst_q && run && rcap_valid) begin
-      assert ((rcap_lane ? rf_tag_q[11:9] : bc_tag_q[11:9]) == KIND_RECIP)
+      assert ((rcap_lane ? rf_kind : bc_kind) == KIND_RECIP)
       else $error("qr_tile %0d: reciprocal capture without a reciprocal", tile);
     end
 
     if (rst_q && run && wcap_valid) begin
-      assert ((layer[0] ? rf_tag_q[11:9] : bc_tag_q[11:9]) == KIND_WEIGHT &&
+      assert ((layer[0] ? rf_kind : bc_kind) == KIND_WEIGHT &&
               (layer[0] ? rf_tag_q[3:0] : bc_tag_q[3:0]) == {2'd0, layer})
       else $error("qr_tile %0d: weight crossing of another layer", tile);
     end
 
     if (rst_q && run && pass_capture) begin
-      assert ((layer[0] ? rf_tag_q : bc_tag_q) == {KIND_PASS, 3'd0, layer, pass_rowid})
+      assert ((layer[0] ? rf_valid_q : bc_valid_q) &&
+              (layer[0] ? rf_tag_q : bc_tag_q) == {KIND_PASS, 3'd0, layer, pass_rowid})
       else $error("qr_tile %0d: running target missing", tile);
     end
   end
