@@ -254,10 +254,13 @@ $(filter %_placed.png,$(PICTURES)): %_placed.png: $$(dir $$*)4_place.odb
 $(filter %_routed.png,$(PICTURES)): %_routed.png: $$(dir $$*)8_eco.odb
 	$(call picture,$(<:.odb=.def))
 
-# the top's units coloured by module, with the nets that cross the west square's east edge by unit pair
+# the top's units coloured by module, with the nets that cross the west square's east edge (x = H) by
+# unit pair
 PYTHON_EXE ?= python3
 $(TOP)/pre_top_units.png: $(TOP)/8_eco.odb scripts/unit_map.py
-	$(PYTHON_EXE) scripts/unit_map.py $(TOP)/8_eco.def --boundary 270 --png $@ \
+	$(PYTHON_EXE) scripts/unit_map.py $(TOP)/8_eco.def \
+	  --boundary $$(sed -n 's/^DIEAREA//p' $(TOP)/8_eco.def | tr -d '();' | awk '{for (i = 2; i <= NF; i += 2) if ($$i > h) h = $$i; print h / 1000}') \
+	  --png $@ \
 	  --lefs $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE)/views/qr_tile.lef > $(TOP)/logs/unit_map.txt
 
 pictures: $(PICTURES) $(TOP)/pre_top_units.png
