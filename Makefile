@@ -83,7 +83,7 @@ place-qr_tile: $(TILE)/4_place.odb
 
 # qr_tile: clock tree, routing and finish
 $(TILE)/sums/5_cts.sum: $(TILE)/4_place.odb FORCE
-	@$(call sum,$@,$(TILE_FLOW) $(call hook,5_cts) flow/cts.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,5_cts) flow/cts.tcl flow/scan_order.tcl $<)
 $(TILE)/5_cts.odb: $(TILE)/sums/5_cts.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/cts.tcl,5_cts)
 
@@ -196,7 +196,7 @@ $(TOP)/views/fakeram_256x128_FF.lib: $(SRAM_LIB)
 	grep -q "library(fakeram_256x128_fast)" $@
 
 $(TOP)/sums/5_cts.sum: $(TOP)/4_place.odb $(TOP)/views/fakeram_256x128_FF.lib FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(call hook,5_cts) flow/cts.tcl flow/top_clock_before.tcl $(TILE)/views/qr_tile_FF.lib $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,5_cts) flow/cts.tcl flow/scan_order.tcl flow/top_clock_before.tcl $(TILE)/views/qr_tile_FF.lib $<)
 $(TOP)/5_cts.odb: $(TOP)/sums/5_cts.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/cts.tcl,5_cts)
 

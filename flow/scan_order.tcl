@@ -204,10 +204,13 @@ foreach {clock range} $scan_chains {
       incr leaf_turns
     }
 
-    # keep a synchronizer's first stage off the end of a chain
-    set end [lindex $order end]
-    if {[llength $order] > 1 && [string match $scan_not_last [$end getName]]} {
-      set order [lreplace $order end-1 end $end [lindex $order end-1]]
+    # keep a synchronizer's first stage off the end of a chain: the last flop that is none moves to the
+    # end, since two first stages can end a chain together
+    set tail [llength $order]
+    while {[incr tail -1] > 0 && [string match $scan_not_last [[lindex $order $tail] getName]]} {}
+    require {![string match $scan_not_last [[lindex $order $tail] getName]]} "every flop of a chain is a synchronizer's first stage"
+    if {$tail < [llength $order] - 1} {
+      set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
     }
 
     # stitch: each scan input on the output net of the flop before it
