@@ -158,13 +158,20 @@ sign-off, and 5 ps for a loss in flat timing that a later floorplan of
 the top may bring. The 15 ps of earlier releases left 9 ps beyond that
 loss, which the measurement does not support.
 
-The top repairs hold with 10 ps in hand at every stage, the ECO stage
+The top repairs hold with 16 ps in hand at every stage, the ECO stage
 included, which repairs on the extracted layout. Only ends that miss the
 margin are mended, and an end repaired on estimated wires can come out a
 few picoseconds lower once extracted. A pass by a few
 picoseconds at sign-off is lost at the next floorplan drop, so the top's
 hold at FF is held to at least 5 ps at sign-off, and its port skew to at
-least 5 ps under the limit.
+least 5 ps under the limit. With 10 ps in hand, the 559.44 um outline of
+release 1.2 met hold in the layout's own timing with +10.2 ps, but
+sign-off read +1.9 ps at FF (a load writer register into an SRAM's data
+input) and flat timing +2.0 ps, 8 ps short of the layout's figure. The 16
+ps are the 5 ps kept at sign-off, those 8 ps and 3 ps for the next drop.
+They took the top from 245 to 1,263 hold buffers and gave +14.3 ps at
+sign-off and +6.4 ps in flat timing at FF (runs record "Sizing on the
+placed cells").
 
 Exceptions
 ----------

@@ -74,7 +74,7 @@ set cts_cluster_size 24
 set cts_cluster_diameter 30
 set cts_max_skew 30
 set cts_options {-max_sink_slew 40}
-set hold_margin 10
+set hold_margin 16
 set timing_corners {SS FF}
 
 # the chains are ordered again on the built tree, leaf by leaf; a link may run into a clock up to this
