@@ -277,6 +277,7 @@ check-floorplan-%: $$(BUILD)/%/$$(CHECK_STAGE).odb
 check-floorplan-fault: $(TILE)/$(CHECK_STAGE).odb
 	mkdir -p $(BUILD)/flow/fault
 	sed '/^    - rst_n + NET/,/PLACED/s/PLACED ( [0-9]* /PLACED ( 42 /' $(TILE)/$(CHECK_STAGE).def > $(BUILD)/flow/fault/qr_tile.def
+	cp $(TILE)/1_floorplan.def $(BUILD)/flow/fault/1_floorplan.def
 	! PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=qr_tile CHECK_DEF=$(BUILD)/flow/fault/qr_tile.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/flow/fault/check.log 2>&1
 	grep -q "^FAIL  pin_sides" $(BUILD)/flow/fault/check.log
