@@ -8,9 +8,12 @@ it. ``make handoff`` writes the views of both levels under
 ``make check-handoff`` loads them as the chip's tools would. The tile's
 views are handed because the engine's netlist instantiates the tile.
 
-Figures in this chapter come from the signed-off run of release 1.1
-(runs record "Releases", section Release 1.1), whose views ``make handoff``
+Figures in this chapter come from the signed-off run of release 1.2
+(runs record "Releases", section Release 1.2), whose views ``make handoff``
 wrote with the rules described here, or from the files named with them.
+That run signs off both levels, and its flat timing, scan shift,
+floorplan checks and load check pass. A figure that was not measured
+again for release 1.2 names the release that gave it.
 
 Views
 -----
@@ -54,15 +57,18 @@ sign-off run only when they differ and are newer than the ECO database.
 Outline and notch
 -----------------
 
-The outline is a 540 by 270 um box less its north-east quarter (270 by
-135 um), which is left to the fronthaul packet engine. ``SIZE`` in the LEF
-is the bounding box, 540 by 270 um, with ``CLASS BLOCK`` and the origin at
-the lower left corner. The L itself is given as a polygon on the
-``OVERLAP`` layer. Every obstruction covers the L alone, as two
-rectangles (0, 0 to 540, 135 and 0, 135 to 270, 270), so nothing of the
-engine lies in the notch. The obstructions reach from the implant layers
-to M9. The Pad layer is left free because the engine draws nothing on it,
-so the chip's bumps can land above the engine.
+The outline is a 559.44 by 279.72 um box less its north-east quarter
+(279.72 by 139.86 um), which is left to the fronthaul packet engine. The
+box follows from the tile's side (Layout chapter, section Top level).
+``SIZE`` in the LEF is the bounding box, 559.44 by 279.72 um
+(156,487 um2), with ``CLASS BLOCK`` and the origin at the lower left
+corner. The L itself, three quarters of the box (117,365 um2), is given
+as a polygon on the ``OVERLAP`` layer. Every obstruction covers the L
+alone, as two rectangles (0, 0 to 559.44, 139.86 and 0, 139.86 to
+279.72, 279.72), so nothing of the engine lies in the notch. The
+obstructions reach from the implant layers to M9. The Pad layer is left
+free because the engine draws nothing on it, so the chip's bumps can land
+above the engine.
 
 The kit's technology LEF has its ``OVERLAP`` layer commented out. A tool
 that reads ``pre_top.lef`` on that file drops the polygon with a warning
@@ -74,17 +80,16 @@ the copy in the hand-off does.
 It takes the outline from the routed DEF, checks every signal pin against
 the pin that the floorplan placed (layer and shape), and rebuilds the
 obstructions and the supply pins. It also checks the tile's LEF, which
-needs no change: a 79.92 um square, 216 signal pins as placed on M4 and
-M5, and VDD and VSS on M6.
+needs no change: an 83.16 um square, 216 signal pins as placed on M4
+(102) and M5 (114), and VDD and VSS on M6.
 
 Pins
 ----
 
 Every signal pin lies on an outer edge, and none lies on the two notch
-edges. The table counts the pins of ``build/handoff/pre_top/pre_top.lef``
-of the first full pass; the signed-off run places the same groups on the
-same edges, with a few pins moved between M4 and M6 (182 on M4 and 128 on
-M6, against 186 and 124). Positions are in um from the lower left corner.
+edges. The table counts the 745 signal pins of the hand-off LEF of the
+release run. Spans are those of the pin centres, in um from the lower
+left corner.
 
 .. list-table::
    :header-rows: 1
@@ -98,53 +103,53 @@ M6, against 186 and 124). Positions are in um from the lower left corner.
      - M6
      - M7
    * - west
-     - y 84.2 to 95.0 (lower channel mouth)
+     - y 87.7 to 98.3 (lower channel mouth)
      - ``clk``, ``rst_n``, ``ld_valid``, ``ld_data``, ``ld_ready``
      - 132
-     - 76
+     - 77
      -
-     - 56
+     - 55
      -
    * - west
-     - y 175.0 to 185.7 (upper channel mouth)
+     - y 181.5 to 192.2 (upper channel mouth)
      - ``hclk``, ``hresetn``, ``ahb_*``, ``irq``
      - 97
-     - 56
+     - 54
      -
-     - 41
+     - 43
      -
    * - south
-     - x 346.6 to 406.9
+     - x 379.9 to 421.1
      - ``wo_valid``, ``wo_data``, ``wo_last``, ``wo_ready``
      - 35
      -
-     - 19
+     - 23
      -
-     - 16
+     - 12
    * - south
-     - x 82.9 to 186.9
+     - x 51.4 to 228.3
      - ``scan_in``, ``scan_out`` of tiles 0 to 2 (chains 0 to 71)
      - 144
      -
-     - 82
+     - 96
      -
-     - 62
+     - 48
    * - north
-     - x 0.7 to 269.2
+     - x 0.7 to 278.9
      - ``scan_in``, ``scan_out`` of tiles 3 to 7 (chains 72 to 191) and
        chains 232 to 239
      - 256
      -
-     - 149
+     - 159
      -
-     - 107
+     - 97
    * - east
-     - y 0.7 to 134.3
+     - y 0.7 to 139.1
      - ``scan_in``, ``scan_out`` of chains 192 to 231, ``scan_en``
      - 81
-     - 54
+     - 50
      -
-     - 27
+     - 31
      -
 
 Horizontal pins are on M4 and M6 and vertical pins on M5 and M7, placed
@@ -158,17 +163,21 @@ Power
 The engine has one supply, VDD and VSS. Its top grid is a mesh of M8
 (horizontal) and M9 (vertical) straps, 1.6 um wide at a 20 um pitch, VSS
 at 2.28 um from the origin and VDD 10 um further. The M9 straps run from
-1.07 um to 268.93 um in the west half and to 134 um under the arm. The
+1.07 um to 278.65 um in the west half and to 138.86 um under the arm. The
 mesh feeds the M7 straps, the tiles' M6 supply pins and the SRAMs' M4
 pins through the grid described in the Layout chapter.
 
 The bump map of the chip is not known yet. The engine assumes one VDD and
-one VSS site every 50 um under a 16 um pad, in columns 20 um in from the
-west edge, with VSS 25 um north of VDD, and takes only pads wholly inside
-the outline. ``signoff/pre_top.bumps.toml`` lists the feed points of the
-M9 straps under those pads. The LEF states each site as a supply pin
-where the pad meets the mesh: the M9 strap under the pad (1.6 by 16 um)
-and the M8 strap of the same net where it crosses it (1.6 by 1.6 um).
+one VSS site every 50 um under a 16 um pad, on a lattice centred on the
+bounding box: columns from 29.72 um in from the west edge to 29.72 um in
+from the east edge, VDD rows from 14.86 um above the south edge, and VSS
+25 um north of VDD. Only pads wholly inside the outline are taken.
+``signoff/pre_top.bumps.toml`` lists the feed points of the M9 straps
+under those pads. The LEF states each site as a supply pin where the pad
+meets the mesh: the M9 strap under the pad (1.6 by 16 um) and the M8 strap
+of the same net where it crosses it. That crossing is 1.6 by 1.6 um, or
+1.6 by 0.58 um in the VDD rows at 64.86, 164.86 and 264.86 um, where the
+pad's north edge cuts the strap.
 
 .. list-table::
    :header-rows: 1
@@ -179,11 +188,12 @@ and the M8 strap of the same net where it crosses it (1.6 by 1.6 um).
      - Pin shapes
    * - VDD
      - 48
-     - 10, 60, 110, 160, 210, 260 um (three rows under the arm)
+     - 14.86, 64.86, 114.86, 164.86, 214.86, 264.86 um (three rows under
+       the arm)
      - 48 on M9, 48 on M8
    * - VSS
      - 37
-     - 35, 85, 135, 185, 235 um (two rows under the arm)
+     - 39.86, 89.86, 139.86, 189.86, 239.86 um (two rows under the arm)
      - 37 on M9, 37 on M8
 
 The chip must connect every site, or the drop figures below do not hold.
@@ -192,10 +202,11 @@ obstructions.
 
 The static drop limit of 3% of the supply is shared between the levels:
 0.75% inside a tile and 2.25% from the bumps to the tile's pins and the
-top's cells. The signed-off run measured 0.25% in the tile and, with
-feeds at the sites above, 1.29% on VDD and 1.61% on VSS at the top (both
-at clock buffers in the arm). The drop of the chip's
-own bumps and redistribution layer is outside these figures.
+top's cells. The release run measured 0.19% on VDD and 0.18% on VSS in
+the tile and, with feeds at the sites above (432 points on VDD and 333
+on VSS), 1.29% on VDD and 1.66% on VSS at the top, both at a clock
+buffer in the arm by the notch edge. The drop of the chip's own bumps and
+redistribution layer is outside these figures.
 
 Clocks
 ------
@@ -227,28 +238,29 @@ tables.
      - Model insertion, min and max (rise, over the table's input slews)
    * - ``clk``, SS
      - 8,548
-     - 470.2 ps, 545.0 ps
-     - 460.9 to 498.9 ps, 528.1 to 566.0 ps
+     - 441.1 ps, 513.1 ps
+     - 418.9 to 456.8 ps, 491.8 to 529.6 ps
    * - ``clk``, FF
      - 8,548
-     - 283.6 ps, 326.2 ps
-     - 278.3 to 296.7 ps, 319.0 to 337.3 ps
+     - 268.5 ps, 309.7 ps
+     - 256.0 to 274.1 ps, 302.2 to 320.2 ps
    * - ``hclk``, SS
      - 1,217
-     - 220.3 ps, 262.5 ps
-     - 216.4 to 253.5 ps, 239.6 to 276.5 ps
+     - 195.0 ps, 233.8 ps
+     - 193.3 to 230.9 ps, 215.1 to 252.6 ps
    * - ``hclk``, FF
      - 1,217
-     - 133.5 ps, 156.5 ps
-     - 133.0 to 150.6 ps, 146.8 to 164.3 ps
+     - 117.5 ps, 138.2 ps
+     - 117.2 to 135.2 ps, 132.5 to 150.5 ps
 
 Skew inside the engine is the engine's concern. Across the top and its
-eight tiles, flat timing of the signed-off run gives 44.4 ps of ``clk``
-skew at SS and 30.8 ps at FF, against a limit of 100 ps: at SS from
-495.1 ps at a tile's register to 539.6 ps at one of the hub's. The skew
-between the registers that sit behind the engine's ports is 24.6 ps at SS
-(sign-off, limit 50 ps). The SS model gives ``clk`` a ``minimum_period`` of
-988.5 ps, 11.5 ps inside the 1,000 ps period.
+eight tiles, flat timing of the release run gives 56.7 ps of ``clk``
+skew at SS and 43.2 ps at FF, against a limit of 100 ps. At SS it runs
+from 451.8 ps at a tile's register to 508.6 ps at a register of the
+top's hub. The skew between the 295 registers that sit behind the
+engine's ``clk`` ports is 19.8 ps at SS (sign-off, limit 50 ps). The SS
+model gives ``clk`` a ``minimum_period`` of 968.9 ps, 31.1 ps inside the
+1,000 ps period.
 
 Resets
 ------
@@ -313,7 +325,7 @@ less the early mean for ``-max`` and less the late mean for ``-min``. A
 virtual clock with the mean arrival as its source latency times the same.
 Resolved this way, every exception between ``clk`` and ``hclk`` still
 names the real clocks. For example, at SS the load stream's
-``-max 450`` becomes ``set_input_delay -clock clk -max 995.0``. The
+``-max 450`` becomes ``set_input_delay -clock clk -max 963.1``. The
 handed files need nothing but an SDC reader. They differ between
 corners only in these numbers, so the chip picks the file of the corner
 it times.
@@ -322,9 +334,11 @@ Sign-off resolves ``at_mean_arrival`` to the register nearest the mean,
 and the handed files use the mean of all registers. In release 1.0.1, at
 SS and FF, the register that sign-off chose for each clock lay within
 1.2 ps of the handed means (its early and late arrival in the handed
-netlist with its SPEF). That was not measured again for release 1.1. The arrivals are taken with the SDC's drivers on the ports. With
-an ideal edge at the clock port, as the models are written, the top's
-registers saw ``clk`` 12 to 15 ps early at SS.
+netlist with its SPEF). That was not measured again for releases 1.1 and
+1.2. The arrivals are taken with the SDC's drivers on the ports. With an
+ideal edge at the clock port, as the models are written, the top's
+registers saw ``clk`` 12 to 15 ps early at SS in release 1.0.1, which was
+not measured again either.
 
 The Liberty models were written from the ECO database and its parasitics
 with the SDC of their mode, one mode and corner a session. Their setup
@@ -334,16 +348,17 @@ clock pin alone. The setup and hold arcs also include the on-chip
 variation derates of the SDC (5%, 10% on the SRAM). The clock-to-output
 arcs do not, so the chip's own cell derate must reach the model's cell.
 With the derates of the SDC on the model, its output slack matched the
-netlist within 1.2 ps at SS in release 1.0.1.
+netlist within 1.2 ps at SS in release 1.0.1. That was not measured again
+for release 1.2.
 
 Every data port of the engine drives or is driven by a port buffer at its pin
 (Layout chapter, section Timing repair), so that no model holds a long wire
-as a lumped pin load. Before that, 51 inputs of the top had their first
-cell up to 90 um inside, and the model read their hold up to 8.2 ps
-better than the netlist (runs record "Hand-off model at long input
-nets").
+as a lumped pin load. In release 1.0, before that, 51 inputs of the top
+had their first cell up to 90 um inside, and the model read their hold
+up to 8.2 ps better than the netlist (runs record "Hand-off model at
+long input nets").
 
-Timed with the handed SDC, the models of the signed-off run meet the
+Timed with the handed SDC, the models of the release run meet the
 budgets in both modes at both corners, with no unconstrained endpoint:
 
 .. list-table::
@@ -353,17 +368,17 @@ budgets in both modes at both corners, with no unconstrained endpoint:
      - Setup
      - Hold
    * - ``func``, SS
-     - +19.7 ps
-     - +20.1 ps
+     - +72.2 ps
+     - +22.1 ps
    * - ``func``, FF
-     - +241.9 ps
-     - +3.3 ps
+     - +237.8 ps
+     - +6.8 ps
    * - ``shift``, SS
-     - +5,216.8 ps
-     - +20.1 ps
+     - +5,224.5 ps
+     - +22.1 ps
    * - ``shift``, FF
-     - +5,582.3 ps
-     - +3.3 ps
+     - +5,601.3 ps
+     - +6.8 ps
 
 The load check
 --------------
@@ -387,9 +402,10 @@ last line is ``HANDOFF CHECK PASS`` or ``HANDOFF CHECK FAIL``.
 
 The check times with the layout tool's timer. OpenSTA passes no clock
 edge through a clock gate whose test enable is held at 1, as it is in
-``shift``, and left 16,271 endpoints of the netlist untimed there. A chip
-flow that times ``shift`` on the netlist needs a timer that propagates
-the clock through the gates, or must time ``shift`` on the models.
+``shift``, and left 16,271 endpoints of the netlist untimed there in
+release 1.0.1 (not counted again since). A chip flow that times ``shift``
+on the netlist needs a timer that propagates the clock through the gates,
+or must time ``shift`` on the models.
 
 ``make check-handoff-fault`` runs the check on a copy with three faults:
 the ``wo_valid`` pin removed from the LEF, the FF model in place of the
@@ -404,7 +420,7 @@ and 5 ps covers that with some margin. A model that reads worse than the
 netlist only costs the chip margin, so 25 ps bounds that side. Ports
 whose worst path starts or ends in a tile are reported separately,
 because their arcs pass through the tile's model as well. The views of
-the signed-off run give the following, as the model's slack less the
+the release run give the following, as the model's slack less the
 netlist's, from the worst pessimistic to the worst optimistic. The figures
 are the same in both modes:
 
@@ -417,32 +433,29 @@ are the same in both modes:
      - FF
    * - the top's own, 231 inputs
      - setup, hold
-     - -0.4 to +0.3 ps, -0.4 to +0.7 ps
-     - -0.6 to +0.2 ps, -0.3 to +0.4 ps
+     - -0.1 to +0.4 ps, -0.5 to +0.1 ps
+     - -0.5 to +0.3 ps, -0.4 to +0.1 ps
    * - the top's own, 118 outputs
      - setup, hold
      - -1.1 to 0.0 ps, -0.7 to 0.0 ps
-     - -0.7 to 0.0 ps, -0.4 to 0.0 ps
+     - -0.9 to 0.0 ps, -0.4 to 0.0 ps
    * - through a tile, 192 inputs
      - setup, hold
+     - 0.0 to +0.4 ps, -0.5 to 0.0 ps
      - 0.0 to +0.3 ps, -0.4 to 0.0 ps
-     - 0.0 to +0.2 ps, -0.3 to 0.0 ps
    * - through a tile, 192 outputs
      - setup, hold
-     - -1.0 to 0.0 ps, -0.5 to 0.0 ps
-     - -0.6 to 0.0 ps, -0.3 to 0.0 ps
+     - -1.1 to 0.0 ps, -0.4 to 0.0 ps
+     - -0.7 to 0.0 ps, -0.3 to 0.0 ps
 
 All 91 checks pass. They cover the views of both modes and their
-corners, both LEFs, the links (41,167 cells, none without a view), the
-parasitics (11 drivers without parasitics, none with a load), the
+corners, both LEFs, the links (42,078 cells, none without a view), the
+parasitics (9 drivers without parasitics, none with a load), the
 netlist and the models meeting the budgets with no unconstrained
 endpoint, and both GDS files against their LEFs. The netlist meets the
-budgets at SS with +11.5 ps of setup and +20.5 ps of hold in ``func``,
-and at FF with +241.7 ps and +3.5 ps. Hold at the ports at FF is thinner
-than in release 1.0.1 (+15.3 ps), since hold repair no longer pads the
-ends that meet its margin narrowly (Layout chapter, section Timing
-repair). Its parts run side by side, and
-a whole run takes about a minute.
+budgets at SS with +31.1 ps of setup and +22.6 ps of hold in ``func``,
+and at FF with +237.6 ps and +6.8 ps. Its parts run side by side, and
+the whole check took 51 s in the release run.
 
 Estimates
 ---------
@@ -457,27 +470,278 @@ activity of the sign-off bench.
 Open items
 ----------
 
-Both levels are signed off in release 1.1 (SIGNOFF PASS, release
-record), with flat timing, the scan shift, the floorplan checks and the
-hand-off load check passing. Open for the integrator:
+The release run signs off both levels, and its flat timing, the scan
+shift of both levels, both floorplan checks and the load check pass. The
+load check fails on its faults as it must. The views under
+``build/handoff`` are those of this run. Open for the integrator:
 
+* Hold at the engine's ports has +6.8 ps at FF in the handed budgets
+  (``wo_data[1]``), in the netlist and in the models alike and in both
+  modes. It is the smallest margin of any port at either corner
+  (+22.6 ps at SS), and it is all the chip has in hand at those ports
+  for clock error beyond the budgets of the Constraints chapter.
+* Flat timing resolves ``at_mean_arrival`` over every register of the
+  flat netlist, the tiles' 35,408 included, while sign-off and the
+  handed SDC take the mean of the engine's own 8,548. The tiles'
+  registers see the clock earlier, so flat timing counts every port
+  budget from an earlier edge and reads hold at the inputs low. In the
+  release run its reference register saw the early edge at 437.2 ps at
+  SS, 15.2 ps before the register that sign-off took (452.4 ps), and
+  flat timing reads the hold of ``ld_data[32]`` as +6.7 ps where
+  sign-off reads +21.9 ps. Its worst hold at either corner (+6.7 ps at
+  SS, +6.4 ps at FF at ``scan_in[227]``) lies at such an input. The
+  port figures of sign-off and of the handed budgets are the ones that
+  hold, and flat timing is the check of the paths between the top and
+  the tiles.
 * No check analyses crosstalk at either level. The router's noise repair
   is off for both, and neither sign-off nor flat timing times the delay
   that a switching neighbour adds or a glitch on a quiet net. The chip
   flow's signal-integrity analysis must cover both blocks from the
   handed SPEF, which holds the coupling capacitances.
 * What the layout offers instead is geometry (runs record "Crosstalk
-  survey of the routed layout"). The top crosses the tiles on M7 alone,
-  at right angles to the tiles' M6. The longest side-by-side runs of two
-  nets, about a tile's side, lie in the channels between the tiles, on
-  M7 across the tiles and on M6 over the SRAMs. Those in the hub-to-arm
-  channel reach 68.5 um.
+  survey of the routed layout"), surveyed on the layout of release
+  1.0.1 with the 79.92 um tile and not repeated for release 1.2. The top
+  crosses the tiles on M7 alone, at right angles to the tiles' M6. The
+  longest side-by-side runs of two nets, about a tile's side, lay in the
+  channels between the tiles, on M7 across the tiles and on M6 over the
+  SRAMs. Those in the hub-to-arm channel reached 68.5 um.
 * The bump sites are assumed until the chip's bump map is known.
 * The SRAM timing is typical only, so every path through an SRAM is an
   estimate.
 * The kit has one extraction for all corners, so one SPEF is handed.
 * The models' clock-to-output arcs carry no derate (Port budgets and the
   models).
-* OpenSTA does not time the netlist in ``shift`` (The load check); the chip
-  times ``shift`` on the models or with a timer that propagates the
+* OpenSTA does not time the netlist in ``shift`` (The load check). The
+  chip times ``shift`` on the models or with a timer that propagates the
   clock through gates held open by the test enable.
+* Some figures were not measured again for release 1.2 and name their
+  release where they are given: the agreement of sign-off's reference
+  registers with the handed means, the early arrival with an ideal edge
+  at the clock port and the models' output slack under the SDC's derates
+  (all release 1.0.1), the untimed endpoints of OpenSTA in ``shift``
+  (release 1.0.1), the long input nets (release 1.0) and the crosstalk
+  survey (release 1.0.1).
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 sizes the tile on the cells that enter placement, scan flops
+and taps counted, at the specification's starting utilization of 60%
+(Layout chapter, section Tile). The tile grows from 79.92 um to 83.16 um a side,
+and the engine's outline grows with it (Layout chapter, section Top
+level). The chip floorplan must take the new abstracts at the next drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``pre_top`` LEF ``SIZE``
+     - 540 by 270 um (145,800 um2)
+     - 559.44 by 279.72 um (156,487 um2)
+   * - the L (three quarters of the box)
+     - 109,350 um2
+     - 117,365 um2
+   * - notch, north-east quarter
+     - 270 by 135 um, from (270, 135)
+     - 279.72 by 139.86 um, from (279.72, 139.86)
+   * - ``qr_tile`` LEF ``SIZE``
+     - 79.92 um square
+     - 83.16 um square
+   * - bump lattice, first column and first VDD row
+     - 20 um from the west edge, 10 um from the south edge
+     - 29.72 um and 14.86 um (centred on the box)
+   * - bump sites
+     - 48 VDD, 37 VSS
+     - 48 VDD, 37 VSS
+   * - ``clk`` mean arrival at SS, early and late
+     - 470.2 ps, 545.0 ps
+     - 441.1 ps, 513.1 ps
+   * - power at TT, tile and engine (eight tiles included)
+     - 5.10 mW, 100.2 mW
+     - 3.70 mW, 89.2 mW
+
+The signal pins keep their edges and their counts (745 in all), and none
+lies on the notch edges. Their positions moved with the outline. The
+table gives them by port group, from ``scripts/lef_pins.py`` on the two
+releases' hand-off LEFs: the span of the pin centres along the edge, in
+um from the lower left corner (y on the west and east edges, x on the
+south and north edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Count
+     - 1.1 span
+     - 1.2 span
+   * - ``scan_en``
+     - east
+     - 1
+     - 65.72
+     - 85.46
+   * - ``scan_in``
+     - east
+     - 40
+     - 0.73 to 2.94
+     - 0.73 to 138.68
+   * - ``scan_out``
+     - east
+     - 40
+     - 131.10 to 134.27
+     - 136.09 to 139.07
+   * - ``scan_in``
+     - north
+     - 128
+     - 0.73 to 269.24
+     - 0.73 to 278.94
+   * - ``scan_out``
+     - north
+     - 128
+     - 49.60 to 266.32
+     - 51.41 to 276.69
+   * - ``scan_in``
+     - south
+     - 72
+     - 83.58 to 186.20
+     - 86.84 to 192.92
+   * - ``scan_out``
+     - south
+     - 72
+     - 49.60 to 220.19
+     - 51.42 to 228.30
+   * - ``wo_data``
+     - south
+     - 32
+     - 399.32 to 409.30
+     - 411.13 to 421.07
+   * - ``wo_last``
+     - south
+     - 1
+     - 362.08
+     - 380.60
+   * - ``wo_ready``
+     - south
+     - 1
+     - 361.40
+     - 379.93
+   * - ``wo_valid``
+     - south
+     - 1
+     - 361.60
+     - 380.12
+   * - ``ahb_haddr``
+     - west
+     - 12
+     - 174.97 to 180.92
+     - 181.46 to 187.36
+   * - ``ahb_hburst``
+     - west
+     - 3
+     - 185.55 to 185.72
+     - 192.06 to 192.21
+   * - ``ahb_hmastlock``
+     - west
+     - 1
+     - 185.53
+     - 191.96
+   * - ``ahb_hprot``
+     - west
+     - 4
+     - 185.30 to 185.44
+     - 191.77 to 191.95
+   * - ``ahb_hrdata``
+     - west
+     - 32
+     - 175.26 to 176.99
+     - 181.71 to 183.50
+   * - ``ahb_hready``
+     - west
+     - 1
+     - 180.05
+     - 186.45
+   * - ``ahb_hreadyout``
+     - west
+     - 1
+     - 179.87
+     - 186.32
+   * - ``ahb_hresp``
+     - west
+     - 1
+     - 179.58
+     - 186.06
+   * - ``ahb_hsel``
+     - west
+     - 1
+     - 179.77
+     - 186.20
+   * - ``ahb_hsize``
+     - west
+     - 3
+     - 180.64 to 180.94
+     - 187.07 to 187.45
+   * - ``ahb_htrans``
+     - west
+     - 2
+     - 180.06 to 185.24
+     - 186.49 to 191.70
+   * - ``ahb_hwdata``
+     - west
+     - 32
+     - 177.08 to 178.77
+     - 183.52 to 185.24
+   * - ``ahb_hwrite``
+     - west
+     - 1
+     - 179.20
+     - 185.68
+   * - ``clk``
+     - west
+     - 1
+     - 84.82
+     - 87.71
+   * - ``hclk``
+     - west
+     - 1
+     - 178.91
+     - 185.42
+   * - ``hresetn``
+     - west
+     - 1
+     - 178.90
+     - 185.34
+   * - ``irq``
+     - west
+     - 1
+     - 178.81
+     - 185.30
+   * - ``ld_data``
+     - west
+     - 128
+     - 84.25 to 95.00
+     - 89.30 to 98.27
+   * - ``ld_ready``
+     - west
+     - 1
+     - 84.44
+     - 94.91
+   * - ``ld_valid``
+     - west
+     - 1
+     - 84.54
+     - 94.80
+   * - ``rst_n``
+     - west
+     - 1
+     - 84.56
+     - 94.62
+
+Four of the east edge's ``scan_in`` pins (chains 228 to 231) moved from
+the south-east corner to the arm's north-east corner, beside the
+``scan_out`` pins of the same chains, so that group's span now runs up
+the whole east edge.
+
+The load check (``make check-handoff``) passes on the release 1.2 views
+with all 91 checks (The load check).

@@ -12,17 +12,30 @@ them.
 Tile
 ----
 
-The tile is square. Its side follows from the synthesized cell area at a
-starting utilization of 60% and a core margin of 1.08 um, rounded up to
-whole rows and sites (1.08 um steps). With 3,550 um2 of cells the core
-side is 76.9 um and the die 79.92 um. The area counted is synthesis's,
-before the scan flops are swapped in, which adds about 320 um2 with the
-taps. So an RTL change that takes the synthesized area below about
-3,528 um2 makes the die a step smaller than placement at its density of
-0.65 needs, and global placement stops. A gating of the rotation unit met
-this and was not landed (runs record "Power recovery"). The sizing has not
-been changed to count the scan flops, since that would grow the die of
-the present tile by three steps (3.24 um).
+The tile is square. Its side is the smallest whole number of 1.08 um
+steps (four rows, twenty sites) at which the cells that enter global
+placement fill at most 60% of the core, the specification's starting
+utilization, with a core margin of 1.08 um. Those cells are the
+synthesized netlist with every flop swapped for its scan twin, and the
+tap cells, so the floorplan swaps the flops first, sizes the die from
+the swapped netlist's area, places the taps and grows the die a step
+while the fill is above 60%. The floorplan check reads the fill back
+from the floorplan stage's database and fails it above 60.0%, or when a
+die one step smaller would also hold it at 60% or less.
+
+Release 1.1 sized the die from synthesis's area alone, before the swap
+(about 320 um2) and the taps (31 um2), so its cells filled 64.2% of the
+core, and an RTL change that made the tile smaller took the die a step
+down below what placement at its fixed density of 0.65 could take. The
+tile grows to fit rather than shrinking its cells: the scan flops, the
+clock gates and the taps are all needed, and the limit on the tile's
+area (6,950 um2) was set for a die sized this way. With release 1.2's
+netlist (3,543 um2 from synthesis, 3,865 um2 with the scan flops, 3,896 um2
+with the taps) the die is 83.16 um, 77 steps, and the cells fill 59.38%
+of the core at the floorplan, against 61.00% one step smaller. The old
+sizing would have given this netlist a 79.92 um die at 64.4%, and the
+check fails on such a floorplan (``make check-start-fault``). Placed and
+repaired, the cells fill 62.4% of the core at the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -50,12 +63,25 @@ The outline is a 2:1 box (W = 2H) less its north-east quarter, with
 H = 3A + 2 channels + 2 margins for the tile side A. The tiles' pins sit on
 the M4 and M5 tracks (0.048 um pitch from 0.012 um), so each tile corner
 goes where the placement grid (0.054 um by 0.27 um) and those tracks meet
-after the tile's flip: x on a 0.432 um grid, y on a 2.16 um grid, shifted
-by half a step for a mirrored copy. Channels are set to 10.8 um and
-margins to 4.32 um, which with A = 79.92 um gives H = 270.0 um and
-W = 540.0 um, and each corner goes to the nearest point of its grid, so
-the channels come out at 9.72 to 10.8 um. A tile placed between grid points would
-leave its pins off the tracks, and the router then finds no way into them.
+after the tile's flip: x on a 0.432 um grid and y on a 2.16 um grid. A
+mirrored copy's pins land at its corner plus A less their offset, so its
+corner takes twice the tracks' offset less A, modulo the pitch. That is
+half a pitch when A is a whole number of pitches (79.92 um in release
+1.1) and none for A = 83.16 um. A tile placed off that grid leaves its
+pins off the tracks, and the router then finds no way into them (648
+pins at the first route of the 83.16 um tile).
+
+Channels are set to 10.8 um and margins to 4.32 um, which with
+A = 83.16 um gives H = 279.72 um and W = 559.44 um: a bounding box of
+156,486 um2, of which the L is three quarters (117,364 um2). Each corner
+goes to the nearest point of its grid, and a corner halfway between two
+points goes to the upper one. Since 83.16 um is an odd number of 1.08 um
+steps, the second row of tiles lies halfway, and the channel below it,
+which is the wire channel into the arm, comes out at 11.88 um and the one
+above at 9.72 um. Taken the other way, the wire channel was 9.72 um wide,
+global routing overflowed in it (up to 36 wires on 29 tracks), and one
+load net took a 440 ps detour. The column channels are 11.02 and
+10.58 um.
 
 .. list-table::
    :header-rows: 1
@@ -64,21 +90,22 @@ leave its pins off the tracks, and the router then finds no way into them.
      - Setting
    * - tiles
      - a ring of eight in the west square, each turned so that its pin
-       corner faces the middle slot; channels 9.72 to 10.8 um
+       corner faces the middle slot; channels 9.72 to 11.88 um
    * - SRAMs
      - five pairs in the south-east arm, each pair mirrored about a 16.2 um
        gap that its pins face, pairs 2.16 um apart and packed to the east,
-       tops along the notch edge; the 8.8 um left at the arm's west end is
-       the way from the hub into the arm
+       tops along the notch edge; the 18.6 um left at the arm's west end
+       (8.8 um in release 1.1) is the way from the hub into the arm
    * - pins
      - ``clk``, ``rst_n`` and ``ld_*`` at the lower west channel mouth,
        ``hclk``, ``hresetn``, ``ahb_*`` and ``irq`` at the upper one,
        ``wo_*`` on the arm's south edge, scan ports on the north and outer
        south and east edges, none on the notch edges
    * - supply
-     - M1 and M2 rails, M5 and M6 straps as in the tile, M7 straps
-       (0.544 um at 10.8 um) onto the tiles' M6 pins, and an M8 and M9 mesh
-       of 1.6 um straps at 20 um; the SRAMs' M4 pins meet the M5 straps
+     - M1 and M2 rails, M5 and M6 straps as in the tile, stopping 0.2 um
+       short of each tile, M7 straps (0.544 um at 10.8 um) onto the tiles'
+       M6 pins, and an M8 and M9 mesh of 1.6 um straps at 20 um; the SRAMs'
+       M4 pins meet the M5 straps
    * - routing
      - signals M2 to M7, clock M4 to M7; M8 and M9 carry power only; 15%
        of each layer's tracks kept back at global route (25% in the tile)
@@ -91,10 +118,20 @@ leave its pins off the tracks, and the router then finds no way into them.
        each tile's 24 chains go straight to ports 24t to 24t+23
 
 The mesh is fed at the chip's bumps, taken as one VDD and one VSS site
-every 50 um under a 16 um pad until the bump map is known: columns of
-sites 20 um in from the west edge, VSS 25 um north of VDD, and a feed
-point every 2 um along each M9 strap of the site's net under its pad
-(``scripts/bump_sources.py`` writes them from the routed DEF).
+every 50 um under a 16 um pad until the bump map is known: a lattice
+centred on the bounding box with at least 20 um from its outer columns to
+the west and east edges (29.72 um for W = 559.44 um), VSS 25 um north of
+VDD, and a feed point every 2 um along each M9 strap of the site's net
+under its pad (``scripts/bump_sources.py`` writes them from the routed
+DEF). With the 540 um box of release 1.1 the lattice started 20 um from
+the west edge and 10 um from the south edge, as it was then set.
+
+The top's M6 straps ended flush beside the tiles in release 1.1, where
+no strap happened to end next to a tile's corner. With the 83.16 um tile
+one did, 0.024 um from the corner of tile 7's M6 obstruction, and broke
+the M6 spacing rule. The straps now stop 0.2 um short of each tile (the
+tiles' macro grid has a halo of 0.2 um); the M7 straps that join the
+tiles' M6 pins run over them as before.
 
 The SRAM pairs were first spread evenly over the arm, which left a 4.5 um
 strip between the last tile column and the first SRAM. Every wire between
@@ -112,6 +149,62 @@ among the SRAMs. The widest buses left in the channel into the arm are
 the load stream and the new weights (128 bits each). Regions that held
 each unit to the middle slot or the arm were tried and routed worse (the
 runs record "Closure after the first full pass").
+
+Placement density
+-----------------
+
+Global placement's target density is derived at each level from the
+fill measured at the floorplan, in the global placement stage itself.
+Its lower bound is the fill that the core reaches at the end, the
+placed cells' share of the free rows u grown by the level's headroom g
+for the clock tree, the repair and the hold buffers. A bin may be filled
+to no more than the density that reaches the final fill at which the
+tile routed clean in release 1.1 (68%) once the same headroom is added.
+The density is the larger of the two:
+
+   density = max(u (1 + g), 0.68 / (1 + g))
+
+The headroom is the growth of the placed cell area from global placement
+to the ECO stage in release 1.1: 6.5% in the tile (3,855 to 4,104 um2)
+and 15% at the top (6,073 to 6,981 um2), where the hold buffers and the
+port buffers weigh more. The first term guards the start. A tile whose
+cells grow or shrink still places, since the density never falls below
+what its cells need, which a fixed density of 0.65 did not guarantee
+(GPL-0302 at a fill of 65.3%). The second term holds the local fill of
+a cluster.
+
+.. list-table:: Target density in release 1.2 (commit 7e555f0)
+   :header-rows: 1
+
+   * - Level
+     - u at the floorplan
+     - g
+     - u (1 + g)
+     - 0.68 / (1 + g)
+     - Density
+   * - ``qr_tile``
+     - 59.19%
+     - 6.5%
+     - 0.630
+     - 0.638
+     - 0.6385
+   * - ``pre_top``
+     - 14.95%
+     - 15%
+     - 0.172
+     - 0.591
+     - 0.5913
+
+The fill u here is the global placement stage's: the movable cells over
+the rows less the taps, which gives 59.19% in the tile against the
+floorplan check's 59.38% over the whole core.
+
+At the top the cells fill only about 15% of the free rows, and the
+second term sets the density, so the top's logic clusters around the
+hub and the tiles' pins as in release 1.1. Spreading it at its own fill
+instead (a density of 0.19, with the 1.1 floorplan) lengthened the wires
+at global placement by 39% (909 mm against 654 mm), left 649 ps of setup
+to repair at placement against 97 ps, and ended placement 31 ps worse.
 
 Clock trees
 -----------
@@ -136,10 +229,16 @@ tiles' registers, 109 ps of skew in flat timing against the 100 ps limit.
 The SRAMs' inputs need no hold buffers of their own. Their launching
 registers (load writer, write-back, row builder and output unit) hang on
 the same tree, and every path into an SRAM passes at least one gate or
-buffer after the register's clock-to-output delay. In release 1.1
-(f4deda2) no hold buffer drives an SRAM pin, directly or through other
-buffers, and the 50 ps that the SRAM asks is met with +11.9 ps to spare at
-FF (+32.2 ps in release 1.0.1). At SS the SRAMs' clocks arrive at 539 to
+buffer after the register's clock-to-output delay. In release 1.2
+(7e555f0) none of the top's 1,263 hold buffers drives an SRAM pin, directly
+or through other buffers (``scripts/hold_buffers.py``), as in release 1.1,
+where the 50 ps that the SRAM asks was met with +11.9 ps to spare at FF
+(+32.2 ps in release 1.0.1). At the 559.44 um outline, with 10 ps of
+hold margin, an SRAM input was the top's worst hold end at sign-off
+(+1.9 ps at FF), and the top's margin went to 16 ps (Constraints chapter,
+section The tile's clock and margins). In release 1.2 the worst hold end
+at FF is a register of the power rebalancer (+14.3 ps). The setup
+figures below are release 1.1's and were not measured again. At SS the SRAMs' clocks arrive at 539 to
 545 ps, and the register that launches the worst write path at 548 ps.
 The worst read path, from an SRAM's clock through its 218 ps access to
 the output unit's capture register, has +352.1 ps of setup, and the
@@ -176,13 +275,19 @@ wire is 10% shorter (47.3 mm against 52.6 mm by the placement order), the
 tile's 6% longer (12.9 mm against 12.2 mm), as the 5_cts stage's log
 gives (runs record "Power recovery").
 
+No chain may end on a synchronizer's first stage, since its output would
+then also drive a scan output. Both orderings move the last flop that is
+no first stage to the end of the chain. An earlier rule swapped the last
+two flops, and in the first release run of 1.2 two first stages came
+last together on chain 239, which sign-off's crossings check failed.
+
 Timing repair
 -------------
 
 Repair runs at the slow corner for setup and at both the slow and the
 fast corner for hold. The tile keeps 40 ps of setup and 10 ps of hold in
 hand, for what it loses in flat timing under the top's clock, and the top
-10 ps of hold (the constraints chapter derives both). Hold repair mends
+16 ps of hold (the constraints chapter derives both). Hold repair mends
 only the ends that miss the margin. The layout tool's repair also pads, by
 default, every end that meets the margin narrowly, up to about 12 ps,
 whichever margin is asked. At the top that padding came to over a thousand

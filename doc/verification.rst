@@ -59,7 +59,11 @@ top's design, bench and mutants checks at commit e818368 the eleven runs
 took 35.3 s (``+test=edge`` 0.37 s, ``+test=reproj`` 11.5 s), and the tile's
 three runs 2.3 s. In the release 1.1 run (f4deda2) sign-off noted 40 s
 for all runs, and 43 s and 49 s in later runs of the same commit with
-other runs beside them, over the 40 s aim. No wait in the runs outside the resets runs is long
+other runs beside them, over the 40 s aim. In the release runs of 1.2
+sign-off noted 51 s (5846e40) and 64 s (7e555f0) for all runs, each with
+only sign-off's own checks beside it. That release added clock gates to the tile's rotation unit,
+control tables and input register and a valid-bit term to the tile's
+lane assertions; which of them costs the time was not measured. No wait in the runs outside the resets runs is long
 enough to save time, and drawing the idle load words and bus addresses less
 often gave no gain beyond the noise of repeated runs, so nothing was cut.
 

@@ -264,6 +264,116 @@ did not reach that stage.
      - clean
      - 41,149 placed
      - 6,864 of cells
+   * - ``outline`` sizing alone
+     - qr_tile
+     - cb1c13f
+     - slack, electrical and power
+     - +63.6
+     - 0
+     - +9.1
+     - -
+     - -
+     - -
+     - -
+   * - ``outline`` first top
+     - pre_top
+     - cb1c13f
+     - detailed route, 648 pins without access
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``outline`` wire channel 9.72 um
+     - pre_top
+     - tree of 398e931
+     - finish, setup -103.8
+     - -103.8
+     - -467.3
+     - +2.6
+     - 1,348 congested cells
+     - -
+     - -
+     - -
+   * - ``outline`` top
+     - pre_top
+     - 398e931
+     - slack, electrical, power, drop and clocks
+     - +53.7
+     - 0
+     - +8.2
+     - -
+     - -
+     - -
+     - -
+   * - ``outline`` density 0.19
+     - pre_top
+     - tree of f4deda2
+     - placement
+     - +32.8
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``power`` rotation unit
+     - qr_tile
+     - ed5f2f8
+     - slack, electrical and power
+     - +65.1
+     - 0
+     - +9.6
+     - -
+     - -
+     - -
+     - -
+   * - ``power`` control and input
+     - qr_tile
+     - be6cf76
+     - slack, electrical and power
+     - +64.1
+     - 0
+     - +9.9
+     - -
+     - -
+     - -
+     - -
+   * - ``outline`` first release run
+     - pre_top
+     - 5846e40
+     - sign-off FAIL (crossings), flat hold -3.5
+     - +50.7
+     - 0
+     - +2.0
+     - -
+     - clean
+     - -
+     - -
+   * - ``outline`` chain ends
+     - pre_top
+     - 5ccf07b
+     - slack, electrical, crossings; flat
+     - +32.3
+     - 0
+     - +1.9
+     - -
+     - -
+     - 41,142 placed
+     - -
+   * - ``outline`` hold margin 16 ps
+     - pre_top
+     - 7e555f0
+     - slack and electrical; flat
+     - +41.3
+     - 0
+     - +14.3
+     - -
+     - -
+     - 42,060 placed
+     - -
 
 Records
 -------
@@ -278,3 +388,4 @@ Records
    crosstalk
    handoff_model
    power
+   outline

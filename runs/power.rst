@@ -360,3 +360,101 @@ What was not done: the rotation unit, the control tables and the input
 register still see every unstalled edge (about 1.6 mW a tile together),
 and the SRAMs' 28.3 mW and the 2.5 mW each that the sign-off
 configuration adds are estimates that no change here touches.
+
+Release 1.2
+-----------
+
+Once the tile's die was sized on the cells that enter placement (runs
+record "Sizing on the placed cells"), a smaller tile no longer stopped
+placement, and the rotation unit's gating landed (ed5f2f8) with the
+gating of the control tables and the input register after it (be6cf76).
+Counters bound into the tile over the bench's workload run (30,900
+unstalled edges a tile) set each gate's load condition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Loads on
+   * - rotation unit: input copy, stage 1, stage 2, result line, e' output
+     - 124, 276, 206, 176, 36
+     - 28.6%, 58 to 60%, 58 to 60%, 29.5 to 31.2%, 28.6%
+   * - back-substitution beat counter and table
+     - 93
+     - 3.9%
+   * - row entry fields: boundary, reciprocal, rotation, pass
+     - 10, 7, 15, 5
+     - 3.1%, 3.1%, 36.0%, 1.6%
+   * - input register: row feed, broadcast
+     - 44, 45
+     - 29.7%, 25.6%
+
+The phase counters, the valid bits and the control's two-bit capture
+register still load on every unstalled edge. Each change keeps the
+clock-gate wrapper, passed the locked testbench with its figures
+unchanged, equivalence after global placement, mutants (27 of 30 and 19
+of 20 with both, no survivor in a changed unit that a test could reach)
+and coverage. The tile's assertions on the lanes that the schedule reads
+now also require the lane's valid bit, so that no held value is read
+unseen.
+
+.. list-table:: ``qr_tile`` at TT, ``signoff run --only slack,electrical,power`` on each commit's layout
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - mW
+     - Registers mW
+     - Clock tree mW
+   * - cb1c13f
+     - the die sized on the placed cells, 1.1's RTL
+     - 5.084
+     - not broken down
+     - not broken down
+   * - ed5f2f8
+     - rotation unit gated
+     - 4.092
+     - not broken down
+     - not broken down
+   * - be6cf76
+     - control tables and input register gated
+     - 3.701
+     - 1.118
+     - 0.619
+
+.. list-table:: ``qr_tile`` of be6cf76 at TT, 3.701 mW (``scripts/power_breakdown.py``)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - mW
+   * - combinational logic
+     - 20,123
+     - 1.555
+   * - registers
+     - 4,426
+     - 1.118
+   * - clock tree buffers
+     - 433
+     - 0.619
+   * - repair buffers
+     - 1,284
+     - 0.303
+   * - clock gates
+     - 89
+     - 0.056
+   * - port buffers
+     - 202
+     - 0.025
+   * - hold buffers
+     - 347
+     - 0.025
+
+The rotation unit's registers take 0.767 mW (1.268 mW in release 1.0.1),
+the control's 0.045 mW (0.198) and the input register's 0.054 mW
+(0.122). The rotation unit is now the largest item: its 818 gated
+registers load on 20 to 95% of cycles, since the unit is busy on most
+cycles of a solve. Release 1.1's tile had 1.872 mW in registers and
+0.865 mW in its clock tree. The engine's figure is in the runs record "Releases", section
+Release 1.2.

@@ -288,3 +288,164 @@ Several figures got worse, each for a reason that was traced:
 The hold buffers that remain at the top (242 on data inputs, 88 on scan
 links, 91 before outputs and 43 before logic) are those of ends that miss
 the margin without them.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 7e555f0. Against 1.1 it sizes the tile's die on the
+cells that enter placement and derives the placement density from the
+floorplan's fill (runs record "Sizing on the placed cells"), lays the top
+out around the larger tile, gates the rotation unit, the control tables
+and the tile's input register (runs record "Power recovery", section
+Release 1.2), keeps every synchronizer's first stage off a chain's end,
+and repairs the top's hold with 16 ps in hand. The testbench and its
+cases are unchanged, and so are its figures.
+
+A first ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+5846e40 exited 2 on the top's crossings check and on hold in flat timing;
+the runs record "Sizing on the placed cells" gives both and their fixes.
+``make signoff SIGNOFF_FLAGS=--record`` then ran from a clean clone of
+7e555f0, with ``build`` on an empty folder, and exited 0 after 53 min 15 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS qr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FLAT TIMING PASS SS: setup +41.1 ps, hold +6.7 ps, broadcast +195.0/+197.7 ps, stall +256.1/+142.0 ps, skew 56.7 ps
+   FLAT TIMING PASS FF: setup +244.8 ps, hold +6.4 ps, broadcast +575.0/+94.5 ps, stall +547.3/+72.2 ps, skew 43.2 ps
+   SCAN SHIFT PASS qr_tile: 24 chains, longest 185, 4426 flops shifted, 1574 bits compared
+   SCAN SHIFT PASS pre_top: 240 chains, longest 214, 45173 flops shifted, 21787 bits compared
+   FLOORPLAN CHECK PASS (both levels)
+   HANDOFF CHECK PASS: 91 checks
+   hand-off load check fails on a missing LEF pin, a view of the wrong corner and shift budgets without the clock's arrival, as it must
+
+The run renewed ``runs/signoff.csv``. Then, in the same clone, each level
+ran under the release bars, each with its own folder::
+
+   signoff run signoff/qr_tile.toml --release --out build/signoff/qr_tile.release
+   SIGNOFF PASS qr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   signoff run signoff/pre_top.toml --release --out build/signoff/pre_top.release
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS pre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The test command (``make check``) of 7e555f0 stopped at the floorplan
+check's pin fault, whose copied DEF had no floorplan stage beside it for
+the new start fill verdict. 2acc9bd mends the fault target alone; the
+layout, the checks and their figures are those of 7e555f0.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (f4deda2)
+     - 1.2 (7e555f0)
+   * - tile: die, fill at the floorplan
+     - 79.92 um (6,387 um2), 64.2%
+     - 83.16 um (6,916 um2), 59.38%
+   * - tile: placed cells, cell area
+     - 27,125, 4,109.2 um2
+     - 26,904, 4,094.0 um2
+   * - tile: hold buffers
+     - 308
+     - 347
+   * - tile: setup SS, hold FF
+     - +63.4 ps, +9.3 ps
+     - +64.1 ps, +9.9 ps
+   * - tile: power at TT
+     - 5.10 mW
+     - 3.70 mW
+   * - tile: SLVT share
+     - 24.7%
+     - 18.7%
+   * - top: outline (bounding box)
+     - 540 by 270 um (145,800 um2)
+     - 559.44 by 279.72 um (156,487 um2)
+   * - top: placed cells, cell area
+     - 41,149, 6,864.1 um2
+     - 42,060, 6,925.6 um2
+   * - top: hold buffers
+     - 464
+     - 1,263
+   * - top: setup SS, hold FF
+     - +20.6 ps, +9.3 ps
+     - +41.3 ps, +14.3 ps
+   * - engine: power at TT
+     - 100.2 mW
+     - 89.2 mW
+   * - top: drop, VDD and VSS
+     - 1.32%, 1.72%
+     - 1.29%, 1.66%
+   * - top: clock slew at TT, port skew at SS
+     - 23.2 ps, 24.6 ps
+     - 22.6 ps, 19.8 ps
+   * - flat: setup SS, hold FF, skew SS
+     - +20.3 ps, +9.3 ps, 44.4 ps
+     - +41.1 ps, +6.4 ps, 56.7 ps
+   * - hand-off: budgets at FF, netlist hold
+     - +3.5 ps
+     - +6.8 ps
+   * - bench runs, as sign-off notes them
+     - 40 s
+     - 64 s
+
+The tile's power fell by 1.40 mW, 11.2 mW over the engine, and the top's
+own cells take 59.6 mW (59.4 mW in 1.1). Several figures got worse, each
+for a reason that was traced or is named here:
+
+* The top has 1,263 hold buffers against 464, 520 of them on scan links,
+  and 911 more placed cells, because its hold repair keeps 16 ps in hand
+  where it kept 10 (Constraints chapter, section The tile's clock and
+  margins). The links were ordered for 6 ps of skew under a 10 ps margin.
+* Flat hold at FF is +6.4 ps against +9.3 ps, and flat skew at SS 56.7 ps
+  against 44.4 ps (limit 100 ps). The larger outline lengthens the tree
+  from the west edge to the arm. The worst flat hold at each corner is at
+  an input port, whose budget flat timing counts from the mean of every
+  register, the tiles' included, 15.4 ps earlier at SS and 11.1 ps at FF
+  than the top's own mean that sign-off uses. Sign-off reads the same
+  port's hold (``ld_data[32]``) at +21.9 ps where flat timing reads
+  +6.7 ps.
+* The tile's hold buffers rose from 308 to 347 with the gated units' new
+  clock leaves.
+* The bench runs took 64 s in sign-off's note (40 s in 1.1, 51 s in the
+  first release run of 1.2), with only sign-off's own checks beside them,
+  against the 40 s aim. The gated units add clock gates and the tile's
+  lane assertions, and the run was not profiled further.
+
+Mutants: the tile caught 26 of 30 (2 proved equivalent) and 18 of 20 in
+the control draw, the top 27 of 30 and 19 of 20. Of the tile's survivors,
+two are release 1.1's (``bnd_rowid`` in the control, ``bc_kind`` in a
+rotation capture), two are in the bank's reset term of a clock gate's
+enable (``'~rst_n' stuck at 0``), which changes only which edges clock a
+register during reset, and two are new in changed units:
+
+* 107, the rotation unit's product gate enabled on every advancing edge.
+  The operands in front of the products are gated too, so the products
+  reload the values they hold and no register value changes. It is a
+  change of clock activity alone, which no functional test can see.
+* 28, bit 10 of the back-substitution table's entry inverted where the
+  control picks the column sent on the row-feed lane. It was not traced
+  to a test that could catch it within the locked testbench and is
+  listed as a miss.
+
+Open after release 1.2:
+
+* The handed SPEF is the layout's own extraction, and sign-off extracts
+  again. The mean ``clk`` arrival at SS comes out 11.5 ps apart (477.1 ps
+  in the handed views, 488.6 ps at sign-off). Each is consistent in
+  itself (``ld_data[32]`` hold +22.6 ps handed, +21.9 ps at sign-off),
+  and the cause was not traced.
+* Hold at the engine's ports at FF is +6.8 ps in the handed budgets, at
+  ``wo_data[1]``, the smallest port margin.
+* The bench's runs are over the 40 s aim (64 s).
+* Tile mutant 28 survives (see above).

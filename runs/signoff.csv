@@ -2,30 +2,30 @@ name,figure,value
 pre_top,bench_full_reproj_cycles,219720
 pre_top,bench_row_interval,64
 pre_top,bench_solve_cycles,3426
-pre_top,cell_area_um2,6864.09
-pre_top,core_area_um2,144055
-pre_top,die_area_um2,145800
+pre_top,cell_area_um2,6925.57
+pre_top,core_area_um2,154679
+pre_top,die_area_um2,156487
 pre_top,excepted_endpoints,4648
 pre_top,exceptions,10
-pre_top,hold_slack_ns,0.00934
+pre_top,hold_slack_ns,0.014277
 pre_top,max_delays_ns,11
 pre_top,period_ns,1
-pre_top,power_mw,100.166
-pre_top,setup_slack_ns,0.020627
+pre_top,power_mw,89.2004
+pre_top,setup_slack_ns,0.041324
 pre_top,synth_cells,33268
 pre_top,timed_endpoints,44672
-pre_top,wire_length_um,700600
+pre_top,wire_length_um,726664
 qr_tile,bench_row_interval,64
 qr_tile,bench_solve_cycles,3426
-qr_tile,cell_area_um2,4109.24
-qr_tile,core_area_um2,6046.62
-qr_tile,die_area_um2,6387.21
+qr_tile,cell_area_um2,4093.96
+qr_tile,core_area_um2,6561
+qr_tile,die_area_um2,6915.59
 qr_tile,excepted_endpoints,0
 qr_tile,exceptions,2
-qr_tile,hold_slack_ns,0.009252
+qr_tile,hold_slack_ns,0.009863
 qr_tile,period_ns,1
-qr_tile,power_mw,5.09639
-qr_tile,setup_slack_ns,0.063361
-qr_tile,synth_cells,24698
-qr_tile,timed_endpoints,17968
-qr_tile,wire_length_um,143103
+qr_tile,power_mw,3.70133
+qr_tile,setup_slack_ns,0.064074
+qr_tile,synth_cells,24656
+qr_tile,timed_endpoints,17992
+qr_tile,wire_length_um,146218
