@@ -265,6 +265,13 @@ read-only registers are ignored, and ``COMMAND`` reads as zero.
      - 19:0
      - 0
      - cycles of ``clk`` from the start of the last run to its last output word
+   * - 0x038
+     - ``SCALED``
+     - RO
+     - 31:0
+     - 0
+     - bit 16p + q is set when the last run scaled port q of polarization p
+       (release 1.3 on)
    * - 0x100 + 4p
      - ``HEADROOM0`` to ``HEADROOM31``
      - RW
@@ -279,6 +286,29 @@ reset of ``hclk`` alone and clear on a reset of ``clk``. A solve's cycles
 run from its first row entering the tiles to the next solve's first row,
 and for the last solve of a run to the end of its write-back. Cycles in which the engine is
 stalled count too.
+
+``SCALED`` holds one bit for each port, bit 16p + q for port q of
+polarization p. The bit is set when the port's power total exceeded its
+headroom, ``P > Hs`` in the arithmetic chapter (section Power totals and
+scale), so that its output weights were multiplied by the scale ``g``. The
+bit shows that comparison, so it is also set where ``g`` rounds to 32768,
+and for a zero ``HEADROOM`` with a total above zero. A port whose total is
+at most ``Hs`` reads 0, and so does every muted port.
+
+``SCALED`` follows the cycle counters' rules. It is written in the same
+``hclk`` cycle as they are, keeps its value through a reset of ``hclk``
+alone and clears on a reset of ``clk``. The core clears its own copy of the
+32 bits when a run starts and on a reset of ``clk``, and holds it from the
+end of the run until the next one starts. A LOAD's DONE writes the counters
+and ``SCALED`` again with the core's copies, which are those of the last
+run, so they do not change. The one exception is a run that ended without
+DONE because of a reset of ``hclk`` alone: the next DONE, of a LOAD, writes
+that run's figures.
+
+The counters and ``SCALED`` change at the same ``hclk`` edge at which DONE
+is set. A read whose data phase ends at that edge returns DONE clear and the
+old values, and every later read returns DONE set and the new values, so a
+read that returns DONE set never returns an earlier run's ``SCALED``.
 
 STATUS
 ^^^^^^
@@ -404,11 +434,13 @@ together or alone, at any time.
      - aborts a run or load; ``ld_ready`` and ``wo_valid`` are low from the
        first edge of the reset on and until a new command; SRAM contents are
        kept (a load or write-back in progress leaves a part written);
+       the cycle counters and ``SCALED`` read zero once CORE_RESET shows;
        STATUS shows CORE_RESET and BUSY until at most four ``hclk`` cycles
        after the reset, and a command written while they show is refused; a
        command in flight ends without DONE, and is never started again
    * - ``hresetn`` alone
-     - returns the registers to their reset values and clears IRQ_STATUS;
+     - returns the registers to their reset values and clears IRQ_STATUS,
+       except the cycle counters and ``SCALED``, which keep their values;
        a run in progress continues to its end, and a load in progress pauses
        while ``ld_ready`` is low and then continues to its end; STATUS shows
        BUSY until the core has finished it, and the command ends without
@@ -447,6 +479,13 @@ Requests that meet
      - the new interrupt is kept
    * - a reset of one clock and a command in flight
      - the command ends without DONE
+   * - a read of STATUS, a cycle counter or ``SCALED`` in the cycle in
+       which DONE is set
+     - the read returns DONE clear and the previous values; the next read
+       returns DONE set and the run's values
+   * - a reset of ``clk`` as a run ends
+     - DONE may be set or not; the counters and ``SCALED`` read zero once
+       CORE_RESET shows
    * - a START or LOAD accepted in the last cycle before ``hresetn``
      - the command may start or not, with the configuration of its
        acceptance, and ends without DONE
