@@ -42,8 +42,10 @@ LAYOUT_ALLOW_views_FF := STA-1122 LPN-0006
 LAYOUT_ALLOW_views_shift_SS := LPN-0006
 LAYOUT_ALLOW_views_shift_TT := LPN-0006
 LAYOUT_ALLOW_views_shift_FF := STA-1122 LPN-0006
+LAYOUT_ALLOW_9_scaled := STA-1122 STA-1556 DRT-9890 ANT-9700
 # the tiles' timing views cannot see that the top ties tile_id
 LAYOUT_ALLOW_pre_top := STA-3793
+LAYOUT_ALLOW_pre_top_eco := STA-3793
 layout_allow = $(subst $(space),$(comma),$(strip $(LAYOUT_ALLOW_$(1)) $(LAYOUT_ALLOW_$(2))))
 
 # $(call layout,LEVEL,SCRIPT,STAGE): one stage of the layout in a session of its own; it fails on
