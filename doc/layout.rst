@@ -335,6 +335,53 @@ netlist and SPEF of both levels under ``build/handoff``, together with
 an SDC for each mode and corner in which the port budgets hold that
 arrival (Integration chapter, section Port budgets and the models).
 
+Functional ECO
+--------------
+
+Release 1.3 adds the ``SCALED`` register (Interface chapter, section
+Register map) as an ECO on the routed top of release 1.2, whose RTL,
+testbench, constraints and scripts are left as they are. ``make`` builds
+release 1.2 first and keeps its routed top (``build/pre_top``) as the
+start. The changed RTL, model and testbench are patches in ``eco/``,
+applied to a copy of the tree under ``build/pre_top_eco/src``, and the
+copy's RTL is synthesized with the top's script and constraints.
+
+``scripts/eco_netlist.py`` then gives that netlist the start's scan
+structure. Every register keeps the cell (size and scan flavour) that it
+has in the routed netlist and its place in its chain, traced through the
+chains' buffers and inverter pairs, and each scan output takes its
+chain's last register. The 32 new ``hclk`` registers join chain 239
+ahead of ``u_cdc.reproj_cycles[0]``, beside the counters that share
+their clock gate, and the 32 new ``clk`` registers join chain 210 ahead
+of ``u_power.product_valid_q``. The longest chain then holds 246
+registers. Each output port keeps its port buffer by name, and the
+synthesized gates take the prefix ``eco``, since synthesis numbers its
+gates as the start's were once numbered, and a new gate that took a
+start cell's name hid behind it.
+
+The ECO stage (``flow/scaled_eco.tcl``) reads the start with its
+parasitics, removes the fillers and opens an incremental global route.
+The layout tool's netlist update then brings in the changed cones. It
+pairs registers, blocks and ports by name, keeps every cell whose
+signal is proved equal to one of the new netlist, and adds and removes
+only what differs. Where a new cone reaches an output port it drives the
+port directly, so the start's port buffer is put back by name, on its
+own site. New registers start at the cell that drives their clock, a
+clock gate or a leaf buffer of the tree, since between their data pins
+the new gate's registers had spread over 170 um. They are legalized with
+every start cell locked and a site's gap on both sides of each new cell,
+since the router found no access to the pins of a start cell that a new
+cell abutted. The new clock gate's net gets a tree of its own with the
+flow's tree settings (three buffers for 32 registers). Only the nets
+with a new or moved pin are routed again. The repair on extracted
+parasitics follows with the start's cells locked, at the top's hold
+margin and a setup margin of 25 ps, since the longer read multiplexer
+kept only 5.8 ps on its path to ``ahb_hrdata`` at the flow's margin of
+5 ps. The stage ends with fill, extraction and a record of the cells
+that it added, removed and moved (``9_scaled_cells.txt``), from which
+``scripts/eco_frozen.py`` writes the ``[frozen]`` table of the ECO's
+sign-off configuration.
+
 Crosstalk
 ---------
 

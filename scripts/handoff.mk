@@ -11,35 +11,43 @@ KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # the handed SDC stands alone: its port budgets hold the mean clock arrival of each corner
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-handoff-%: $$(BUILD)/$$*/8_eco.gds $$(BUILD)/$$*/8_eco.def $$(BUILD)/$$*/views/$$*_SS.lib scripts/handoff_lef.py scripts/handoff_sdc.py \
+
+# each level's final database and its views; the top's are the ECO's since release 1.3
+HANDOFF_STAGE_qr_tile := $(BUILD)/qr_tile/8_eco
+HANDOFF_STAGE_pre_top := $(BUILD)/pre_top_eco/9_scaled
+HANDOFF_RUN_qr_tile := qr_tile
+HANDOFF_RUN_pre_top := pre_top_eco
+handoff_views = $(dir $(HANDOFF_STAGE_$(1)))views
+
+handoff-%: $$(HANDOFF_STAGE_$$*).gds $$(HANDOFF_STAGE_$$*).def $$(call handoff_views,$$*)/$$*_SS.lib scripts/handoff_lef.py scripts/handoff_sdc.py \
   $$(foreach mode,$$(VIEW_MODES),constraints/$$*_$$(mode).sdc) $$(HANDOFF_BUMPS_$$*)
 	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
-	cp $(BUILD)/$*/8_eco.gds $(HANDOFF)/$*/$*.gds
-	python3 scripts/handoff_lef.py $(BUILD)/$*/views/$*.lef $(BUILD)/$*/8_eco.def $(HANDOFF)/$*/$*.lef \
+	cp $(HANDOFF_STAGE_$*).gds $(HANDOFF)/$*/$*.gds
+	python3 scripts/handoff_lef.py $(call handoff_views,$*)/$*.lef $(HANDOFF_STAGE_$*).def $(HANDOFF)/$*/$*.lef \
 	  $(if $(HANDOFF_BUMPS_$*),--bumps $(HANDOFF_BUMPS_$*))
 	if grep -q "LAYER OVERLAP" $(HANDOFF)/$*/$*.lef; then \
 	  sed '/^#LAYER OVERLAP/,/^#END OVERLAP/s/^#//' $(KIT_TECH_LEF) > $(HANDOFF)/$*/$(basename $(notdir $(KIT_TECH_LEF)))_overlap.lef; \
 	  grep -q "^  TYPE OVERLAP ;" $(HANDOFF)/$*/$(basename $(notdir $(KIT_TECH_LEF)))_overlap.lef; fi
-	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$*/views/$*_$(corner).lib $(BUILD)/$*/views/$*_shift_$(corner).lib) $(HANDOFF)/$*/
-	cp $(BUILD)/$*/8_eco.v $(HANDOFF)/$*/$*.v
+	cp $(foreach corner,$(VIEW_CORNERS),$(call handoff_views,$*)/$*_$(corner).lib $(call handoff_views,$*)/$*_shift_$(corner).lib) $(HANDOFF)/$*/
+	cp $(HANDOFF_STAGE_$*).v $(HANDOFF)/$*/$*.v
 	$(call handoff_spef,$*)
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),python3 scripts/handoff_sdc.py constraints/$*_$(mode).sdc \
-	  $(BUILD)/$*/views/$*_$(mode)_$(corner).arrival $(corner) $(HANDOFF)/$*/$*_$(mode)_$(corner).sdc && )) true
+	  $(call handoff_views,$*)/$*_$(mode)_$(corner).arrival $(corner) $(HANDOFF)/$*/$*_$(mode)_$(corner).sdc && )) true
 	ls $(HANDOFF)/$*
 
 handoff: handoff-qr_tile handoff-pre_top
 
 # parasitics: per corner where the sign-off extracted the routed level per corner after its ECO stage,
 # else the one extraction behind the views, with the kit's only RC model
-SIGNOFF_SPEF = $(foreach corner,SS TT FF,$(BUILD)/signoff/$(1)/parasitics/$(corner).spef)
+SIGNOFF_SPEF = $(foreach corner,SS TT FF,$(BUILD)/signoff/$(HANDOFF_RUN_$(1))/parasitics/$(corner).spef)
 define handoff_spef
 	if ls $(call SIGNOFF_SPEF,$(1)) > /dev/null 2>&1 \
-	  && [ -z "$$(find $(call SIGNOFF_SPEF,$(1)) ! -newer $(BUILD)/$(1)/8_eco.odb)" ] \
+	  && [ -z "$$(find $(call SIGNOFF_SPEF,$(1)) ! -newer $(HANDOFF_STAGE_$(1)).odb)" ] \
 	  && ! { cmp -s $(word 1,$(call SIGNOFF_SPEF,$(1))) $(word 2,$(call SIGNOFF_SPEF,$(1))) \
 	         && cmp -s $(word 1,$(call SIGNOFF_SPEF,$(1))) $(word 3,$(call SIGNOFF_SPEF,$(1))); }; then \
-	  for corner in SS TT FF; do cp $(BUILD)/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done; \
+	  for corner in SS TT FF; do cp $(BUILD)/signoff/$(HANDOFF_RUN_$(1))/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done; \
 	else \
-	  cp $(BUILD)/$(1)/8_eco.spef $(HANDOFF)/$(1)/$(1)_nominal.spef; fi
+	  cp $(HANDOFF_STAGE_$(1)).spef $(HANDOFF)/$(1)/$(1)_nominal.spef; fi
 endef
 
 # load check of build/handoff as it stands: LEF, links, the models against the netlists, GDS against LEF

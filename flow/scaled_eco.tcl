@@ -1,0 +1,218 @@
+source [file dirname [info script]]/common.tcl
+
+# the change goes into the routed top of the frozen release, which make leaves where it built it
+set start_dir $::env(START_DIR)
+set ::clock_tree_built 1
+read_views $timing_corners
+read_db $start_dir/8_eco.odb
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+read_spef $start_dir/8_eco.spef
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_wire_rc -clock -layer M5
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# the start's cells with their places, and the buffers on the output ports
+set block [ord::get_db_block]
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} continue
+  dict set start_cells [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
+}
+set port_buffers {}
+foreach port [all_outputs] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match output* [[$iterm getInst] getName]]} {
+      set inst [$iterm getInst]
+      lappend port_buffers [$bterm getName] [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+}
+require {[llength $port_buffers] == 3 * [llength [all_outputs]]} "an output port of the start has no port buffer"
+
+remove_fillers
+global_route -start_incremental
+
+# the changed netlist takes over the registers' and ports' signals; port buffers and port nets are
+# released for it, since it rebuilds the cones up to the ports
+set port_nets [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]
+unset_dont_touch [get_cells {input* output*}]
+unset_dont_touch [get_nets $port_nets]
+run_hook 9_scaled_netlist
+
+# an output port whose cone changed comes back driven by new logic: its start buffer returns, by name,
+# on its old site, so that the port keeps its driver and load
+set restored 0
+foreach {port name master} $port_buffers {
+  if {[$block findInst $name] ne "NULL"} continue
+  lassign [dict get $start_cells $name] status x y orient
+  set net [[$block findBTerm $port] getNet]
+  set inner [odb::dbNet_create $block ${name}_eco]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  [$inst findITerm A] connect $inner
+  [$inst findITerm Y] connect $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr restored
+}
+puts "port buffers restored: $restored"
+set_dont_touch [get_cells {input* output*}]
+set_dont_touch [get_nets $port_nets]
+global_connect
+
+# new registers start beside the cell that drives their clock, a clock gate or a leaf buffer of the tree,
+# rather than between their data pins, which strung a new gate's registers over 170 um
+proc clock_driver {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return "NULL" }
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
+# new cells go into free sites near their place; the start's cells are locked meanwhile
+set added {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend added $inst
+  }
+}
+foreach inst $added {
+  set driver [clock_driver $inst]
+  if {$driver ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setLocation {*}[$driver getLocation]
+  }
+}
+# a site's gap on both sides of each new cell, since the router found no access to the pins of a start
+# cell that a new cell abutted
+set_placement_padding -instances [get_cells [lmap inst $added { $inst getName }]] -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+puts "cells added: [llength $added]"
+
+# a new clock gate's registers get a tree of their own, balanced as the flow's tree; the start's
+# clock nets are left as they are
+set gated_nets {}
+foreach inst $added {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {[llength [$net getITerms]] > 2} {
+    lappend gated_nets [$net getName]
+  }
+}
+if {[llength $gated_nets]} {
+  set before [llength [$block getInsts]]
+  clock_tree_synthesis -clk_nets $gated_nets -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew {*}$cts_options
+  set_propagated_clock [all_clocks]
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $added $inst] < 0} {
+      lappend added $inst
+    }
+  }
+  detailed_placement
+  puts "tree cells for [join $gated_nets {, }]: [expr {[llength [$block getInsts]] - $before}]"
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]} {
+    $inst setPlacementStatus [lindex [dict get $start_cells $name] 0]
+  }
+}
+
+# nets with a new or moved pin are routed again, from the guides of the incremental global route
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $stage_dir/logs/9_congestion.rpt
+detailed_route -output_drc $stage_dir/logs/9_route_drc.rpt -verbose 1
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/9_changed.spef
+read_spef $stage_dir/9_changed.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -digits 1 > $stage_dir/logs/9_changed_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $stage_dir/logs/9_changed_hold.rpt
+
+# the change lengthens the register port's read multiplexer, whose path to ahb_hrdata kept 5.8 ps at the
+# flow's margin of 5 ps; the new gates are sized for 25 ps
+set eco_setup_margin 25
+
+# repair with the start's cells locked, so that only new buffers and sizes of new cells come;
+# scan_en free, as in the earlier repairs, so that shift paths keep their hold
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+unset_case_analysis [get_ports scan_en]
+run_hook 9_scaled
+set_case_analysis 0 [get_ports scan_en]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]} {
+    $inst setPlacementStatus [lindex [dict get $start_cells $name] 0]
+  }
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/9_scaled.spef
+read_spef $stage_dir/9_scaled.spef
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 5 -digits 1 > $stage_dir/logs/9_scaled_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $stage_dir/logs/9_scaled_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/logs/9_scaled_limits.rpt
+
+# what the change did to the start: cells added, removed, moved and resized
+set moved {}
+set resized {}
+set present {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] in $fill_cells} continue
+  dict set present $name 1
+  if {![dict exists $start_cells $name]} continue
+  lassign [dict get $start_cells $name] status x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    lappend moved $name
+  }
+}
+set removed [lsort [lmap name [dict keys $start_cells] { expr {[dict exists $present $name] ? [continue] : $name} }]]
+set handle [open $stage_dir/9_scaled_cells.txt w]
+puts $handle "cells added [expr {[dict size $present] - [dict size $start_cells] + [llength $removed]}]"
+puts $handle "cells removed [llength $removed]"
+puts $handle "cells moved [llength $moved]"
+foreach name $removed { puts $handle "removed $name" }
+foreach name $moved { puts $handle "moved $name" }
+close $handle
+
+save_stage 9_scaled
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $stage_dir/9_scaled.v
