@@ -10,7 +10,7 @@ export NUM_THREADS PLATFORM_DIR
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 # release 1.3 targets
-.PHONY: eco-src eco-pre_top views-eco check-floorplan-eco check-design-eco
+.PHONY: eco-src eco-pre_top views-eco check-floorplan-eco check-design-eco check-frozen-eco
 .PHONY: all signoff own-checks check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-early check-floorplan-fault check-start-fault clean
 
 all: tile top
@@ -305,6 +305,12 @@ $(ECO)/9_scaled.gds: $(ECO)/9_scaled.odb $(TILE)/8_eco.gds flow/stream_gds.py
 
 eco-pre_top: $(ECO)/9_scaled.odb $(ECO)/9_scaled.gds
 
+# the committed [frozen] table must name exactly the cells that this build's ECO removed
+check-frozen-eco: $(ECO)/9_scaled.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO)/9_scaled_cells.txt $(ECO)/frozen.toml
+	cmp $(ECO)/frozen.toml signoff/pre_top_eco.frozen.toml || { diff $(ECO)/frozen.toml signoff/pre_top_eco.frozen.toml; exit 1; }
+	@echo "the frozen table names the $$(grep -c '^  "' $(ECO)/frozen.toml) cells that the ECO removed"
+
 # the ECO's views, by the flow's view script, which names the stage it reads
 $(ECO)/views.tcl: flow/views.tcl
 	mkdir -p $(@D)
@@ -399,7 +405,7 @@ own-checks: SCAN_NETLIST_pre_top := $(ECO)/9_scaled.v
 own-checks: FLAT_TOP_NETLIST := $(BUILD)/signoff/pre_top_eco/layout/final.v
 own-checks: FLAT_TOP_SPEF_SS := $(BUILD)/signoff/pre_top_eco/parasitics/SS.spef
 own-checks: FLAT_TOP_SPEF_FF := $(BUILD)/signoff/pre_top_eco/parasitics/FF.spef
-own-checks: check-floorplan-qr_tile check-floorplan-eco check-scan-qr_tile check-scan-pre_top flat-timing-SS flat-timing-FF \
+own-checks: check-frozen-eco check-floorplan-qr_tile check-floorplan-eco check-scan-qr_tile check-scan-pre_top flat-timing-SS flat-timing-FF \
   check-handoff check-handoff-fault
 
 # the floorplan targets on the ECO's top
