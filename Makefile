@@ -278,12 +278,15 @@ $(ECO)/synth/synth.v: export SYNTH_PARAMETERS :=
 $(ECO)/synth/synth.v: $(ECO)/sums/synth.sum | $(ECO)/synth
 	$(call synthesize,pre_top_eco)
 
-# the new netlist with the start's scan chains; the new registers join a chain of their own clock next
-# to the registers that they sit beside
+# the new netlist with the start's scan chains; the new registers join a chain of their own clock ahead
+# of a register that they are to sit beside, the capture registers next to the cycle counters and the
+# run's flags, which only the capture reads, next to the core's request synchronizer in the crossing unit
 ECO_CHAINS := --insert 'u_cdc.scaled[=u_cdc.reproj_cycles[0]$$_DFF_P_' \
-  --insert 'u_power.run_scaled[=u_power.product_valid_q$$_SDFF_PP0_'
-$(ECO)/eco.v: $(ECO)/synth/synth.v $(TOP)/8_eco.v scripts/eco_netlist.py | $(ECO)/logs
-	python3 scripts/eco_netlist.py $< $(TOP)/8_eco.v $@ $(ECO_CHAINS) --report $(ECO)/logs/eco_netlist.txt
+  --insert 'u_power.run_scaled[=u_cdc.u_sync_request.stage2$$_DFF_P_'
+$(ECO)/sums/eco_netlist.sum: $(ECO)/synth/synth.v $(TOP)/8_eco.odb FORCE
+	@$(call sum,$@,scripts/eco_netlist.py $(ECO)/synth/synth.v $(TOP)/8_eco.v,$(ECO_CHAINS))
+$(ECO)/eco.v: $(ECO)/sums/eco_netlist.sum | $(ECO)/logs
+	python3 scripts/eco_netlist.py $(ECO)/synth/synth.v $(TOP)/8_eco.v $@ $(ECO_CHAINS) --report $(ECO)/logs/eco_netlist.txt
 	cat $(ECO)/logs/eco_netlist.txt
 
 # the change on the routed database, through routing, repair and fill

@@ -72,15 +72,70 @@ set_dont_touch [get_cells {input* output*}]
 set_dont_touch [get_nets $port_nets]
 global_connect
 
-# new registers start beside the cell that drives their clock, a clock gate or a leaf buffer of the tree,
-# rather than between their data pins, which strung a new gate's registers over 170 um
-proc clock_driver {inst} {
-  set pin [$inst findITerm CLK]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return "NULL" }
-  foreach iterm [[$pin getNet] getITerms] {
+# new registers start beside the start register that follows them on their scan chain, which the
+# chain's order puts where the registers belong; between their data pins a new gate's registers had
+# strung out over 170 um. Each new clock gate then sits among its registers and takes its clock, and
+# every new scan cell its scan enable, from the nearest start register on an ungated leaf of that clock
+proc driver_of {net} {
+  if {$net eq "NULL"} { return "NULL" }
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return "NULL"
+}
+
+proc chain_next {inst} {
+  for {set depth 0} {$depth < 256} {incr depth} {
+    set next "NULL"
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+    }
+    if {$next eq "NULL" || [dict exists $::start_cells [$next getName]]} { return $next }
+    set inst $next
+  }
+  return "NULL"
+}
+
+# the clock port behind a clock pin, or "" where a clock gate lies on the way
+proc ungated_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set inst [driver_of $net]
+    if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} { return "" }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc nearest_register {x y clock} {
+  set best "NULL"
+  set best_distance 0
+  foreach inst [$::block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $::start_cells [$inst getName]]} continue
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best ne "NULL" && $distance >= $best_distance} continue
+    if {$clock ne "" && [ungated_source [$inst findITerm CLK]] ne $clock} continue
+    set best $inst
+    set best_distance $distance
+  }
+  return $best
+}
+
+proc move_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old eq $net} return
+  if {$old ne "NULL" && [$old getWire] ne "NULL"} {
+    odb::dbWire_destroy [$old getWire]
+  }
+  $iterm disconnect
+  $iterm connect $net
 }
 
 # new cells go into free sites near their place; the start's cells are locked meanwhile
@@ -93,10 +148,38 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst $added {
-  set driver [clock_driver $inst]
-  if {$driver ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
-    $inst setLocation {*}[$driver getLocation]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set next [chain_next $inst]
+  if {$next ne "NULL"} {
+    $inst setLocation {*}[$next getLocation]
   }
+}
+foreach inst $added {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  $inst setLocation $x $y
+  set clock [ungated_source [$inst findITerm CLK]]
+  require {$clock ne ""} "new clock gate [$inst getName] takes no ungated clock"
+  set register [nearest_register $x $y $clock]
+  require {$register ne "NULL"} "no register on an ungated leaf of $clock"
+  move_pin $inst CLK [[$register findITerm CLK] getNet]
+  puts "[$inst getName] takes its clock from the leaf of [$register getName]"
+}
+foreach inst $added {
+  set pin [$inst findITerm SE]
+  if {$pin eq "NULL"} continue
+  set register [nearest_register {*}[$inst getLocation] ""]
+  move_pin $inst SE [[$register findITerm SE] getNet]
 }
 # a site's gap on both sides of each new cell, since the router found no access to the pins of a start
 # cell that a new cell abutted
