@@ -350,10 +350,14 @@ copy's RTL is synthesized with the top's script and constraints.
 structure. Every register keeps the cell (size and scan flavour) that it
 has in the routed netlist and its place in its chain, traced through the
 chains' buffers and inverter pairs, and each scan output takes its
-chain's last register. The 32 new ``hclk`` registers join chain 239
-ahead of ``u_cdc.reproj_cycles[0]``, beside the counters that share
-their clock gate, and the 32 new ``clk`` registers join chain 210 ahead
-of ``u_power.product_valid_q``. The longest chain then holds 246
+chain's last register. New registers join a chain of their own clock
+ahead of a register that they are to sit beside. The 32 capture
+registers (``u_cdc.scaled``) join chain 239 ahead of
+``u_cdc.reproj_cycles[0]``, beside the counters that share their clock
+gate. The run's 32 flags (``u_power.run_scaled``) are read only by that
+capture, so they join chain 201 ahead of the core's request synchronizer
+(``u_cdc.u_sync_request.stage2``) in the crossing unit rather than stay
+in the power unit, 275 um away. The longest chain then holds 246
 registers. Each output port keeps its port buffer by name, and the
 synthesized gates take the prefix ``eco``, since synthesis numbers its
 gates as the start's were once numbered, and a new gate that took a
@@ -366,13 +370,17 @@ pairs registers, blocks and ports by name, keeps every cell whose
 signal is proved equal to one of the new netlist, and adds and removes
 only what differs. Where a new cone reaches an output port it drives the
 port directly, so the start's port buffer is put back by name, on its
-own site. New registers start at the cell that drives their clock, a
-clock gate or a leaf buffer of the tree, since between their data pins
-the new gate's registers had spread over 170 um. They are legalized with
-every start cell locked and a site's gap on both sides of each new cell,
-since the router found no access to the pins of a start cell that a new
-cell abutted. The new clock gate's net gets a tree of its own with the
-flow's tree settings (three buffers for 32 registers). Only the nets
+own site. New registers start beside the start register that follows
+them on their chain. Left where the netlist update put them, between
+their data pins, the flags had strung out over 170 um, and sat by their
+clock gate they left 32 wires of 275 um to the capture, on which repair
+put 223 buffers. A new clock gate starts among its registers and takes
+its clock from the nearest start register on an ungated leaf of the
+same clock, and each new scan cell takes the scan enable of the nearest
+start register. New cells are legalized with every start cell locked and
+a site's gap on both sides of each new cell, since the router found no
+access to the pins of a start cell that a new cell abutted. The new
+clock gate's net gets a tree of its own with the flow's tree settings. Only the nets
 with a new or moved pin are routed again. The repair on extracted
 parasitics follows with the start's cells locked, at the top's hold
 margin and a setup margin of 25 ps, since the longer read multiplexer
