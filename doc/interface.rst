@@ -307,8 +307,12 @@ that run's figures.
 
 The counters and ``SCALED`` change at the same ``hclk`` edge at which DONE
 is set. A read whose data phase ends at that edge returns DONE clear and the
-old values, and every later read returns DONE set and the new values, so a
-read that returns DONE set never returns an earlier run's ``SCALED``.
+old values, and every later read returns DONE set and the new values until
+the next command or reset, so a read that returns DONE set never returns an
+earlier run's ``SCALED``. After a reset of ``clk`` the counters and
+``SCALED`` clear at the ``hclk`` edge that follows the first cycle in which
+STATUS shows CORE_RESET, so every read that ends after that edge returns
+zero.
 
 STATUS
 ^^^^^^
@@ -434,7 +438,8 @@ together or alone, at any time.
      - aborts a run or load; ``ld_ready`` and ``wo_valid`` are low from the
        first edge of the reset on and until a new command; SRAM contents are
        kept (a load or write-back in progress leaves a part written);
-       the cycle counters and ``SCALED`` read zero once CORE_RESET shows;
+       the cycle counters and ``SCALED`` read zero from the cycle after
+       CORE_RESET first shows;
        STATUS shows CORE_RESET and BUSY until at most four ``hclk`` cycles
        after the reset, and a command written while they show is refused; a
        command in flight ends without DONE, and is never started again
@@ -484,8 +489,9 @@ Requests that meet
      - the read returns DONE clear and the previous values; the next read
        returns DONE set and the run's values
    * - a reset of ``clk`` as a run ends
-     - DONE may be set or not; the counters and ``SCALED`` read zero once
-       CORE_RESET shows
+     - DONE may be set or not; if it is, a read may return the run's
+       values before they clear, and they read zero from the cycle after
+       CORE_RESET first shows
    * - a START or LOAD accepted in the last cycle before ``hresetn``
      - the command may start or not, with the configuration of its
        acceptance, and ends without DONE
