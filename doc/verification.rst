@@ -219,6 +219,72 @@ The top's bench (``design.json``) has every run of the table but
 testbench on the whole engine, with ``+test=workload``, ``+test=small`` and
 ``+test=edge``.
 
+SCALED (release 1.3)
+^^^^^^^^^^^^^^^^^^^^
+
+The ``SCALED`` register is added by an ECO, and so is its testbench change,
+a patch in ``eco/`` that make applies to a copy of ``tb/`` under
+``build/pre_top_eco/src``. The ECO's bench (``designs/pre_top_eco.json``)
+runs the patched testbench on the patched RTL with every run of the top's
+bench and one more, ``+test=scaled``, which makes 12 runs, the most that
+sign-off's bench check takes. ``make check`` runs it with ``signoff run
+signoff/pre_top_eco.toml --only lock,design,bench``.
+
+After every run that ends with DONE the patched bench reads ``SCALED`` and
+compares it with the bits of the ports whose total in the case's
+``power.txt`` exceeds 64 times the configured ``HEADROOM`` (64-bit
+arithmetic). The stalls runs check a scaled run under back-pressure, and
+the cases ``edge``, ``extremes_a``, ``extremes_b0``, ``extremes_b1``,
+``reload`` and ``small`` scale no port. ``+test=regs`` now takes 0x040
+as an unmapped address in place of 0x038, and checks that ``SCALED``
+resets to 0, ignores a write and reads 0 after a reset of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of ``+test=scaled``
+     - Checks
+   * - reads around DONE
+     - Two runs at NSB 1 (``scales_a``, then ``extremes_sat``, so that the
+       value changes each time) read STATUS and ``SCALED`` back to back,
+       one read ending at every ``hclk`` edge, STATUS on even edges in one
+       run and on odd edges in the other. Each read of ``SCALED`` up to
+       the edge at which DONE is set must return the old value, and each
+       later one the new value.
+   * - ``clk`` reset in a run
+     - ``rst_n`` low for 16 cycles 600 cycles into a run; the run ends
+       without DONE, ``SCALED`` and the counters read zero once STATUS has
+       shown CORE_RESET, and the next run gives its value again. A second
+       reset just after a run's last word.
+   * - ``hclk`` reset in a run
+     - ``hresetn`` low for 16 cycles in a run; the registers return to
+       their reset values, ``SCALED`` and the counters keep theirs through
+       the reset and the run's end, and DONE stays clear. The next LOAD's
+       DONE then writes that run's value.
+   * - no port scaled, with back-pressure
+     - ``small`` with ``wo_ready`` low at random (1,101 refused cycles);
+       ``SCALED`` goes from 0x00100008 to 0.
+   * - access
+     - A write of 0x038 completes with OKAY, sets no REFUSED and changes
+       nothing; other sizes and 0x03C get ERROR.
+   * - LOAD
+     - A LOAD's DONE after a normal run leaves ``SCALED`` and the counters
+       as they were.
+
+Each of these faults in a copy of the patched RTL failed the bench: a
+``SCALED`` bit inverted at the capture (every run), the capture one
+``hclk`` cycle late (``+test=scaled``, at the read ending the edge after
+DONE), ``SCALED`` cleared by ``hresetn`` and ``SCALED`` kept through a
+reset of ``clk``. A fifth, the core's flags shifting while the output is
+frozen, passed every run. By the reasoning that follows, and not by a
+proof, it cannot be reached: the freeze needs five words in the output
+FIFO, polarization 0's words have all left before polarization 1's last
+solve ends, and polarization 1's words start only after all of its
+scales. Sign-off's mutants drew none in the new logic, so these faults
+are its only fail-once evidence. The 12 runs took 64 s in sign-off's
+bench check, against 50 s for the 11 runs of release 1.2 on a quieter
+machine, and the aim of 40 s is missed as before.
+
 In the scale cases every port of both polarizations has a headroom below
 its total, so all 32 scales are formed by the reciprocal square root. Over
 the first three cases the headrooms meet each seed table entry from 32 to
