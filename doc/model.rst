@@ -38,7 +38,10 @@ steering table (1,536 words of 128 bits), the weight table (1,024 words), the
 ``MUTE``, ``REG_DIAG`` and ``NSB`` registers and the 32 ``HEADROOM`` values.
 It returns the output words (``wo_data``), the weight table after the run,
 the 32 totals, the 32 scales and, for each solve, ``R``, ``Z``, ``Wn`` and
-the rows that went into it. The solve of polarization p and subband s reads
+the rows that went into it. From release 1.3 (the model's part of the
+patch in ``eco/``) it also returns ``scaled``, the value of ``SCALED``
+after the run: bit i is set where total i exceeds 64 times
+``HEADROOM`` i. The solve of polarization p and subband s reads
 steering group s div 4 and the weights in W(2p + s mod 2), words
 16(s div 2) + port, and writes its ``Wn`` back to the same words.
 

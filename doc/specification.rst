@@ -56,7 +56,11 @@ After the last solve of polarization 0, the rebalancer forms a scale for
 each of its 16 ports. Polarization 0's weights then leave, scaled, during
 polarization 1's solves at one word every 32 cycles. After the last solve of
 polarization 1 its scales are formed and its weights leave at up to one word
-a cycle. The run ends when the last word is accepted.
+a cycle. The run ends when the last word is accepted. From release 1.3 the
+rebalancer also keeps one flag for each port whose total exceeded its
+headroom, shifted in as each scale is formed and behind a clock gate of its
+own, and the register port captures the 32 flags into ``SCALED`` with the
+cycle counters when DONE is set (Interface chapter, section Register map).
 
 Units
 -----
