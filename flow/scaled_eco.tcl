@@ -211,6 +211,64 @@ if {[llength $gated_nets]} {
   detailed_placement
   puts "tree cells for [join $gated_nets {, }]: [expr {[llength [$block getInsts]] - $before}]"
 }
+
+# a new clock gate on a leaf put its registers 60 ps after the latest of the start's, past the 100 ps of
+# skew across the hierarchy; it moves up the tree to the net whose arrival, with the gate and its own
+# tree, brings its registers nearest the start registers' median clock arrival
+proc pin_arrival {inst pin} {
+  set name [string map {[ \\[ ] \\]} [$inst getName]]
+  get_property [get_pins $name/$pin] arrival_max_rise
+}
+
+proc gate_of {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL"} { return "NULL" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} { return "NULL" }
+  }
+  return "NULL"
+}
+
+if {[llength $gated_nets]} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $start_cells [$inst getName]]} continue
+    if {[ungated_source [$inst findITerm CLK]] ne "" || [gate_of $inst] ne "NULL"} {
+      lappend arrivals [pin_arrival $inst CLK]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  foreach net_name $gated_nets {
+    set gate [driver_of [$block findNet $net_name]]
+    set sinks {}
+    foreach inst $added {
+      if {[string match SDFH* [[$inst getMaster] getName]] && [gate_of $inst] eq $gate} {
+        lappend sinks [pin_arrival $inst CLK]
+      }
+    }
+    set below [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks] - [pin_arrival $gate CLK]}]
+    set best_net [[$gate findITerm CLK] getNet]
+    set best_error [expr {abs([pin_arrival $gate CLK] + $below - $target)}]
+    set driver [driver_of $best_net]
+    while {$driver ne "NULL" && [$driver findITerm A] ne "NULL" && ![string match ICG* [[$driver getMaster] getName]]} {
+      set error [expr {abs([pin_arrival $driver Y] + $below - $target)}]
+      set net [[$driver findITerm Y] getNet]
+      if {$error < $best_error} {
+        set best_net $net
+        set best_error $error
+      }
+      set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+    move_pin $gate CLK $best_net
+    puts [format "%s: clock from %s, registers %.1f ps from the start's median of %.1f ps" \
+      [$gate getName] [$best_net getName] $best_error $target]
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_cells $name]} {
