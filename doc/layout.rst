@@ -380,8 +380,15 @@ same clock, and each new scan cell takes the scan enable of the nearest
 start register. New cells are legalized with every start cell locked and
 a site's gap on both sides of each new cell, since the router found no
 access to the pins of a start cell that a new cell abutted. The new
-clock gate's net gets a tree of its own with the flow's tree settings. Only the nets
-with a new or moved pin are routed again. The repair on extracted
+clock gate's net gets a tree of its own with the flow's tree settings.
+Hung on that leaf, the gate and its tree put its registers 57 ps after
+the start's latest register, and flat timing at SS then read 113.8 ps of
+skew across the hierarchy (limit 100 ps), which sign-off of the level
+does not count. The stage therefore walks up the tree from that leaf and
+hangs the gate on the net whose arrival, with what the gate and its tree
+add, lands nearest the start registers' median clock arrival (runs record
+"The SCALED register ECO"). Only the nets with a new or moved pin are
+routed again. The repair on extracted
 parasitics follows with the start's cells locked, at the top's hold
 margin and a setup margin of 25 ps, since the longer read multiplexer
 kept only 5.8 ps on its path to ``ahb_hrdata`` at the flow's margin of
