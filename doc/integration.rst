@@ -8,12 +8,16 @@ it. ``make handoff`` writes the views of both levels under
 ``make check-handoff`` loads them as the chip's tools would. The tile's
 views are handed because the engine's netlist instantiates the tile.
 
-Figures in this chapter come from the signed-off run of release 1.2
-(runs record "Releases", section Release 1.2), whose views ``make handoff``
+Figures in this chapter come from the signed-off run of release 1.3
+(runs record "Releases", section Release 1.3), whose views ``make handoff``
 wrote with the rules described here, or from the files named with them.
-That run signs off both levels, and its flat timing, scan shift,
-floorplan checks and load check pass. A figure that was not measured
-again for release 1.2 names the release that gave it.
+Release 1.3 is release 1.2 with a functional ECO on the routed top (the
+register ``SCALED``), so the engine's views are written from the ECO's
+database, and the tile's are those of release 1.2. That run signs off the
+tile and the ECO's top, and its flat timing, scan shift, floorplan checks
+and load check pass. A figure that was not measured again for release 1.3
+names the release that gave it. Section Changes from release 1.2 lists
+what the ECO changed in the hand-off.
 
 Views
 -----
@@ -237,28 +241,37 @@ tables.
      - Mean arrival, early and late
      - Model insertion, min and max (rise, over the table's input slews)
    * - ``clk``, SS
-     - 8,548
-     - 441.1 ps, 513.1 ps
-     - 418.9 to 456.8 ps, 491.8 to 529.6 ps
+     - 8,580
+     - 441.5 ps, 513.5 ps
+     - 420.8 to 458.8 ps, 511.9 to 549.7 ps
    * - ``clk``, FF
-     - 8,548
-     - 268.5 ps, 309.7 ps
-     - 256.0 to 274.1 ps, 302.2 to 320.2 ps
+     - 8,580
+     - 268.7 ps, 310.0 ps
+     - 256.9 to 275.0 ps, 309.5 to 327.4 ps
    * - ``hclk``, SS
-     - 1,217
-     - 195.0 ps, 233.8 ps
-     - 193.3 to 230.9 ps, 215.1 to 252.6 ps
+     - 1,249
+     - 196.7 ps, 235.7 ps
+     - 194.4 to 232.0 ps, 226.0 to 263.4 ps
    * - ``hclk``, FF
-     - 1,217
-     - 117.5 ps, 138.2 ps
-     - 117.2 to 135.2 ps, 132.5 to 150.5 ps
+     - 1,249
+     - 118.6 ps, 139.4 ps
+     - 117.9 to 136.0 ps, 135.8 to 153.7 ps
+
+The model's insertion tables are read from the handed Liberty files of
+the release run (rise tables of the clock pins). Their late ends rose by
+about 20 ps on ``clk`` and 11 ps on ``hclk`` against release 1.2, while
+the means moved by less than 2 ps: the ECO's 32 flags on ``clk`` and its
+32 capture registers on ``hclk`` are now the latest sinks of their trees
+(Clocks, below, and the Layout chapter, section Functional ECO).
 
 Skew inside the engine is the engine's concern. Across the top and its
-eight tiles, flat timing of the release run gives 56.7 ps of ``clk``
-skew at SS and 43.2 ps at FF, against a limit of 100 ps. At SS it runs
-from 451.8 ps at a tile's register to 508.6 ps at a register of the
-top's hub. The skew between the 295 registers that sit behind the
-engine's ``clk`` ports is 19.8 ps at SS (sign-off, limit 50 ps). The SS
+eight tiles, flat timing of the release run gives 69.1 ps of ``clk``
+skew at SS and 44.1 ps at FF, against a limit of 100 ps. At SS it runs
+from 453.8 ps at a tile's register to 522.8 ps at one of the power
+rebalancer's new flags (``u_power.run_scaled[20]``); in release 1.2 it
+was 56.7 ps, to 508.6 ps at a register of the top's hub. The skew between
+the 295 registers that sit behind the engine's ``clk`` ports is 19.6 ps
+at SS (sign-off, limit 50 ps). The SS
 model gives ``clk`` a ``minimum_period`` of 968.9 ps, 31.1 ps inside the
 1,000 ps period.
 
@@ -293,14 +306,14 @@ The engine has 240 chains, each from ``scan_in[n]`` to ``scan_out[n]``:
    * - 192 to 231
      - ``clk``
      - the top's core logic
-     - 214 flops over chains 192 to 239
+     - 246 flops (chain 201)
    * - 232 to 239
      - ``hclk``
      - the register port
-     - 214 flops over chains 192 to 239
+     - 185 flops (chain 239)
 
 Every chain shifts in the scan shift simulation of the final netlists
-(``make check-scan-qr_tile check-scan-pre_top``, 45,173 flops). In
+(``make check-scan-qr_tile check-scan-pre_top``, 45,237 flops). In
 ``shift`` mode ``scan_en`` is held high, which also opens every clock
 gate, and both clocks run at 10 ns. Every scan port then has a budget of
 4,000 ps. ``scan_en`` is a static control and is set by case analysis in
@@ -325,7 +338,7 @@ less the early mean for ``-max`` and less the late mean for ``-min``. A
 virtual clock with the mean arrival as its source latency times the same.
 Resolved this way, every exception between ``clk`` and ``hclk`` still
 names the real clocks. For example, at SS the load stream's
-``-max 450`` becomes ``set_input_delay -clock clk -max 963.1``. The
+``-max 450`` becomes ``set_input_delay -clock clk -max 963.5``. The
 handed files need nothing but an SDC reader. They differ between
 corners only in these numbers, so the chip picks the file of the corner
 it times.
@@ -334,8 +347,8 @@ Sign-off resolves ``at_mean_arrival`` to the register nearest the mean,
 and the handed files use the mean of all registers. In release 1.0.1, at
 SS and FF, the register that sign-off chose for each clock lay within
 1.2 ps of the handed means (its early and late arrival in the handed
-netlist with its SPEF). That was not measured again for releases 1.1 and
-1.2. The arrivals are taken with the SDC's drivers on the ports. With an
+netlist with its SPEF). That was not measured again for releases 1.1 to
+1.3. The arrivals are taken with the SDC's drivers on the ports. With an
 ideal edge at the clock port, as the models are written, the top's
 registers saw ``clk`` 12 to 15 ps early at SS in release 1.0.1, which was
 not measured again either.
@@ -349,7 +362,7 @@ variation derates of the SDC (5%, 10% on the SRAM). The clock-to-output
 arcs do not, so the chip's own cell derate must reach the model's cell.
 With the derates of the SDC on the model, its output slack matched the
 netlist within 1.2 ps at SS in release 1.0.1. That was not measured again
-for release 1.2.
+for releases 1.2 and 1.3.
 
 Every data port of the engine drives or is driven by a port buffer at its pin
 (Layout chapter, section Timing repair), so that no model holds a long wire
@@ -368,17 +381,21 @@ budgets in both modes at both corners, with no unconstrained endpoint:
      - Setup
      - Hold
    * - ``func``, SS
-     - +72.2 ps
-     - +22.1 ps
+     - +6.5 ps
+     - +22.3 ps
    * - ``func``, FF
-     - +237.8 ps
-     - +6.8 ps
+     - +237.6 ps
+     - +6.6 ps
    * - ``shift``, SS
-     - +5,224.5 ps
-     - +22.1 ps
+     - +4,906.5 ps
+     - +22.3 ps
    * - ``shift``, FF
-     - +5,601.3 ps
-     - +6.8 ps
+     - +5,430.2 ps
+     - +6.6 ps
+
+The setup figures at SS are those of the read data ``ahb_hrdata[26]``,
+whose path the ECO lengthened (Open items). In release 1.2 they were
++72.2 ps (``func``) and +5,224.5 ps (``shift``) on other ports.
 
 The load check
 --------------
@@ -422,7 +439,8 @@ whose worst path starts or ends in a tile are reported separately,
 because their arcs pass through the tile's model as well. The views of
 the release run give the following, as the model's slack less the
 netlist's, from the worst pessimistic to the worst optimistic. The figures
-are the same in both modes:
+are the same in both modes, but for the input setup of the top's own
+ports at SS, which starts at -0.2 ps in ``shift``:
 
 .. list-table::
    :header-rows: 1
@@ -449,13 +467,14 @@ are the same in both modes:
      - -0.7 to 0.0 ps, -0.3 to 0.0 ps
 
 All 91 checks pass. They cover the views of both modes and their
-corners, both LEFs, the links (42,078 cells, none without a view), the
+corners, both LEFs, the links (42,346 cells, none without a view), the
 parasitics (9 drivers without parasitics, none with a load), the
 netlist and the models meeting the budgets with no unconstrained
 endpoint, and both GDS files against their LEFs. The netlist meets the
-budgets at SS with +31.1 ps of setup and +22.6 ps of hold in ``func``,
-and at FF with +237.6 ps and +6.8 ps. Its parts run side by side, and
-the whole check took 51 s in the release run.
+budgets at SS with +6.8 ps of setup and +22.8 ps of hold in ``func``,
+and at FF with +237.5 ps and +6.6 ps (release 1.2: +31.1, +22.6,
++237.6 and +6.8 ps). Its parts run side by side; the check took 51 s in
+the run of release 1.2 and was not timed in that of release 1.3.
 
 Estimates
 ---------
@@ -470,26 +489,42 @@ activity of the sign-off bench.
 Open items
 ----------
 
-The release run signs off both levels, and its flat timing, the scan
-shift of both levels, both floorplan checks and the load check pass. The
-load check fails on its faults as it must. The views under
-``build/handoff`` are those of this run. Open for the integrator:
+The release run signs off the tile and the ECO's top, and its flat
+timing, the scan shift of both levels, both floorplan checks and the load
+check pass. The load check fails on its faults as it must. The views
+under ``build/handoff`` are those of this run. Open for the integrator:
 
-* Hold at the engine's ports has +6.8 ps at FF in the handed budgets
+* Setup of the read data ``ahb_hrdata[26]`` has +6.8 ps at SS in the
+  handed budgets (+6.5 ps in the model; sign-off, which counts from the
+  register nearest the mean, reads +62.0 ps). In release 1.2 the port had
+  +511.2 ps, and the smallest setup margin of any port was +72.3 ps at
+  ``ld_valid``. The ECO added ``SCALED``
+  to the register port's read multiplexer, and the new word's decode and
+  bit gates came from the patched module's synthesis and were placed in
+  free sites, not beside the port. The path now runs from the data
+  phase's address register through the decode and an ``OA332x1`` that
+  drives a 20 fF wire (147 ps) to the port buffers, 1,260 ps in all
+  against the 1,267 ps that the budget of 900 ps leaves. It meets, and
+  it is the smallest setup margin of any port; the other read data bits
+  have +22.5 ps and more. The ECO's repair left it, since it met the
+  stage's setup margin of 25 ps in the layout tool's timing.
+* Hold at the engine's ports has +6.6 ps at FF in the handed budgets
   (``wo_data[1]``), in the netlist and in the models alike and in both
-  modes. It is the smallest margin of any port at either corner
-  (+22.6 ps at SS), and it is all the chip has in hand at those ports
-  for clock error beyond the budgets of the Constraints chapter.
+  modes (release 1.2: +6.8 ps). It is the smallest margin of any port at
+  either corner (+22.8 ps at SS), and it is all the chip has in hand at
+  those ports for clock error beyond the budgets of the Constraints
+  chapter.
 * Flat timing resolves ``at_mean_arrival`` over every register of the
   flat netlist, the tiles' 35,408 included, while sign-off and the
-  handed SDC take the mean of the engine's own 8,548. The tiles'
+  handed SDC take the mean of the engine's own 8,580. The tiles'
   registers see the clock earlier, so flat timing counts every port
   budget from an earlier edge and reads hold at the inputs low. In the
-  release run its reference register saw the early edge at 437.2 ps at
-  SS, 15.2 ps before the register that sign-off took (452.4 ps), and
-  flat timing reads the hold of ``ld_data[32]`` as +6.7 ps where
-  sign-off reads +21.9 ps. Its worst hold at either corner (+6.7 ps at
-  SS, +6.4 ps at FF at ``scan_in[227]``) lies at such an input. The
+  release run its reference register saw the early edge at 438.4 ps at
+  SS (release 1.2: 437.2 ps, 15.2 ps before the register that sign-off
+  took), and flat timing reads the hold of ``ld_data[32]`` as +8.1 ps
+  where sign-off reads +21.9 ps. Its worst hold at either corner
+  (+8.1 ps at SS at ``ld_data[32]``, +6.5 ps at FF at ``scan_in[227]``)
+  lies at such an input. The
   port figures of sign-off and of the handed budgets are the ones that
   hold, and flat timing is the check of the paths between the top and
   the tiles.
@@ -500,7 +535,8 @@ load check fails on its faults as it must. The views under
   handed SPEF, which holds the coupling capacitances.
 * What the layout offers instead is geometry (runs record "Crosstalk
   survey of the routed layout"), surveyed on the layout of release
-  1.0.1 with the 79.92 um tile and not repeated for release 1.2. The top
+  1.0.1 with the 79.92 um tile and not repeated for releases 1.2 and
+  1.3. The top
   crosses the tiles on M7 alone, at right angles to the tiles' M6. The
   longest side-by-side runs of two nets, about a tile's side, lay in the
   channels between the tiles, on M7 across the tiles and on M6 over the
@@ -514,13 +550,67 @@ load check fails on its faults as it must. The views under
 * OpenSTA does not time the netlist in ``shift`` (The load check). The
   chip times ``shift`` on the models or with a timer that propagates the
   clock through gates held open by the test enable.
-* Some figures were not measured again for release 1.2 and name their
-  release where they are given: the agreement of sign-off's reference
+* Some figures were not measured again for releases 1.2 and 1.3 and
+  name their release where they are given: the agreement of sign-off's reference
   registers with the handed means, the early arrival with an ideal edge
   at the clock port and the models' output slack under the SDC's derates
   (all release 1.0.1), the untimed endpoints of OpenSTA in ``shift``
   (release 1.0.1), the long input nets (release 1.0) and the crosstalk
   survey (release 1.0.1).
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 adds the read-only register ``SCALED`` at 0x038 (Interface
+chapter, section Register map) by a functional ECO on the routed top of
+release 1.2 (Layout chapter, section Functional ECO). The abstracts do not
+change: the hand-off LEFs of both levels are byte for byte those of the
+release 1.2 run, and so are the tile's netlist, Liberty views, SDC files and SPEF;
+its GDS differs only in the date stamps of its records. The engine's
+netlist, SPEF, GDS and Liberty views are new, and its SDC files differ
+from release 1.2's only in the resolved budgets, which follow the mean
+arrivals below. The figures are those of the two release runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - read of 0x038 on the register port
+     - ERROR response, no effect
+     - OKAY, ``SCALED``
+   * - engine's placed cells
+     - 42,060
+     - 42,328 (309 added, 41 removed, none moved)
+   * - ``clk`` registers, mean arrival at SS (early, late)
+     - 8,548; 441.1 ps, 513.1 ps
+     - 8,580; 441.5 ps, 513.5 ps
+   * - ``hclk`` registers, mean arrival at SS (early, late)
+     - 1,217; 195.0 ps, 233.8 ps
+     - 1,249; 196.7 ps, 235.7 ps
+   * - ``clk`` model insertion at SS, max (rise)
+     - 491.8 to 529.6 ps
+     - 511.9 to 549.7 ps
+   * - ``clk`` skew across the hierarchy, flat timing at SS
+     - 56.7 ps
+     - 69.1 ps
+   * - smallest port setup margin, handed budgets at SS
+     - +72.3 ps (``ld_valid``)
+     - +6.8 ps (``ahb_hrdata[26]``)
+   * - smallest port hold margin, handed budgets at FF
+     - +6.8 ps (``wo_data[1]``)
+     - +6.6 ps (``wo_data[1]``)
+   * - longest scan chain, flops shifted
+     - 214, 45,173
+     - 246, 45,237
+   * - power at TT, engine (eight tiles included)
+     - 89.2 mW
+     - 89.2 mW
+
+The pins, the outline, the bump sites and the budgets of the Constraints
+chapter stay as they were. Software that read 0x038 and took its ERROR
+response as the end of the register map must be changed.
 
 Changes from release 1.1
 ------------------------
