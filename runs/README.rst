@@ -374,6 +374,50 @@ did not reach that stage.
      - -
      - 42,060 placed
      - -
+   * - ``eco_scaled`` flags by their clock gate
+     - pre_top_eco
+     - a8f6697 to 66454e3
+     - ECO stage; sign-off slack and frozen
+     - +42.8
+     - 0
+     - +13.0
+     - -
+     - -
+     - 456 added
+     - -
+   * - ``eco_scaled`` flags by their chain
+     - pre_top_eco
+     - f5a415e
+     - ECO stage (layout tool's timing)
+     - +27.5
+     - -
+     - +16.1
+     - -
+     - -
+     - 314 added
+     - -
+   * - ``release`` 1.3, first run
+     - pre_top_eco
+     - 35649d7
+     - sign-off PASS; flat SS FAIL (skew 113.8 ps)
+     - +41.0
+     - 0
+     - +14.3
+     - -
+     - clean
+     - 42,333 placed
+     - -
+   * - ``release`` 1.3
+     - pre_top_eco
+     - d372599
+     - sign-off and --release, PASS; flat, scan, floorplan, hand-off PASS
+     - +41.3
+     - 0
+     - +14.3
+     - -
+     - clean
+     - 42,328 placed
+     - 6,967.6
 
 Records
 -------
@@ -389,3 +433,4 @@ Records
    handoff_model
    power
    outline
+   eco_scaled
