@@ -449,3 +449,112 @@ Open after release 1.2:
   ``wo_data[1]``, the smallest port margin.
 * The bench's runs are over the 40 s aim (64 s).
 * Tile mutant 28 survives (see above).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit d372599. It adds the read-only register ``SCALED``
+at 0x038 (Interface chapter, section Register map) as a functional ECO on
+the routed top of release 1.2, which stays the frozen design: its RTL,
+testbench, constraints and scripts are those of 7e555f0. The runs record
+"The SCALED register ECO" gives the plan, the runs that shaped the stage
+and the figures against release 1.2.
+
+A first ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+35649d7 signed off both configurations (``qr_tile`` 27 checks,
+``pre_top_eco`` 30) and rebuilt release 1.2's routed top byte for byte,
+but exited 2 on flat timing at SS (``clk`` skew 113.8 ps across the
+hierarchy, limit 100 ps), where the ECO's new clock gate hung too low in
+the tree. d372599 mends that alone; the tile's inputs and release 1.2's
+are the same in both commits. ``make signoff SIGNOFF_FLAGS=--record``
+then ran from a clean clone of d372599, with ``build`` on an empty
+folder, and exited 0 after 72 min 6 s (with other runs on the machine):
+
+.. code-block:: text
+
+   SIGNOFF PASS qr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pre_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   FLAT TIMING PASS SS: setup +41.1 ps, hold +8.1 ps, broadcast +198.1/+200.2 ps, stall +258.4/+142.0 ps, skew 69.1 ps
+   FLAT TIMING PASS FF: setup +244.0 ps, hold +6.5 ps, broadcast +574.4/+94.5 ps, stall +548.7/+72.2 ps, skew 44.1 ps
+   the frozen table names the 41 cells that the ECO removed
+   SCAN SHIFT PASS qr_tile: 24 chains, longest 185, 4426 flops shifted, 1574 bits compared
+   SCAN SHIFT PASS pre_top: 240 chains, longest 246, 45237 flops shifted, 29403 bits compared
+   FLOORPLAN CHECK PASS (the tile, and the ECO's top)
+   HANDOFF CHECK PASS: 91 checks
+   hand-off load check fails on a missing LEF pin, a view of the wrong corner and shift budgets without the clock's arrival, as it must
+
+In ``pre_top_eco`` the frozen check passed all six items against release
+1.2's routed top (ports, pins, pin order, outline and placement, and
+every name of ``frozen.except`` matched a change), with 309 cells added,
+41 removed, none moved or resized, and 755 nets rerouted; its goals
+passed (7 of 7). The scan shift, the floorplan check, flat timing and
+the hand-off views of the top are those of the ECO's database. The run
+renewed ``runs/signoff.csv``, which now holds the rows of
+``pre_top_eco`` beside those of release 1.2's ``pre_top``; ``make
+signoff`` no longer runs ``signoff/pre_top.toml``, whose rows stand as
+release 1.2 recorded them.
+
+Then, in the same clone, each configuration ran under the release bars,
+each with its own folder:
+
+.. code-block:: text
+
+   signoff run signoff/qr_tile.toml --release --out build/signoff/qr_tile.release
+   SIGNOFF PASS qr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   signoff run signoff/pre_top.toml --release --out build/signoff/pre_top.release
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS pre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This is release 1.2's top, rebuilt by the same run as the ECO's start;
+its record check passed against the rows that release 1.2 wrote.
+
+.. code-block:: text
+
+   signoff run signoff/pre_top_eco.toml --release --out build/signoff/pre_top_eco.release
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS pre_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tile, its views and the LEFs of both levels are those of release
+1.2 (Integration chapter, section Changes from release 1.2).
+
+Mutants of the ECO's configuration: 27 of 30 and 19 of 20 caught, the
+same counts and the same survivors (5, 13 and 24 in the draw over all
+modules, 101 in the control draw) as release 1.2's run, with the sources
+now taken from the patched copy. 15 of the 50 mutants lie in the four
+modules that the ECO changes (``pre_regs``, ``pre_cdc``, ``pre_power``,
+``pre_top``): 13 caught, one proved equivalent, and survivor 24, the
+SRAM 4 select of ``pre_top`` stuck at 1, in a line that the ECO leaves as
+it was. None lies in a line that the ECO added. The new logic's
+fail-once evidence is the five faults of the Verification chapter
+(section SCALED (release 1.3)), of which four failed the bench.
+
+Open after release 1.3:
+
+* The read data ``ahb_hrdata[26]`` keeps +6.8 ps of setup at SS in the
+  handed budgets (+62.0 ps at sign-off), against +511.2 ps in release
+  1.2: the new word of the read multiplexer runs through gates that were
+  placed in free sites (runs record "The SCALED register ECO", section
+  Release figures). It meets; the ECO's repair aims at the stage's 25 ps
+  in the layout tool's timing, not at the start's margins.
+* The fifth fault of the SCALED bench, the flags shifting while the
+  output is frozen, passes every run. It is argued unreachable, not
+  proved.
+* The ``clk`` skew across the hierarchy is 69.1 ps at SS (56.7 ps in
+  release 1.2) and the clock slew at TT 30.8 ps (22.6 ps), both at the
+  ECO's new sinks and within their limits.
+* The bench's 12 runs took 53 s in sign-off's note, over the 40 s aim.
+* Carried over from release 1.2: the handed SPEF against sign-off's own
+  extraction, the hold at the engine's ports at FF (+6.6 ps at
+  ``wo_data[1]``), tile mutant 28, the models' clock-to-output arcs
+  without derate, one SPEF for every corner, typical-only SRAM timing,
+  assumed bump sites and no crosstalk analysis.
