@@ -300,6 +300,15 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $stage_dir/logs/9_
 # flow's margin of 5 ps; the new gates are sized for 25 ps
 set eco_setup_margin 25
 
+# the new word's gates stand in free sites away from the read data's port buffers, and at that margin the
+# path to ahb_hrdata[26] kept 6.8 ps of its handed budget at SS, where the start had 511 ps and no port
+# less than 72 ps. The repair is asked for eco_read_data_margin more on the read data ports alone, which
+# only new cells take up, and their budget is restored after it
+set eco_read_data_margin 100
+set read_data [get_ports ahb_hrdata*]
+set fabric_reference [at_mean_arrival hclk]
+set_output_delay {*}$fabric_reference -max [expr {900 + $eco_read_data_margin}] $read_data
+
 # repair with the start's cells locked, so that only new buffers and sizes of new cells come;
 # scan_en free, as in the earlier repairs, so that shift paths keep their hold
 foreach inst [$block getInsts] {
@@ -310,6 +319,7 @@ foreach inst [$block getInsts] {
 unset_case_analysis [get_ports scan_en]
 run_hook 9_scaled
 set_case_analysis 0 [get_ports scan_en]
+set_output_delay {*}$fabric_reference -max 900 $read_data
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_cells $name]} {
@@ -329,6 +339,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_checks -path_delay max -group_path_count 5 -digits 1 > $stage_dir/logs/9_scaled_paths.rpt
+report_checks -path_delay max -to $read_data -digits 1 > $stage_dir/logs/9_scaled_read_data.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $stage_dir/logs/9_scaled_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/logs/9_scaled_limits.rpt
 
