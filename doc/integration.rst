@@ -242,20 +242,20 @@ tables.
      - Model insertion, min and max (rise, over the table's input slews)
    * - ``clk``, SS
      - 8,580
-     - 441.5 ps, 513.5 ps
-     - 420.8 to 458.8 ps, 511.9 to 549.7 ps
+     - 441.6 ps, 513.6 ps
+     - 421.0 to 458.9 ps, 511.9 to 549.7 ps
    * - ``clk``, FF
      - 8,580
-     - 268.7 ps, 310.0 ps
+     - 268.8 ps, 310.0 ps
      - 256.9 to 275.0 ps, 309.5 to 327.4 ps
    * - ``hclk``, SS
      - 1,249
      - 196.7 ps, 235.7 ps
-     - 194.4 to 232.0 ps, 226.0 to 263.4 ps
+     - 194.4 to 232.0 ps, 225.9 to 263.3 ps
    * - ``hclk``, FF
      - 1,249
      - 118.6 ps, 139.4 ps
-     - 117.9 to 136.0 ps, 135.8 to 153.7 ps
+     - 117.9 to 136.0 ps, 135.7 to 153.7 ps
 
 The model's insertion tables are read from the handed Liberty files of
 the release run (rise tables of the clock pins). Their late ends rose by
@@ -265,12 +265,12 @@ the means moved by less than 2 ps: the ECO's 32 flags on ``clk`` and its
 (Clocks, below, and the Layout chapter, section Functional ECO).
 
 Skew inside the engine is the engine's concern. Across the top and its
-eight tiles, flat timing of the release run gives 69.1 ps of ``clk``
+eight tiles, flat timing of the release run gives 69.0 ps of ``clk``
 skew at SS and 44.1 ps at FF, against a limit of 100 ps. At SS it runs
-from 453.8 ps at a tile's register to 522.8 ps at one of the power
+from 453.8 ps at a tile's register to 522.9 ps at one of the power
 rebalancer's new flags (``u_power.run_scaled[20]``); in release 1.2 it
 was 56.7 ps, to 508.6 ps at a register of the top's hub. The skew between
-the 295 registers that sit behind the engine's ``clk`` ports is 19.6 ps
+the 295 registers that sit behind the engine's ``clk`` ports is 19.5 ps
 at SS (sign-off, limit 50 ps). The SS
 model gives ``clk`` a ``minimum_period`` of 968.9 ps, 31.1 ps inside the
 1,000 ps period.
@@ -338,7 +338,7 @@ less the early mean for ``-max`` and less the late mean for ``-min``. A
 virtual clock with the mean arrival as its source latency times the same.
 Resolved this way, every exception between ``clk`` and ``hclk`` still
 names the real clocks. For example, at SS the load stream's
-``-max 450`` becomes ``set_input_delay -clock clk -max 963.5``. The
+``-max 450`` becomes ``set_input_delay -clock clk -max 963.6``. The
 handed files need nothing but an SDC reader. They differ between
 corners only in these numbers, so the chip picks the file of the corner
 it times.
@@ -381,21 +381,20 @@ budgets in both modes at both corners, with no unconstrained endpoint:
      - Setup
      - Hold
    * - ``func``, SS
-     - +6.5 ps
+     - +71.8 ps
      - +22.3 ps
    * - ``func``, FF
-     - +237.6 ps
+     - +237.7 ps
      - +6.6 ps
    * - ``shift``, SS
-     - +4,906.5 ps
+     - +5,014.1 ps
      - +22.3 ps
    * - ``shift``, FF
-     - +5,430.2 ps
+     - +5,471.6 ps
      - +6.6 ps
 
-The setup figures at SS are those of the read data ``ahb_hrdata[26]``,
-whose path the ECO lengthened (Open items). In release 1.2 they were
-+72.2 ps (``func``) and +5,224.5 ps (``shift``) on other ports.
+In release 1.2 they were +72.2 and +22.1 ps, +237.8 and +6.8 ps,
++5,224.5 and +22.1 ps, and +5,601.3 and +6.8 ps.
 
 The load check
 --------------
@@ -439,8 +438,7 @@ whose worst path starts or ends in a tile are reported separately,
 because their arcs pass through the tile's model as well. The views of
 the release run give the following, as the model's slack less the
 netlist's, from the worst pessimistic to the worst optimistic. The figures
-are the same in both modes, but for the input setup of the top's own
-ports at SS, which starts at -0.2 ps in ``shift``:
+are the same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +449,7 @@ ports at SS, which starts at -0.2 ps in ``shift``:
      - FF
    * - the top's own, 231 inputs
      - setup, hold
-     - -0.1 to +0.4 ps, -0.5 to +0.1 ps
+     - -0.2 to +0.4 ps, -0.5 to +0.1 ps
      - -0.5 to +0.3 ps, -0.4 to +0.1 ps
    * - the top's own, 118 outputs
      - setup, hold
@@ -471,7 +469,7 @@ corners, both LEFs, the links (42,346 cells, none without a view), the
 parasitics (9 drivers without parasitics, none with a load), the
 netlist and the models meeting the budgets with no unconstrained
 endpoint, and both GDS files against their LEFs. The netlist meets the
-budgets at SS with +6.8 ps of setup and +22.8 ps of hold in ``func``,
+budgets at SS with +31.1 ps of setup and +22.9 ps of hold in ``func``,
 and at FF with +237.5 ps and +6.6 ps (release 1.2: +31.1, +22.6,
 +237.6 and +6.8 ps). Its parts run side by side; the check took 51 s in
 the run of release 1.2 and was not timed in that of release 1.3.
@@ -494,24 +492,10 @@ timing, the scan shift of both levels, both floorplan checks and the load
 check pass. The load check fails on its faults as it must. The views
 under ``build/handoff`` are those of this run. Open for the integrator:
 
-* Setup of the read data ``ahb_hrdata[26]`` has +6.8 ps at SS in the
-  handed budgets (+6.5 ps in the model; sign-off, which counts from the
-  register nearest the mean, reads +62.0 ps). In release 1.2 the port had
-  +511.2 ps, and the smallest setup margin of any port was +72.3 ps at
-  ``ld_valid``. The ECO added ``SCALED``
-  to the register port's read multiplexer, and the new word's decode and
-  bit gates came from the patched module's synthesis and were placed in
-  free sites, not beside the port. The path now runs from the data
-  phase's address register through the decode and an ``OA332x1`` that
-  drives a 20 fF wire (147 ps) to the port buffers, 1,260 ps in all
-  against the 1,267 ps that the budget of 900 ps leaves. It meets, and
-  it is the smallest setup margin of any port; the other read data bits
-  have +22.5 ps and more. The ECO's repair left it, since it met the
-  stage's setup margin of 25 ps in the layout tool's timing.
 * Hold at the engine's ports has +6.6 ps at FF in the handed budgets
   (``wo_data[1]``), in the netlist and in the models alike and in both
   modes (release 1.2: +6.8 ps). It is the smallest margin of any port at
-  either corner (+22.8 ps at SS), and it is all the chip has in hand at
+  either corner (+22.9 ps at SS), and it is all the chip has in hand at
   those ports for clock error beyond the budgets of the Constraints
   chapter.
 * Flat timing resolves ``at_mean_arrival`` over every register of the
@@ -519,11 +503,11 @@ under ``build/handoff`` are those of this run. Open for the integrator:
   handed SDC take the mean of the engine's own 8,580. The tiles'
   registers see the clock earlier, so flat timing counts every port
   budget from an earlier edge and reads hold at the inputs low. In the
-  release run its reference register saw the early edge at 438.4 ps at
-  SS (release 1.2: 437.2 ps, 15.2 ps before the register that sign-off
-  took), and flat timing reads the hold of ``ld_data[32]`` as +8.1 ps
-  where sign-off reads +21.9 ps. Its worst hold at either corner
-  (+8.1 ps at SS at ``ld_data[32]``, +6.5 ps at FF at ``scan_in[227]``)
+  release run its reference register saw the early edge at 437.2 ps at
+  SS, as in release 1.2, where that was 15.2 ps before the register that
+  sign-off took, and flat timing reads the hold of ``ld_data[32]`` as
+  +6.9 ps where sign-off reads +23.7 ps. Its worst hold at either corner
+  (+6.9 ps at SS at ``ld_data[32]``, +6.0 ps at FF at ``scan_in[227]``)
   lies at such an input. The
   port figures of sign-off and of the handed budgets are the ones that
   hold, and flat timing is the check of the paths between the top and
@@ -585,7 +569,7 @@ arrivals below. The figures are those of the two release runs:
      - 42,328 (309 added, 41 removed, none moved)
    * - ``clk`` registers, mean arrival at SS (early, late)
      - 8,548; 441.1 ps, 513.1 ps
-     - 8,580; 441.5 ps, 513.5 ps
+     - 8,580; 441.6 ps, 513.6 ps
    * - ``hclk`` registers, mean arrival at SS (early, late)
      - 1,217; 195.0 ps, 233.8 ps
      - 1,249; 196.7 ps, 235.7 ps
@@ -594,10 +578,13 @@ arrivals below. The figures are those of the two release runs:
      - 511.9 to 549.7 ps
    * - ``clk`` skew across the hierarchy, flat timing at SS
      - 56.7 ps
-     - 69.1 ps
+     - 69.0 ps
    * - smallest port setup margin, handed budgets at SS
      - +72.3 ps (``ld_valid``)
-     - +6.8 ps (``ahb_hrdata[26]``)
+     - +71.9 ps (``ld_valid``)
+   * - smallest setup margin of the read data, handed budgets at SS
+     - +324.8 ps (``ahb_hrdata[0]``)
+     - +114.5 ps (``ahb_hrdata[27]``)
    * - smallest port hold margin, handed budgets at FF
      - +6.8 ps (``wo_data[1]``)
      - +6.6 ps (``wo_data[1]``)
@@ -608,8 +595,12 @@ arrivals below. The figures are those of the two release runs:
      - 89.2 mW
      - 89.2 mW
 
-The pins, the outline, the bump sites and the budgets of the Constraints
-chapter stay as they were. Software that read 0x038 and took its ERROR
+The read data keep over 114 ps of setup margin at SS, down from 325 ps:
+the new word of the register port's read multiplexer lies on their
+paths, and the ECO's repair was asked for 100 ps beyond their budget
+(Layout chapter, section Functional ECO). The pins, the outline, the
+bump sites and the budgets of the Constraints chapter stay as they
+were. Software that read 0x038 and took its ERROR
 response as the end of the register map must be changed.
 
 Changes from release 1.1

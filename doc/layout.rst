@@ -392,7 +392,14 @@ routed again. The repair on extracted
 parasitics follows with the start's cells locked, at the top's hold
 margin and a setup margin of 25 ps, since the longer read multiplexer
 kept only 5.8 ps on its path to ``ahb_hrdata`` at the flow's margin of
-5 ps. The stage ends with fill, extraction and a record of the cells
+5 ps. The read data ports are asked for 100 ps more during the repair,
+and their budget is put back after it. With 25 ps alone, the new word's
+gates, placed in free sites away from the ports, were sized for the
+stage's margin and left ``ahb_hrdata[26]`` 6.8 ps of its handed budget
+at SS, where the start had 511 ps and no port less than 72 ps (runs
+record "The SCALED register ECO"). With the extra margin the repair
+resizes 18 of the new cells and moves 7 of its new buffers, and adds
+nothing. The stage ends with fill, extraction and a record of the cells
 that it added, removed and moved (``9_scaled_cells.txt``), from which
 ``scripts/eco_frozen.py`` writes the ``[frozen]`` table of the ECO's
 sign-off configuration.

@@ -281,11 +281,11 @@ proof, it cannot be reached: the freeze needs five words in the output
 FIFO, polarization 0's words have all left before polarization 1's last
 solve ends, and polarization 1's words start only after all of its
 scales. Sign-off's mutants drew none in the new logic, so these faults
-are its only fail-once evidence. The 12 runs took 64 s in sign-off's
-bench check of the first release run of 1.3 (35649d7) and 53 s in that
-of the release run (d372599), and the 11 runs of release 1.2 took 64 s
-in its release run. The time follows the machine's load, and the aim of
-40 s is missed as before.
+are its only fail-once evidence. The 12 runs took 64 s, 53 s and 74 s
+in sign-off's bench check of the three release runs of 1.3 (35649d7,
+d372599 and 90c2729), and the 11 runs of release 1.2 took 64 s in its
+release run. The time follows the machine's load, and the aim of 40 s is
+missed as before.
 
 In the scale cases every port of both polarizations has a headroom below
 its total, so all 32 scales are formed by the reciprocal square root. Over
