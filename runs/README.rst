@@ -407,10 +407,10 @@ did not reach that stage.
      - clean
      - 42,333 placed
      - -
-   * - ``release`` 1.3
+   * - ``release`` 1.3, second run
      - pre_top_eco
      - d372599
-     - sign-off and --release, PASS; flat, scan, floorplan, hand-off PASS
+     - sign-off and --release, PASS; read data +6.8 at the hand-off
      - +41.3
      - 0
      - +14.3
@@ -418,6 +418,17 @@ did not reach that stage.
      - clean
      - 42,328 placed
      - 6,967.6
+   * - ``release`` 1.3
+     - pre_top_eco
+     - 90c2729
+     - sign-off and --release, PASS; flat, scan, floorplan, hand-off PASS
+     - +41.3
+     - 0
+     - +14.3
+     - -
+     - clean
+     - 42,328 placed
+     - 6,967.8
 
 Records
 -------

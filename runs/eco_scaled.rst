@@ -130,94 +130,135 @@ its tree add, lands nearest the start registers' median clock arrival.
 The flags' latest arrival in flat timing at SS fell to 522.8 ps, and the
 skew across the hierarchy to 69.1 ps (1.2: 56.7 ps).
 
+**The read data's margin.** The second release run, of d372599, exited
+0 and passed the release bars on all three configurations, but the
+hand-off load check showed that the read data had lost their margin.
+``ahb_hrdata[26]`` kept +6.8 ps of its handed budget at SS (sign-off,
+counting from the register nearest the mean, read +62.0 ps), where the
+start had +511.2 ps and no port less than +72.3 ps. The path ran from
+the data phase's address register through the start's decode buffers,
+the new word's decode (two ``OR2x4``) and an ``OA332x1`` that drove a
+20 fF wire to the start's port buffers in 147 ps: 1,260 ps against the
+1,267 ps that the budget of 900 ps leaves. The new gates stand in free
+sites away from the ports and were sized for the stage's margin of
+25 ps, which the path met in the layout tool's timing. The stage now
+asks the repair for 100 ps more on the read data ports alone and puts
+their budget back after it (90c2729). The repair resized 18 of the new
+cells and moved 7 of its new buffers, added none, and touched no start
+cell; the stage's worst setup returned to the start's +31.1 ps, with
++130.3 ps on the read data in the layout tool's timing.
+
 Release figures
 ---------------
 
 The release run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
-clone of d372599 (runs record "Releases", section Release 1.3, which
+clone of 90c2729 (runs record "Releases", section Release 1.3, which
 gives its output). Against the release run of 1.2 (7e555f0), whose
-routed top is the ECO's start:
+routed top is the ECO's start, and the second release run of 1.3
+(d372599), before the read data's margin:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.2, ``pre_top``
-     - 1.3, ``pre_top_eco``
+     - d372599, ``pre_top_eco``
+     - 90c2729, ``pre_top_eco``
    * - cells added, removed, moved, resized (sign-off ``frozen``)
      - -
+     - 309, 41, 0, 0
      - 309, 41, 0, 0 (goals: at most 600 added, none moved)
    * - nets rerouted (sign-off ``frozen``)
      - -
-     - 755 (goal: at most 1,550)
+     - 755
+     - 780 (goal: at most 1,550)
    * - synthesized, placed cells
      - 33,268, 42,060
      - 33,325, 42,328
+     - 33,325, 42,328
    * - layout tool's timing at SS, setup and hold
      - +31.1 ps, +16.1 ps
-     - +26.9 ps, +16.1 ps (-807.0 ps and +14.0 ps before repair)
+     - +26.9 ps, +16.1 ps
+     - +31.1 ps, +16.1 ps (-807.0 ps and +14.0 ps before repair)
    * - sign-off setup at SS, hold at SS and FF
      - +41.3 ps, +21.9 ps, +14.3 ps
      - +41.3 ps, +21.9 ps, +14.3 ps
+     - +41.3 ps, +23.7 ps, +14.3 ps
    * - sign-off output setup at SS
      - +162.2 ps (``ld_ready``)
      - +62.0 ps (``ahb_hrdata[26]``)
+     - +160.5 ps (``ahb_hrdata[11]``)
    * - flat timing at SS: setup, hold, skew
      - +41.1 ps, +6.7 ps, 56.7 ps
      - +41.1 ps, +8.1 ps, 69.1 ps
+     - +41.1 ps, +6.9 ps, 69.0 ps
    * - flat timing at FF: setup, hold, skew
      - +244.8 ps, +6.4 ps, 43.2 ps
      - +244.0 ps, +6.5 ps, 44.1 ps
+     - +243.4 ps, +6.0 ps, 44.1 ps
    * - hand-off load check, netlist at SS: setup, hold
      - +31.1 ps, +22.6 ps
      - +6.8 ps, +22.8 ps
+     - +31.1 ps, +22.9 ps
+   * - read data, smallest setup margin of the handed budgets at SS
+     - +324.8 ps
+     - +6.8 ps
+     - +114.5 ps
    * - clock slew at TT, port skew at SS
      - 22.6 ps, 19.8 ps
      - 30.8 ps, 19.6 ps
+     - 30.6 ps, 19.5 ps
    * - power at TT, drop on VDD and VSS
      - 89.20 mW, 1.29%, 1.66%
+     - 89.21 mW, 1.29%, 1.66%
      - 89.21 mW, 1.29%, 1.66%
    * - routed wire, vias
      - 726.7 mm, 500,599
      - 744.3 mm, 508,790
+     - 744.3 mm, 508,937
    * - hold buffers, SLVT share
      - 1,263, 10.3%
+     - 1,265, 10.2%
      - 1,265, 10.2%
    * - longest scan chain, flops
      - 214, 45,173
      - 246, 45,237
+     - 246, 45,237
    * - bench runs, as sign-off notes them
      - 64 s
      - 53 s
+     - 74 s
 
 The figures that moved, and why:
 
-* **Output setup at ``ahb_hrdata``.** The ECO adds ``SCALED`` to the
-  register port's read multiplexer. The new word's decode and bit gates
-  come from the patched module's synthesis and stand in free sites, and
-  the bit gate of ``ahb_hrdata[26]`` (an ``OA332x1``) drives a 20 fF wire
-  to the start's port buffers in 147 ps. The path from the data phase's
-  address register takes 1,260 ps of the 1,267 ps that the port's budget
-  leaves in the handed SDC at SS (+6.8 ps; sign-off, counting from the
-  register nearest the mean, reads +62.0 ps). In 1.2 that port had
-  +511.2 ps. It met the stage's setup margin of 25 ps in the layout
-  tool's timing, so the repair left it. Named, not mended: the ECO's
-  repair would have to aim at the start's port margins, not the stage's.
+* **Read data.** Their smallest setup margin in the handed budgets fell
+  from +324.8 ps to +114.5 ps: the new word's decode and bit gates lie on
+  their paths. The smallest margin of any port stays at ``ld_valid``
+  (+71.9 ps, 1.2: +72.3 ps).
 * **Clock slew and flat skew.** The 32 flags on ``clk`` hang on the new
   clock gate and its tree of 5 buffers, and the 32 capture registers join
   the cycle counters' gated ``hclk`` net. They are the latest sinks of
-  their clocks: the worst slew at TT (30.8 ps, limit 60 ps) is at
+  their clocks: the worst slew at TT (30.6 ps, limit 60 ps) is at
   ``u_cdc.scaled[13]``, and the flags close the flat skew at SS at
-  522.8 ps. The stage's tree builder warned that the new tree's slew at
+  522.9 ps. The stage's tree builder warned that the new tree's slew at
   its registers reaches 44.0 ps on the wires, over its own aim of 40 ps
   (``CTS-0972``); sign-off's clock slew limit is met.
+* **Flat hold.** +6.9 ps at SS and +6.0 ps at FF, against +6.7 and
+  +6.4 ps, both at input ports (``ld_data[32]``, ``scan_in[227]``), whose
+  budgets flat timing counts from the mean arrival over every register,
+  the 64 new ones included (Integration chapter, section Open items).
+  Sign-off reads the hold of ``ld_data[32]`` at +23.7 ps.
 * **Wire and cells.** The new nets and the repair of the new paths add
   17.6 mm of wire (2.4%). Of the 309 cells added, 230 are the change,
   5 the new tree's buffers, 72 repair buffers on 70 nets and 2 hold
   buffers (the stage's log); with the 41 removed, 268 more cells are
   placed.
-* **Bench time.** The bench has one run more (the ``scaled`` case), but
-  sign-off noted 53 s against 64 s: the time follows the machine's load,
-  and neither figure is within the 40 s aim.
+* **Bench time.** The bench has one run more (the ``scaled`` case).
+  Sign-off noted 53 s and 74 s in the two runs of 1.3, against 64 s for
+  1.2. The bench was not profiled; the time follows the machine's load,
+  and none of the three is within the 40 s aim.
 * **Longest chain.** 246 flops against the limit of 250, because the
   flags join chain 201 beside the capture.
+
+The picture ``runs/pre_top_eco_routed.png`` is the routed ECO top of the
+release run, made by ``make pictures``.

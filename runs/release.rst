@@ -453,29 +453,36 @@ Open after release 1.2:
 Release 1.3
 -----------
 
-Release 1.3 is commit d372599. It adds the read-only register ``SCALED``
+Release 1.3 is commit 90c2729. It adds the read-only register ``SCALED``
 at 0x038 (Interface chapter, section Register map) as a functional ECO on
 the routed top of release 1.2, which stays the frozen design: its RTL,
 testbench, constraints and scripts are those of 7e555f0. The runs record
 "The SCALED register ECO" gives the plan, the runs that shaped the stage
 and the figures against release 1.2.
 
-A first ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-35649d7 signed off both configurations (``qr_tile`` 27 checks,
-``pre_top_eco`` 30) and rebuilt release 1.2's routed top byte for byte,
-but exited 2 on flat timing at SS (``clk`` skew 113.8 ps across the
-hierarchy, limit 100 ps), where the ECO's new clock gate hung too low in
-the tree. d372599 mends that alone; the tile's inputs and release 1.2's
-are the same in both commits. ``make signoff SIGNOFF_FLAGS=--record``
-then ran from a clean clone of d372599, with ``build`` on an empty
-folder, and exited 0 after 72 min 6 s (with other runs on the machine):
+Three release runs were made, each ``make signoff SIGNOFF_FLAGS=--record``
+from a clean clone with ``build`` on an empty folder:
+
+* 35649d7 signed off both configurations (``qr_tile`` 27 checks,
+  ``pre_top_eco`` 30) and rebuilt release 1.2's routed top byte for byte,
+  but exited 2 on flat timing at SS (``clk`` skew 113.8 ps across the
+  hierarchy, limit 100 ps), where the ECO's new clock gate hung too low
+  in the tree. d372599 mends that alone.
+* d372599 exited 0 after 72 min 6 s, and ``signoff run --release`` then
+  passed on ``qr_tile`` (28 checks), ``pre_top`` (30) and
+  ``pre_top_eco`` (31). Its hand-off load check passed too, but showed
+  that the read data had lost their setup margin: ``ahb_hrdata[26]``
+  kept +6.8 ps of its handed budget at SS, where release 1.2 had
+  +511.2 ps. 90c2729 asks the ECO's repair for 100 ps more on the read
+  data ports and changes nothing else.
+* 90c2729 exited 0 after 59 min 47 s:
 
 .. code-block:: text
 
    SIGNOFF PASS qr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS pre_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
-   FLAT TIMING PASS SS: setup +41.1 ps, hold +8.1 ps, broadcast +198.1/+200.2 ps, stall +258.4/+142.0 ps, skew 69.1 ps
-   FLAT TIMING PASS FF: setup +244.0 ps, hold +6.5 ps, broadcast +574.4/+94.5 ps, stall +548.7/+72.2 ps, skew 44.1 ps
+   FLAT TIMING PASS SS: setup +41.1 ps, hold +6.9 ps, broadcast +198.4/+200.2 ps, stall +258.7/+142.0 ps, skew 69.0 ps
+   FLAT TIMING PASS FF: setup +243.4 ps, hold +6.0 ps, broadcast +574.4/+94.5 ps, stall +548.9/+72.2 ps, skew 44.1 ps
    the frozen table names the 41 cells that the ECO removed
    SCAN SHIFT PASS qr_tile: 24 chains, longest 185, 4426 flops shifted, 1574 bits compared
    SCAN SHIFT PASS pre_top: 240 chains, longest 246, 45237 flops shifted, 29403 bits compared
@@ -486,7 +493,7 @@ folder, and exited 0 after 72 min 6 s (with other runs on the machine):
 In ``pre_top_eco`` the frozen check passed all six items against release
 1.2's routed top (ports, pins, pin order, outline and placement, and
 every name of ``frozen.except`` matched a change), with 309 cells added,
-41 removed, none moved or resized, and 755 nets rerouted; its goals
+41 removed, none moved or resized, and 780 nets rerouted; its goals
 passed (7 of 7). The scan shift, the floorplan check, flat timing and
 the hand-off views of the top are those of the ECO's database. The run
 renewed ``runs/signoff.csv``, which now holds the rows of
@@ -500,18 +507,12 @@ each with its own folder:
 .. code-block:: text
 
    signoff run signoff/qr_tile.toml --release --out build/signoff/qr_tile.release
+   PASS  record       16 of 16 items passed
    SIGNOFF PASS qr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-
-.. code-block:: text
 
    signoff run signoff/pre_top.toml --release --out build/signoff/pre_top.release
    PASS  record       18 of 18 items passed
    SIGNOFF PASS pre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-
-This is release 1.2's top, rebuilt by the same run as the ECO's start;
-its record check passed against the rows that release 1.2 wrote.
-
-.. code-block:: text
 
    signoff run signoff/pre_top_eco.toml --release --out build/signoff/pre_top_eco.release
    PASS  frozen       6 of 6 items passed
@@ -523,6 +524,9 @@ its record check passed against the rows that release 1.2 wrote.
    PASS  goals        7 of 7 items passed
    PASS  record       18 of 18 items passed
    SIGNOFF PASS pre_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``pre_top`` is release 1.2's top, rebuilt by the same run as the ECO's
+start; its record check passed against the rows that release 1.2 wrote.
 
 The tile, its views and the LEFs of both levels are those of release
 1.2 (Integration chapter, section Changes from release 1.2).
@@ -540,19 +544,18 @@ fail-once evidence is the five faults of the Verification chapter
 
 Open after release 1.3:
 
-* The read data ``ahb_hrdata[26]`` keeps +6.8 ps of setup at SS in the
-  handed budgets (+62.0 ps at sign-off), against +511.2 ps in release
-  1.2: the new word of the read multiplexer runs through gates that were
-  placed in free sites (runs record "The SCALED register ECO", section
-  Release figures). It meets; the ECO's repair aims at the stage's 25 ps
-  in the layout tool's timing, not at the start's margins.
 * The fifth fault of the SCALED bench, the flags shifting while the
   output is frozen, passes every run. It is argued unreachable, not
   proved.
-* The ``clk`` skew across the hierarchy is 69.1 ps at SS (56.7 ps in
-  release 1.2) and the clock slew at TT 30.8 ps (22.6 ps), both at the
-  ECO's new sinks and within their limits.
-* The bench's 12 runs took 53 s in sign-off's note, over the 40 s aim.
+* The read data keep +114.5 ps of setup at SS in the handed budgets,
+  down from +324.8 ps in release 1.2; the smallest port margin is still
+  ``ld_valid``'s (+71.9 ps).
+* The ``clk`` skew across the hierarchy is 69.0 ps at SS (56.7 ps in
+  release 1.2) and the clock slew at TT 30.6 ps (22.6 ps), both at the
+  ECO's new sinks and within their limits. Flat hold at FF is +6.0 ps
+  (+6.4 ps), at an input port whose budget flat timing counts from the
+  mean of every register.
+* The bench's 12 runs took 74 s in sign-off's note, over the 40 s aim.
 * Carried over from release 1.2: the handed SPEF against sign-off's own
   extraction, the hold at the engine's ports at FF (+6.6 ps at
   ``wo_data[1]``), tile mutant 28, the models' clock-to-output arcs
