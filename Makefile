@@ -9,8 +9,6 @@ export NUM_THREADS PLATFORM_DIR
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-# release 1.3 targets
-.PHONY: eco-src eco-pre_top views-eco check-floorplan-eco check-design-eco check-frozen-eco
 .PHONY: all signoff own-checks check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-early check-floorplan-fault check-start-fault clean
 
 all: tile top
@@ -246,93 +244,6 @@ $(TOP)/views/pre_top.lef $(TOP)/views/pre_top_TT.lib $(TOP)/views/pre_top_FF.lib
 
 views-pre_top: $(TOP)/views/pre_top_SS.lib
 
-# release 1.3: the SCALED register, made as an ECO on the routed top of release 1.2, which make builds
-# as before and leaves as the start; the changed sources are a copy of the tree with eco/'s patches
-ECO := $(BUILD)/pre_top_eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_TOP))
-
-$(ECO)/sums/src.sum: FORCE
-	@$(call sum,$@,$(ECO_PATCHES) $(RTL_TOP) $(wildcard model/*.py) tb/pre_top_tb.sv)
-$(ECO_SRC)/patched: $(ECO)/sums/src.sum
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-$(ECO_RTL) $(ECO_SRC)/tb/pre_top_tb.sv: $(ECO_SRC)/patched
-
-eco-src: $(ECO_SRC)/patched
-
-# the changed RTL, synthesized as the top
-$(ECO)/sums/synth.sum: $(ECO_SRC)/patched FORCE
-	@$(call sum,$@,tools/synth.tcl constraints/pre_top_func.sdc $(ECO_RTL),$(RTL_TOP) $(NUM_THREADS))
-
-$(ECO)/synth/synth.v: export DESIGN := pre_top
-$(ECO)/synth/synth.v: export SYNTH_DIR := $(CURDIR)/$(ECO)/synth
-$(ECO)/synth/synth.v: export SYNTH_FILES := $(ECO_RTL)
-$(ECO)/synth/synth.v: export SYNTH_SDC := constraints/pre_top_func.sdc
-$(ECO)/synth/synth.v: export SYNTH_MACRO_LIBS := $(SRAM_LIB)
-$(ECO)/synth/synth.v: export SYNTH_BLACKBOXES := qr_tile
-$(ECO)/synth/synth.v: export SYNTH_PARAMETERS :=
-$(ECO)/synth/synth.v: $(ECO)/sums/synth.sum | $(ECO)/synth
-	$(call synthesize,pre_top_eco)
-
-# the new netlist with the start's scan chains; the new registers join a chain of their own clock ahead
-# of a register that they are to sit beside, the capture registers next to the cycle counters and the
-# run's flags, which only the capture reads, next to the core's request synchronizer in the crossing unit
-ECO_CHAINS := --insert 'u_cdc.scaled[=u_cdc.reproj_cycles[0]$$_DFF_P_' \
-  --insert 'u_power.run_scaled[=u_cdc.u_sync_request.stage2$$_DFF_P_'
-$(ECO)/sums/eco_netlist.sum: $(ECO)/synth/synth.v $(TOP)/8_eco.odb FORCE
-	@$(call sum,$@,scripts/eco_netlist.py $(ECO)/synth/synth.v $(TOP)/8_eco.v,$(ECO_CHAINS))
-$(ECO)/eco.v: $(ECO)/sums/eco_netlist.sum | $(ECO)/logs
-	python3 scripts/eco_netlist.py $(ECO)/synth/synth.v $(TOP)/8_eco.v $@ $(ECO_CHAINS) --report $(ECO)/logs/eco_netlist.txt
-	cat $(ECO)/logs/eco_netlist.txt
-
-# the change on the routed database, through routing, repair and fill
-ECO_ENV = DESIGN=pre_top STAGE_DIR=$(CURDIR)/$(ECO) START_DIR=$(CURDIR)/$(TOP) ECO_NETLIST=$(ECO)/eco.v \
-  FLOW_SDC=constraints/pre_top_func.sdc TILE_VIEWS=$(CURDIR)/$(TILE)/views
-
-$(ECO)/views/fakeram_256x128_FF.lib: $(TOP)/views/fakeram_256x128_FF.lib
-	mkdir -p $(@D)
-	cp $< $@
-
-$(ECO)/sums/9_scaled.sum: $(ECO)/eco.v $(TOP)/8_eco.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(call hook,9_scaled_netlist) $(call hook,9_scaled) flow/scaled_eco.tcl $(ECO)/eco.v $(TOP)/8_eco.odb $(TOP)/8_eco.spef)
-$(ECO)/9_scaled.odb: $(ECO)/sums/9_scaled.sum $(ECO)/views/fakeram_256x128_FF.lib
-	$(ECO_ENV) $(call layout,pre_top_eco,flow/scaled_eco.tcl,9_scaled)
-$(ECO)/9_scaled.def $(ECO)/9_scaled.v $(ECO)/9_scaled.spef: $(ECO)/9_scaled.odb
-
-$(ECO)/9_scaled.gds: $(ECO)/9_scaled.odb $(TILE)/8_eco.gds flow/stream_gds.py
-	$(call stream,$(ECO)/9_scaled.def,pre_top,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE)/views/qr_tile.lef,$(TILE)/8_eco.gds,fakeram_256x128)
-
-eco-pre_top: $(ECO)/9_scaled.odb $(ECO)/9_scaled.gds
-
-# the committed [frozen] table must name exactly the cells that this build's ECO removed
-check-frozen-eco: $(ECO)/9_scaled.odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py $(ECO)/9_scaled_cells.txt $(ECO)/frozen.toml
-	cmp $(ECO)/frozen.toml signoff/pre_top_eco.frozen.toml || { diff $(ECO)/frozen.toml signoff/pre_top_eco.frozen.toml; exit 1; }
-	@echo "the frozen table names the $$(grep -c '^  "' $(ECO)/frozen.toml) cells that the ECO removed"
-
-# the ECO's views, by the flow's view script, which names the stage it reads
-$(ECO)/views.tcl: flow/views.tcl
-	mkdir -p $(@D)
-	sed -e 's|^source \[file dirname \[info script\]\]/common.tcl|source $(CURDIR)/flow/common.tcl|' -e 's/8_eco/9_scaled/g' $< > $@
-	test $$(diff $< $@ | grep -c '^[<>]') -eq 6
-
-$(ECO)/sums/views.sum: $(ECO)/9_scaled.odb $(ECO)/views.tcl $(TOP)/views/view_func.sdc $(TOP)/views/view_shift.sdc $(TILE)/views/qr_tile_shift_SS.lib FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(ECO)/views.tcl $(ECO)/9_scaled.odb $(ECO)/9_scaled.spef $(TOP)/views/view_func.sdc $(TOP)/views/view_shift.sdc $(TILE)/views/qr_tile_shift_SS.lib $(TILE)/views/qr_tile_shift_TT.lib $(TILE)/views/qr_tile_shift_FF.lib)
-$(ECO)/views/pre_top_SS.lib: $(ECO)/sums/views.sum
-	VIEW_MODE=func MODE_SDC=constraints/pre_top_func.sdc VIEW_CORNER=SS VIEW_SDC=$(TOP)/views/view_func.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_SS)
-	VIEW_MODE=func MODE_SDC=constraints/pre_top_func.sdc VIEW_CORNER=TT VIEW_SDC=$(TOP)/views/view_func.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_TT)
-	VIEW_MODE=func MODE_SDC=constraints/pre_top_func.sdc VIEW_CORNER=FF VIEW_SDC=$(TOP)/views/view_func.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_FF)
-	VIEW_MODE=shift MODE_SDC=constraints/pre_top_shift.sdc VIEW_CORNER=SS VIEW_SDC=$(TOP)/views/view_shift.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_shift_SS)
-	VIEW_MODE=shift MODE_SDC=constraints/pre_top_shift.sdc VIEW_CORNER=TT VIEW_SDC=$(TOP)/views/view_shift.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_shift_TT)
-	VIEW_MODE=shift MODE_SDC=constraints/pre_top_shift.sdc VIEW_CORNER=FF VIEW_SDC=$(TOP)/views/view_shift.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_shift_FF)
-$(ECO)/views/pre_top.lef $(ECO)/views/pre_top_TT.lib $(ECO)/views/pre_top_FF.lib $(foreach corner,SS TT FF,$(ECO)/views/pre_top_shift_$(corner).lib): $(ECO)/views/pre_top_SS.lib
-
-views-eco: $(ECO)/views/pre_top_SS.lib
-
 # pictures of the placed and routed levels, named as the runs record keeps them
 PICTURES := $(TILE)/qr_tile_placed.png $(TOP)/pre_top_placed.png $(TILE)/qr_tile_routed.png $(TOP)/pre_top_routed.png
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(findstring pre_top,$@),0.4,0.1) \
@@ -341,8 +252,6 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$@ PICTURE_RESO
 $(filter %_placed.png,$(PICTURES)): %_placed.png: $$(dir $$*)4_place.odb
 	$(call picture,$(<:.odb=.def))
 $(filter %_routed.png,$(PICTURES)): %_routed.png: $$(dir $$*)8_eco.odb
-	$(call picture,$(<:.odb=.def))
-$(ECO)/pre_top_eco_routed.png: $(ECO)/9_scaled.odb
 	$(call picture,$(<:.odb=.def))
 
 # the top's units coloured by module, with the nets that cross the west square's east edge (x = H) by
@@ -354,7 +263,7 @@ $(TOP)/pre_top_units.png: $(TOP)/8_eco.odb scripts/unit_map.py
 	  --png $@ \
 	  --lefs $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE)/views/qr_tile.lef > $(TOP)/logs/unit_map.txt
 
-pictures: $(PICTURES) $(TOP)/pre_top_units.png $(ECO)/pre_top_eco_routed.png
+pictures: $(PICTURES) $(TOP)/pre_top_units.png
 
 # floorplan and scan targets of a level, on the placed design by default
 CHECK_STAGE ?= 4_place
@@ -394,34 +303,23 @@ check-start-fault: $(TILE)/synth/synth.v
 # then the project's own checks on the routed levels; every step runs, and any failure fails the target
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moves the figures
 SIGNOFF_FLAGS ?=
-# since release 1.3 the top is the ECO's, built on release 1.2's routed top, which make builds first
-signoff: final-qr_tile views-qr_tile final-pre_top eco-pre_top views-eco pictures handoff
+signoff: final-qr_tile views-qr_tile final-pre_top views-pre_top pictures handoff
 	@status=0; \
 	signoff run signoff/qr_tile.toml --out $(BUILD)/signoff/qr_tile $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pre_top_eco.toml --out $(BUILD)/signoff/pre_top_eco $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pre_top.toml --out $(BUILD)/signoff/pre_top $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k -j 4 own-checks || status=1; \
 	exit $$status
 
 own-checks: CHECK_STAGE := 8_eco
 own-checks: SCAN_NETLIST_qr_tile := $(TILE)/8_eco.v
-own-checks: SCAN_NETLIST_pre_top := $(ECO)/9_scaled.v
-own-checks: FLAT_TOP_NETLIST := $(BUILD)/signoff/pre_top_eco/layout/final.v
-own-checks: FLAT_TOP_SPEF_SS := $(BUILD)/signoff/pre_top_eco/parasitics/SS.spef
-own-checks: FLAT_TOP_SPEF_FF := $(BUILD)/signoff/pre_top_eco/parasitics/FF.spef
-own-checks: check-frozen-eco check-floorplan-qr_tile check-floorplan-eco check-scan-qr_tile check-scan-pre_top flat-timing-SS flat-timing-FF \
+own-checks: SCAN_NETLIST_pre_top := $(TOP)/8_eco.v
+own-checks: check-floorplan-qr_tile check-floorplan-pre_top check-scan-qr_tile check-scan-pre_top flat-timing-SS flat-timing-FF \
   check-handoff check-handoff-fault
-
-# the floorplan targets on the ECO's top
-check-floorplan-eco: $(ECO)/9_scaled.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(CURDIR)/$(TILE)/views DESIGN=pre_top CHECK_DEF=$(ECO)/9_scaled.def \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(ECO)/logs/check_floorplan.log 2>&1 \
-	  || { grep -E "^(FAIL|PASS)|CHECK|Error" $(ECO)/logs/check_floorplan.log; exit 1; }
-	grep -E "^FAIL|CHECK" $(ECO)/logs/check_floorplan.log
 
 # the test command: sources and bench, the tile through its ECO stage and the top through global
 # placement on the tile's views, the tile's proof, both levels' constraints, the floorplan checks,
 # the scan shift of both levels, and the faults that the project's own checks must catch
-check: check-tools check-design check-design-eco check-xcheck equiv-qr_tile check-early
+check: check-tools check-design check-xcheck equiv-qr_tile check-early
 	$(MAKE) --no-print-directory check-floorplan-qr_tile check-floorplan-fault CHECK_STAGE=3_global_place
 	$(MAKE) --no-print-directory check-scan-qr_tile check-scan-fault
 	$(MAKE) --no-print-directory check-scan-pre_top
@@ -430,10 +328,6 @@ check: check-tools check-design check-design-eco check-xcheck equiv-qr_tile chec
 
 check-design:
 	signoff run signoff/pre_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/pre_top.check
-
-# the changed sources of the ECO and their bench
-check-design-eco: $(ECO_SRC)/patched
-	signoff run signoff/pre_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/pre_top_eco.check
 
 check-early: $(TILE)/3_global_place.odb $(TOP)/synth/synth.v
 	signoff run signoff/qr_tile.toml --early $(TILE)/3_global_place.def --out $(BUILD)/signoff/qr_tile.early

@@ -11,7 +11,8 @@
   "bench": {"top": "pre_top_tb", "files": ["tb/pre_top_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 17, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=reproj", "+test=stalls +seed=1", "+test=stalls +seed=2",
-                         "+test=resets", "+test=resets +seed=2", "+test=loads", "+test=regs", "+test=extremes", "+test=scales", "+test=edge"]},
+                         "+test=resets", "+test=resets +seed=2", "+test=loads", "+test=regs", "+test=extremes", "+test=scales", "+test=edge",
+                         "+test=scaled"]},
   "spec": "doc/specification.rst",
   "model": "model/pre_model.py",
   "macros": ["fakeram_256x128", "qr_tile"],

@@ -296,6 +296,7 @@ class Run:
     totals: list
     scales: list
     solves: list
+    scaled: int
 
 
 def reproject(steer, weights, mute, reg_diag, nsb, headroom):
@@ -336,4 +337,5 @@ def reproject(steer, weights, mute, reg_diag, nsb, headroom):
                 g = scales[16 * p + port]
                 for layer in range(LAYERS):
                     words.append(pack_element(scale_weight(wn[port][layer], g)))
-    return Run(words, table, totals, scales, solves)
+    scaled = sum(1 << index for index in range(32) if totals[index] > headroom[index] * 64)
+    return Run(words, table, totals, scales, solves, scaled)

@@ -77,8 +77,8 @@ reason = "configuration held in the register port while a command's request is p
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_seq.cnt_solve", "u_seq.cnt_row", "u_seq.cnt_reproj"]
-reason = "cycle counters held by the core once it acknowledges; the register port captures them through a clock gate enabled by the synchronized acknowledge"
+from = ["u_seq.cnt_solve", "u_seq.cnt_row", "u_seq.cnt_reproj", "u_power.run_scaled"]
+reason = "cycle counters and the run's scaled ports, held by the core once it acknowledges; the register port captures them through a clock gate enabled by the synchronized acknowledge"
 
 # the register port takes single transfers of a word and never stalls or errs on a burst or a
 # protection level, so the AHB-Lite signals that describe these are not read

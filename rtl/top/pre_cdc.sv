@@ -23,6 +23,7 @@ module pre_cdc (
   output logic [15:0]   row_cycles,
   output logic [15:0]   solve_cycles,
   output logic [19:0]   reproj_cycles,
+  output logic [31:0]   scaled,
 
   output logic          fabric_reset,
   output logic          cmd_run,
@@ -40,7 +41,8 @@ module pre_cdc (
   input  logic          load_done,
   input  logic [15:0]   cnt_row,
   input  logic [15:0]   cnt_solve,
-  input  logic [19:0]   cnt_reproj
+  input  logic [19:0]   cnt_reproj,
+  input  logic [31:0]   run_scaled
 );
 
   logic fabric_reset_flag;
@@ -143,10 +145,12 @@ module pre_cdc (
       row_cycles    <= 16'd0;
       solve_cycles  <= 16'd0;
       reproj_cycles <= 20'd0;
+      scaled        <= 32'd0;
     end else begin
       row_cycles    <= cnt_row;
       solve_cycles  <= cnt_solve;
       reproj_cycles <= cnt_reproj;
+      scaled        <= run_scaled;
     end
   end
 

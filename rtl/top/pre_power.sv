@@ -18,7 +18,8 @@ module pre_power (
   input  logic             raw_end,
   output logic             scaled_valid,
   output logic [31:0]      scaled_data,
-  output logic             scaled_end
+  output logic             scaled_end,
+  output logic [31:0]      run_scaled
 );
 
   localparam logic [15:0] UNITY = 16'd32768;
@@ -299,6 +300,24 @@ module pre_power (
     assign headroom_root[port] = root_q;
     assign headroom_exponent[port] = exponent_q;
     assign scale[port] = value_q;
+  end
+
+  // ports scaled by the run, one bit a scale as it is written; the scales come in port order, those of
+  // polarization 0 first, so after the run's 32 scales bit 16p + q holds port q of polarization p
+  logic scaled_clk;
+
+  cg_clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      ((product_valid_q & product_tag_q.scale & ~frozen) | run_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
+    if (!rst_n || run_start)
+      run_scaled <= 32'd0;
+    else
+      run_scaled <= {~product_tag_q.covered, run_scaled[31:1]};
   end
 
   // output scaling

@@ -33,7 +33,8 @@ module pre_regs (
   input  logic          done,
   input  logic [15:0]   row_cycles,
   input  logic [15:0]   solve_cycles,
-  input  logic [19:0]   reproj_cycles
+  input  logic [19:0]   reproj_cycles,
+  input  logic [31:0]   scaled
 );
 
   localparam logic [3:0] ID            = 4'd0;
@@ -50,6 +51,7 @@ module pre_regs (
   localparam logic [3:0] ROW_CYCLES    = 4'd11;
   localparam logic [3:0] SOLVE_CYCLES  = 4'd12;
   localparam logic [3:0] REPROJ_CYCLES = 4'd13;
+  localparam logic [3:0] SCALED        = 4'd14;
 
   localparam logic [31:0] ENGINE_ID = 32'h5052_4531;
 
@@ -64,7 +66,7 @@ module pre_regs (
 
   assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign headroom_address = ahb_haddr[8:7] == 2'b10;
-  assign register_address = ahb_haddr[8:6] == 3'b000 && ahb_haddr[5:2] <= REPROJ_CYCLES;
+  assign register_address = ahb_haddr[8:6] == 3'b000 && ahb_haddr[5:2] <= SCALED;
   assign mapped = ahb_hsize == 3'b010 && ahb_haddr[1:0] == 2'b00 && ahb_haddr[11:9] == 3'b000 && (headroom_address || register_address);
 
   // data phase
@@ -299,6 +301,7 @@ module pre_regs (
         ROW_CYCLES:    ahb_hrdata = {16'd0, row_cycles};
         SOLVE_CYCLES:  ahb_hrdata = {16'd0, solve_cycles};
         REPROJ_CYCLES: ahb_hrdata = {12'd0, reproj_cycles};
+        SCALED:        ahb_hrdata = scaled;
         default:       ahb_hrdata = 32'd0;
       endcase
     end

@@ -80,6 +80,7 @@ module pre_top (
   logic [15:0]   status_row_cycles;
   logic [15:0]   status_solve_cycles;
   logic [19:0]   status_reproj_cycles;
+  logic [31:0]   status_scaled;
 
   pre_regs u_regs (
     .hclk           (hclk),
@@ -113,7 +114,8 @@ module pre_top (
     .done           (status_done),
     .row_cycles     (status_row_cycles),
     .solve_cycles   (status_solve_cycles),
-    .reproj_cycles  (status_reproj_cycles)
+    .reproj_cycles  (status_reproj_cycles),
+    .scaled         (status_scaled)
   );
 
   logic          fabric_reset;
@@ -133,6 +135,7 @@ module pre_top (
   logic [15:0]   cnt_row;
   logic [15:0]   cnt_solve;
   logic [19:0]   cnt_reproj;
+  logic [31:0]   run_scaled;
 
   pre_cdc u_cdc (
     .hclk           (hclk),
@@ -158,6 +161,7 @@ module pre_top (
     .row_cycles     (status_row_cycles),
     .solve_cycles   (status_solve_cycles),
     .reproj_cycles  (status_reproj_cycles),
+    .scaled         (status_scaled),
     .fabric_reset   (fabric_reset),
     .cmd_run        (cmd_run),
     .cmd_load       (cmd_load),
@@ -174,7 +178,8 @@ module pre_top (
     .load_done      (load_done),
     .cnt_row        (cnt_row),
     .cnt_solve      (cnt_solve),
-    .cnt_reproj     (cnt_reproj)
+    .cnt_reproj     (cnt_reproj),
+    .run_scaled     (run_scaled)
   );
 
   // sequencer and stall
@@ -531,7 +536,8 @@ module pre_top (
     .raw_end       (raw_end),
     .scaled_valid  (scaled_valid),
     .scaled_data   (scaled_data),
-    .scaled_end    (scaled_end)
+    .scaled_end    (scaled_end),
+    .run_scaled    (run_scaled)
   );
 
   pre_out u_out (
