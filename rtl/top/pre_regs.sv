@@ -53,10 +53,22 @@ module pre_regs (
   localparam logic [3:0] REPROJ_CYCLES = 4'd13;
   localparam logic [3:0] SCALED        = 4'd14;
 
-  localparam logic [31:0] ENGINE_ID = 32'h5052_4531;
+  localparam logic [23:0] ENGINE_NAME = 24'h50_5245;
+  localparam logic [7:0]  REVISION    = 8'h31;
 
   localparam logic [12:0] STEERING_WORDS = 13'd1536;
   localparam logic [12:0] WEIGHT_WORDS   = 13'd1024;
+
+  // revision byte, from tie cells
+  logic [7:0] revision;
+
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    pre_revision_bit #(
+      .VALUE (REVISION[index])
+    ) u_bit (
+      .value (revision[index])
+    );
+  end
 
   // address phase
   logic transfer;
@@ -288,7 +300,7 @@ module pre_regs (
       ahb_hrdata = headroom_read;
     end else begin
       case (data_word[3:0])
-        ID:            ahb_hrdata = ENGINE_ID;
+        ID:            ahb_hrdata = {ENGINE_NAME, revision};
         STATUS:        ahb_hrdata = {26'd0, done_flag, core_reset, refused_flag, loading, running, busy};
         NSB:           ahb_hrdata = {26'd0, nsb};
         MUTE:          ahb_hrdata = mute;
