@@ -36,10 +36,15 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# instantiated clock gates stay, the always-enabled ones too
+# instantiated clock gates stay, the always-enabled ones too, and so do the revision's tie cells,
+# the unused one of each pair included
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
   set_dont_touch $gates
+}
+set ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $ties]} {
+  set_dont_touch $ties
 }
 
 synthesize -stages $out/stages

@@ -93,7 +93,7 @@ comma := ,
 space := $(subst ,, )
 
 # four-state check: no control output of pre_top is unknown after both resets
-XCHECK_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 check-xcheck:
 	mkdir -p $(BUILD)/xcheck
 	printf '%s\n' $(RTL_TOP) models/fakeram_256x128.sv tb/xcheck_tb.sv > $(BUILD)/xcheck/files.f
