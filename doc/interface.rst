@@ -186,7 +186,7 @@ read-only registers are ignored, and ``COMMAND`` reads as zero.
      - RO
      - 31:0
      - 0x50524531
-     - identifies the engine
+     - identifies the engine, bits 7:0 the revision
    * - 0x004
      - ``COMMAND``
      - WO
@@ -278,6 +278,16 @@ read-only registers are ignored, and ``COMMAND`` reads as zero.
      - 31:0
      - 0xFFFFFFFF
      - PA headroom of port p mod 16 of polarization p div 16, Q8.24
+
+``ID`` reads 0x505245 in bits 31:8 and the revision in bits 7:0. The
+revision is 1 (0x31, ASCII "1") in release 1.4. Each revision bit is
+driven by one of a pair of tie cells that stand side by side in the register
+port (``u_regs.g_revision[N].u_bit``, a TIEHI ``u_high`` and a TIELO
+``u_low``). The bit's net joins the cell that gives its value, and the
+other cell's output is left open. A later revision is set by a change of
+metal and vias alone, which moves the nets of the bits that change to the
+other cell of their pair. The revision is not a register, so it does not
+change in reset.
 
 ``ROW_CYCLES``, ``SOLVE_CYCLES`` and ``REPROJ_CYCLES`` count ``clk`` cycles.
 They are written in the cycle in which a run's DONE is set, so a run that
