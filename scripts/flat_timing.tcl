@@ -111,7 +111,36 @@ if {$parasitics} {
 if {$propagated} {
   set clock_tree_built 1
 }
-read_sdc $sdc
+
+# sign-off sees each tile as its Liberty model, so its port reference is taken over the top's own
+# registers. The tiles' registers are hidden from the constraints while they pick theirs, since they
+# see the clock earlier and every port budget would count from an earlier edge
+rename all_registers flat_all_registers
+proc all_registers {args} {
+  lmap object [flat_all_registers {*}$args] {
+    if {[lindex [split [get_full_name $object] /] 0] in $::tiles} continue
+    set object
+  }
+}
+set port_reference {}
+if {[catch {
+  read_sdc $sdc
+  if {$propagated} {
+    foreach clock [all_clocks] {
+      set words [at_mean_arrival [get_name $clock]]
+      set at [lsearch -exact $words -reference_pin]
+      if {$at >= 0} {
+        dict set port_reference [get_name $clock] [list [get_full_name [lindex $words $at+1]] [mean_clock_arrival [get_name $clock]]]
+      }
+    }
+  }
+} message]} {
+  rename all_registers {}
+  rename flat_all_registers all_registers
+  stop "cannot read $sdc: $message"
+}
+rename all_registers {}
+rename flat_all_registers all_registers
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
@@ -215,6 +244,9 @@ if {$parasitics} {
   line "parasitics none: wires are ideal"
 }
 line "constraints $sdc"
+dict for {clock reference} $port_reference {
+  line [format "port reference of %s %s, mean arrival of the top's registers %.1f ps" $clock {*}$reference]
+}
 line "instances [llength [get_cells -filter !is_hierarchical *]]"
 line ""
 
@@ -238,6 +270,19 @@ foreach {level objects} $levels {
   }
 }
 line [format "%-10s %10s %10s  %s" all [slack_text $setup_all] [slack_text $hold_all] [end_name $setup_all]]
+line ""
+
+# port paths, whose budgets count from the port reference
+line [format "%-10s %10s %10s  %s" ports setup hold "worst hold port"]
+foreach {kind direction ports} [list inputs -from [all_inputs -no_clocks] outputs -to [all_outputs]] {
+  set setup [worst_of [find_timing_paths $direction $ports -path_delay max -group_path_count 1]]
+  set hold [worst_of [find_timing_paths $direction $ports -path_delay min -group_path_count 1]]
+  set port ""
+  if {$hold ne ""} {
+    set port [expr {$kind eq "inputs" ? [start_name $hold] : [end_name $hold]}]
+  }
+  line [format "%-10s %10s %10s  %s" $kind [slack_text $setup] [slack_text $hold] $port]
+}
 line ""
 
 # broadcast lane into every tile
