@@ -104,6 +104,50 @@ proc unconstrained {} {
   return $names
 }
 
+# the handed SDC's derate lines, and each of them again at 1
+proc derate_lines {file} {
+  set handle [open $file]
+  set lines [regexp -all -inline -line {^\s*set_timing_derate\s.*$} [read $handle]]
+  close $handle
+  return $lines
+}
+
+proc clear_derates {lines} {
+  foreach line $lines {
+    uplevel #0 [regsub {(-(?:cell|net)_delay)\s+[\d.]+} $line {\1 1.0}]
+  }
+}
+
+# {port {late early}}: the arrival at each output, or with a cell named the delay of its arc on the path
+proc output_delays {{cell ""}} {
+  set found {}
+  foreach port [all_outputs] {
+    set values {}
+    foreach side {max min} {
+      set end [find_timing_paths -to $port -path_delay $side]
+      if {![llength $end]} {
+        lappend values -
+        continue
+      }
+      set points [get_property $end points]
+      if {$cell eq ""} {
+        lappend values [get_property [lindex $points end] arrival]
+        continue
+      }
+      # the path's points start at the cell's output, and its clock pin has the launch edge's arrival
+      set times [lmap point $points {
+        if {![string match $cell/* [get_full_name [get_property $point pin]]]} continue
+        get_property $point arrival
+      }]
+      set clock_port [get_full_name [get_property [get_property $end startpoint_clock] sources]]
+      set launch [get_property [get_pins $cell/$clock_port] arrival_${side}_rise]
+      lappend values [expr {[llength $times] ? [lindex $times end] - $launch : "-"}]
+    }
+    dict set found [get_full_name $port] $values
+  }
+  return $found
+}
+
 # area of a box outside an outline of boxes
 proc outside {box outline} {
   lassign $box x0 y0 x1 y1
@@ -237,6 +281,10 @@ if {$part eq "netlist"} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   verdict netlist_budgets_${mode}_$corner [expr {$setup >= 0 && $hold >= 0}] [format "setup %.1f ps, hold %.1f ps" $setup $hold]
+
+  # arrivals at the outputs with every derate at 1, against which the model's own arcs are held
+  clear_derates [derate_lines $handoff/$design/${design}_${mode}_$corner.sdc]
+  write_slacks $work/netlist_bare_${mode}_$corner.txt [output_delays]
   exit 0
 }
 
@@ -321,6 +369,65 @@ if {$part eq "model"} {
           $compared $worse $worse_at $better $better_at $tolerance $pessimism [llength $untimed]]
     }
   }
+
+  # the cell derate is counted once, where the chip's constraints reach the model's cell: each
+  # clock-to-output arc must grow by exactly the SDC's derate, and without it give the netlist's
+  # underated arrival, which it would miss by the derate if the arcs held one of their own
+  set sdc_derates [derate_lines $handoff/$design/${design}_${mode}_$corner.sdc]
+  set expected {}
+  foreach line $sdc_derates {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-cell_delay\s+([\d.]+)\s*$} $line -> side value]} {
+      dict set expected $side $value
+    }
+  }
+  set derated [output_delays u_model]
+  set arrival [output_delays]
+  clear_derates $sdc_derates
+  set bare [output_delays u_model]
+  set bare_arrival [output_delays]
+  set handle [open $work/netlist_bare_${mode}_$corner.txt]
+  set netlist_bare {}
+  foreach line [split [string trim [read $handle]] \n] {
+    dict set netlist_bare [lindex $line 0] [lrange $line 1 2]
+  }
+  close $handle
+  set arcs 0
+  set ratios {late {} early {}}
+  set apart {}
+  set worst_at ""
+  dict for {port values} $bare {
+    foreach side {late early} index {0 1} {
+      set without [lindex $values $index]
+      set with [lindex [dict get $derated $port] $index]
+      if {![string is double -strict $without] || ![string is double -strict $with] || $without <= 0} continue
+      incr arcs
+      dict lappend ratios $side [expr {$with / $without}]
+      if {$side eq "late" && ($worst_at eq "" || $with > [lindex [dict get $derated $worst_at] 0])} { set worst_at $port }
+      if {[dict exists $netlist_bare $port] && [string is double -strict [lindex [dict get $netlist_bare $port] $index]]} {
+        lappend apart [expr {[lindex [dict get $bare_arrival $port] $index] - [lindex [dict get $netlist_bare $port] $index]}]
+      }
+    }
+  }
+  set ok [expr {$arcs > 0 && [dict size $expected] == 2 && [llength $apart] > 0}]
+  set text {}
+  foreach side {late early} {
+    set values [dict get $ratios $side]
+    if {![llength $values] || ![dict exists $expected $side]} {
+      set ok 0
+      lappend text "no $side derate"
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    if {abs($low - [dict get $expected $side]) > 0.0005 || abs($high - [dict get $expected $side]) > 0.0005} { set ok 0 }
+    lappend text [format "%s x%.4f to x%.4f (SDC %s)" $side $low $high [dict get $expected $side]]
+  }
+  set low [expr {[llength $apart] ? [tcl::mathfunc::min {*}$apart] : 0}]
+  set high [expr {[llength $apart] ? [tcl::mathfunc::max {*}$apart] : 0}]
+  if {-$low > $tolerance || $high > $tolerance} { set ok 0 }
+  verdict model_${mode}_output_derate_$corner $ok [format "%d clock-to-output arcs of u_model, %s; without derates the model's arrivals less the netlist's %+.1f to %+.1f ps (within %s); at %s %.1f ps as timed, %.1f ps without" \
+    $arcs [join $text {, }] $low $high $tolerance $worst_at \
+    [expr {$worst_at eq "" ? 0 : [lindex [dict get $derated $worst_at] 0]}] [expr {$worst_at eq "" ? 0 : [lindex [dict get $bare $worst_at] 0]}]]
   exit 0
 }
 

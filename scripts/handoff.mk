@@ -65,8 +65,9 @@ check-handoff:
 	$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK)) || { grep -E "^(PASS|FAIL)  |^HANDOFF CHECK|rror" $(HANDOFF_CHECK)/check.log; exit 1; }
 	grep -E "^(PASS|FAIL)  |^HANDOFF CHECK" $(HANDOFF_CHECK)/check.log
 
-# the check must fail on a LEF without one of its pins, on a slow view that holds the fast corner, and on
-# shift constraints whose budgets hold no clock arrival
+# the check must fail on a LEF without one of its pins, on a slow view that holds the fast corner, on
+# shift constraints whose budgets hold no clock arrival, and on a fast model whose clock-to-output arcs
+# carry the early derate themselves, which the constraints then count a second time
 HANDOFF_FAULT := $(BUILD)/handoff_fault
 check-handoff-fault:
 	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/views $(HANDOFF_FAULT)/run
@@ -79,11 +80,17 @@ check-handoff-fault:
 	sed 's/-clock \(h*clk\) -\(max\|min\) [0-9.-]*/-clock \1 -\2 0/' $(HANDOFF)/pre_top/pre_top_shift_FF.sdc \
 	  > $(HANDOFF_FAULT)/views/pre_top/pre_top_shift_FF.sdc
 	! cmp -s $(HANDOFF)/pre_top/pre_top_shift_FF.sdc $(HANDOFF_FAULT)/views/pre_top/pre_top_shift_FF.sdc
+	rm $(HANDOFF_FAULT)/views/pre_top/pre_top_FF.lib
+	perl -pe 'if (/timing_type : (\w+)/) { $$arc = $$1 eq "rising_edge" } if (/^\s*cell_(rise|fall)\(/) { $$table = 1 } elsif (/^\s*\w+_transition\(/) { $$table = 0 } \
+	  s/(\d+\.?\d*)/sprintf("%.2f", $$1 * 0.95)/ge if $$arc && $$table && /^\s*(values\()?"/' \
+	  $(HANDOFF)/pre_top/pre_top_FF.lib > $(HANDOFF_FAULT)/views/pre_top/pre_top_FF.lib
+	! cmp -s $(HANDOFF)/pre_top/pre_top_FF.lib $(HANDOFF_FAULT)/views/pre_top/pre_top_FF.lib
 	! $(call handoff_check,$(HANDOFF_FAULT)/views,$(HANDOFF_FAULT)/run)
 	grep -E "^(PASS|FAIL)  |^HANDOFF CHECK" $(HANDOFF_FAULT)/run/check.log
 	grep -q "^FAIL  gds_pre_top_pins: .* 1 labels without a LEF pin \['wo_valid'\]" $(HANDOFF_FAULT)/run/check.log
 	grep -q "^FAIL  liberty_pre_top_SS: library pre_top_FF" $(HANDOFF_FAULT)/run/check.log
 	grep -qE "^FAIL  (model_func_output_setup_SS|session_model_func_SS)" $(HANDOFF_FAULT)/run/check.log
 	grep -qE "^FAIL  netlist_budgets_shift_FF" $(HANDOFF_FAULT)/run/check.log
+	grep -q "^FAIL  model_func_output_derate_FF" $(HANDOFF_FAULT)/run/check.log
 	grep -q "^HANDOFF CHECK FAIL" $(HANDOFF_FAULT)/run/check.log
-	@echo "hand-off load check fails on a missing LEF pin, a view of the wrong corner and shift budgets without the clock's arrival, as it must"
+	@echo "hand-off load check fails on a missing LEF pin, a view of the wrong corner, shift budgets without the clock's arrival and a derate counted twice, as it must"
