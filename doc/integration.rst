@@ -58,6 +58,48 @@ corners. The sign-off run extracts again and writes the same file under
 each corner's name. The hand-off rule takes per-corner files from the
 sign-off run only when they differ and are newer than the ECO database.
 
+The handed SPEF is the layout tool's own extraction, and sign-off extracts
+with OpenROAD's extractor and the kit's via resistances, both from the
+kit's ``rcx_patterns.rules``. The two extractions give different clock
+arrivals. Timed in one session with the same database, libraries and SDC,
+only the SPEF changed, the mean ``clk`` arrival at SS (midway between
+early and late, over the engine's 8,580 registers) is 11.3 ps later with
+sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Handed SPEF
+     - Sign-off's extraction
+     - Difference
+   * - ``clk``, SS
+     - 477.6 ps
+     - 488.8 ps
+     - +11.3 ps
+   * - ``clk``, FF
+     - 289.4 ps
+     - 298.9 ps
+     - +9.5 ps
+   * - ``hclk``, SS
+     - 216.2 ps
+     - 220.6 ps
+     - +4.4 ps
+
+The handed figures are those of the views rule, and the session with the
+handed SPEF reproduces them to 0.01 ps. Sign-off's are its own (``sink``
+records of its timing run). The difference therefore lies in the
+extraction alone. Sign-off's file gives the clock trunk more capacitance
+(``clknet_0_clk`` 13.9 fF against 12.6 fF) and every clock net together
+less (4.58 pF against 4.98 pF over 1,264 nets), so the trunk stages are
+slower and the leaves faster. Each file is consistent with the views
+written from it. The handed SPEF, models and budgets agree with each other
+in the load check, and sign-off's figures agree with its own extraction.
+The chip must time the engine with the handed SPEF together with the
+handed models and SDC, never with sign-off's figures. The mend, views and
+budgets taken from the same extraction as sign-off's, is open
+(Open items).
+
 Outline and notch
 -----------------
 
@@ -344,7 +386,7 @@ corners only in these numbers, so the chip picks the file of the corner
 it times.
 
 Sign-off resolves ``at_mean_arrival`` to the register nearest the mean,
-and the handed files use the mean of all registers. In release 1.0.1, at
+and the handed files use the mean of all the engine's own registers. In release 1.0.1, at
 SS and FF, the register that sign-off chose for each clock lay within
 1.2 ps of the handed means (its early and late arrival in the handed
 netlist with its SPEF). That was not measured again for releases 1.1 to
@@ -358,11 +400,40 @@ with the SDC of their mode, one mode and corner a session. Their setup
 and hold arcs and their clock-to-output arcs include the clock insertion
 to the registers at the ports, so that the chip times the engine from its
 clock pin alone. The setup and hold arcs also include the on-chip
-variation derates of the SDC (5%, 10% on the SRAM). The clock-to-output
-arcs do not, so the chip's own cell derate must reach the model's cell.
-With the derates of the SDC on the model, its output slack matched the
-netlist within 1.2 ps at SS in release 1.0.1. That was not measured again
-for releases 1.2 and 1.3.
+variation derates of the SDC (5%, 10% on the SRAM).
+
+The clock-to-output arcs carry no derate. Their derate is counted once,
+at the chip, where the cell derate of the chip's constraints reaches the
+model's instance. The handed SDC's ``set_timing_derate -cell_delay`` lines
+(0.95 early, 1.05 late) have no object, so they reach the model's cell in
+the load check, and a chip SDC written the same way does the same. The
+chip must therefore neither exempt the model's instance from its cell
+derate, which counts it zero times, nor give the instance or its Liberty
+cell a derate on top of the design's, which counts it twice. The views
+must never be written with the derate inside the arcs either. Counted
+twice, hold at ``wo_data[1]`` at FF falls from +6.6 ps to -9.5 ps (the
+fault of The load check). The load check measures it on every arc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arcs
+     - Derate reaching the model's cell, late and early
+     - Arrival without derates, model less netlist
+   * - SS
+     - 620
+     - x1.0500, x0.9500
+     - -0.7 to +1.1 ps
+   * - FF
+     - 620
+     - x1.0500, x0.9500
+     - -0.4 to +0.9 ps
+
+The figures come from the load check of runs record "Hand-off items of
+release 1.4" on release 1.3's views, and are the same in both modes. The
+slowest arc at SS (``ahb_hrdata[27]``) takes 1,092.4 ps without the derate
+and 1,147.0 ps with it.
 
 Every data port of the engine drives or is driven by a port buffer at its pin
 (Layout chapter, section Timing repair), so that no model holds a long wire
@@ -410,7 +481,11 @@ typical view and the tile's model of that mode, reads its SPEF and times
 it with the handed SDC of that mode and corner as it is. It times the
 engine's model of the mode in a wrapper of the same ports with the same
 file, and compares the two port by port (input setup and hold, output
-setup and hold). It also compares each level's GDS with its LEF (top
+setup and hold). For each output it measures the model's clock-to-output
+arc with the SDC's derates and without them. The arc must grow by exactly
+the SDC's cell derate (within 0.05%), and without derates the model's
+arrival must match the netlist's, also timed without derates, within the
+tolerance below. It also compares each level's GDS with its LEF (top
 cell, bounding box and die area, every pin label on its LEF shape, every
 supply pin on GDS metal). Each part runs in a session of its own, and a
 warning that the kit's own libraries do not give fails the part. The
@@ -423,10 +498,12 @@ release 1.0.1 (not counted again since). A chip flow that times ``shift``
 on the netlist needs a timer that propagates the clock through the gates,
 or must time ``shift`` on the models.
 
-``make check-handoff-fault`` runs the check on a copy with three faults:
+``make check-handoff-fault`` runs the check on a copy with four faults:
 the ``wo_valid`` pin removed from the LEF, the FF model in place of the
-SS one, and a ``shift`` SDC at FF whose budgets have lost the clock
-arrival. It requires the check to fail on each of them.
+SS one, a ``shift`` SDC at FF whose budgets have lost the clock arrival,
+and an FF model of ``func`` whose clock-to-output tables are scaled by
+0.95, as if the early derate had been written into them. It requires the
+check to fail on each of them.
 
 The model may read at most 5 ps better than the netlist at any port, and
 at most 25 ps worse. On the top's own ports, setup and clock-to-output
@@ -464,7 +541,8 @@ are the same in both modes:
      - -1.1 to 0.0 ps, -0.4 to 0.0 ps
      - -0.7 to 0.0 ps, -0.3 to 0.0 ps
 
-All 91 checks pass. They cover the views of both modes and their
+All 91 checks pass (95 with the derate checks, on the same views in runs
+record "Hand-off items of release 1.4"). They cover the views of both modes and their
 corners, both LEFs, the links (42,346 cells, none without a view), the
 parasitics (9 drivers without parasitics, none with a load), the
 netlist and the models meeting the budgets with no unconstrained
@@ -498,20 +576,51 @@ under ``build/handoff`` are those of this run. Open for the integrator:
   either corner (+22.9 ps at SS), and it is all the chip has in hand at
   those ports for clock error beyond the budgets of the Constraints
   chapter.
-* Flat timing resolves ``at_mean_arrival`` over every register of the
-  flat netlist, the tiles' 35,408 included, while sign-off and the
-  handed SDC take the mean of the engine's own 8,580. The tiles'
-  registers see the clock earlier, so flat timing counts every port
-  budget from an earlier edge and reads hold at the inputs low. In the
-  release run its reference register saw the early edge at 437.2 ps at
-  SS, as in release 1.2, where that was 15.2 ps before the register that
-  sign-off took, and flat timing reads the hold of ``ld_data[32]`` as
-  +6.9 ps where sign-off reads +23.7 ps. Its worst hold at either corner
-  (+6.9 ps at SS at ``ld_data[32]``, +6.0 ps at FF at ``scan_in[227]``)
-  lies at such an input. The
-  port figures of sign-off and of the handed budgets are the ones that
-  hold, and flat timing is the check of the paths between the top and
-  the tiles.
+* Flat timing takes its port reference over the engine's own registers,
+  as sign-off does, since release 1.4. On release 1.3's sign-off data
+  its input hold agrees with sign-off's within 1.7 ps (below). Its output
+  hold still reads lower than sign-off's. The two timers place the
+  reference register's arrival differently in an output's hold
+  requirement, and that was not traced further. The handed budgets,
+  which count an output's hold from the late mean arrival, read lower
+  still. The port figures of sign-off and of the handed budgets are the
+  ones that hold, and flat timing is the check of the paths between the
+  top and the tiles.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner, ports
+       - Flat timing, before
+       - Flat timing
+       - Sign-off
+       - Handed budgets
+     * - SS, inputs
+       - +6.9 ps (``ld_data[32]``)
+       - +22.0 ps (``ld_data[32]``)
+       - +23.7 ps (``ld_data[32]``)
+       - +22.9 ps (``ld_data[32]``)
+     * - FF, inputs
+       - +6.0 ps (``scan_in[227]``)
+       - +15.9 ps (``scan_in[227]``)
+       - +16.6 ps (``scan_in[227]``)
+       - +17.0 ps (``ld_data[124]``)
+     * - SS, outputs
+       - not reported
+       - +56.0 ps (``wo_data[5]``)
+       - +105.8 ps (``wo_data[5]``)
+       - +36.9 ps (``wo_data[1]``)
+     * - FF, outputs
+       - not reported
+       - +28.2 ps (``wo_data[5]``)
+       - +47.5 ps (``wo_data[1]``)
+       - +6.6 ps (``wo_data[1]``)
+
+* The handed SPEF and sign-off's extraction give mean ``clk`` arrivals
+  11.3 ps apart at SS (Views). The views, budgets and SPEF must be taken
+  from one extraction that matches sign-off's before they can agree with
+  sign-off's figures. That needs a change of the layout's extraction, or
+  of the views rule, and a new build of the views.
 * No check analyses crosstalk at either level. The router's noise repair
   is off for both, and neither sign-off nor flat timing times the delay
   that a switching neighbour adds or a glitch on a quiet net. The chip
@@ -529,16 +638,16 @@ under ``build/handoff`` are those of this run. Open for the integrator:
 * The SRAM timing is typical only, so every path through an SRAM is an
   estimate.
 * The kit has one extraction for all corners, so one SPEF is handed.
-* The models' clock-to-output arcs carry no derate (Port budgets and the
-  models).
+* The models' clock-to-output arcs carry no derate, and the chip's cell
+  derate must reach the model's instance exactly once (Port budgets and
+  the models).
 * OpenSTA does not time the netlist in ``shift`` (The load check). The
   chip times ``shift`` on the models or with a timer that propagates the
   clock through gates held open by the test enable.
 * Some figures were not measured again for releases 1.2 and 1.3 and
   name their release where they are given: the agreement of sign-off's reference
   registers with the handed means, the early arrival with an ideal edge
-  at the clock port and the models' output slack under the SDC's derates
-  (all release 1.0.1), the untimed endpoints of OpenSTA in ``shift``
+  at the clock port (both release 1.0.1), the untimed endpoints of OpenSTA in ``shift``
   (release 1.0.1), the long input nets (release 1.0) and the crosstalk
   survey (release 1.0.1).
 

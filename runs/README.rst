@@ -445,3 +445,4 @@ Records
    power
    outline
    eco_scaled
+   handoff_1_4
