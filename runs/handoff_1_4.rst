@@ -32,7 +32,7 @@ sign-off's is OpenROAD's with the kit's via resistances. Both read
 ``clknet_0_clk`` 13.9 fF where the handed one gives 12.6 fF, with the same
 resistance (1,340 and 1,334 ohm). Over all 1,264 clock nets it gives less
 (4.58 pF against 4.98 pF), and the other nets 6% less. Along the clock
-path of the reference register the trunk stages come out 1 to 4 ps slower
+path to the reference register the shared trunk stages come out up to 3.9 ps slower
 each with sign-off's file.
 
 It was not mended. A mend must build the views, the arrival files and
