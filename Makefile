@@ -14,7 +14,7 @@ export NUM_THREADS PLATFORM_DIR
 all: tile top
 
 include tools/tools.mk
--include tools/scan.mk tools/flat.mk
+-include tools/scan.mk tools/flat.mk tools/coupling.mk
 include scripts/handoff.mk
 
 # sources: packages first, then every module file present
@@ -314,7 +314,7 @@ own-checks: CHECK_STAGE := 8_eco
 own-checks: SCAN_NETLIST_qr_tile := $(TILE)/8_eco.v
 own-checks: SCAN_NETLIST_pre_top := $(TOP)/8_eco.v
 own-checks: check-floorplan-qr_tile check-floorplan-pre_top check-scan-qr_tile check-scan-pre_top flat-timing-SS flat-timing-FF \
-  check-handoff check-handoff-fault
+  coupling-timing-qr_tile coupling-timing-pre_top coupling-timing-flat check-coupling-fault check-handoff check-handoff-fault
 
 # the test command: sources and bench, the tile through its ECO stage and the top through global
 # placement on the tile's views, the tile's proof, both levels' constraints, the floorplan checks,
@@ -325,6 +325,7 @@ check: check-tools check-design check-xcheck equiv-qr_tile check-early
 	$(MAKE) --no-print-directory check-scan-pre_top
 	$(MAKE) --no-print-directory check-floorplan-pre_top CHECK_STAGE=4_place
 	$(MAKE) --no-print-directory flat-placed-inputs check-flat-fault FLAT_INPUTS=placed
+	$(MAKE) --no-print-directory check-coupling-fault COUPLING_FAULT_NETLIST=$(TILE)/8_eco.v COUPLING_FAULT_SPEF=$(TILE)/8_eco.spef
 
 check-design:
 	signoff run signoff/pre_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/pre_top.check
