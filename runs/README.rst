@@ -429,6 +429,39 @@ did not reach that stage.
      - clean
      - 42,328 placed
      - 6,967.8
+   * - ``coupling`` bound, layout of 90c2729
+     - qr_tile
+     - 49407aa
+     - coupling check, FAIL (hold)
+     - +20.2
+     - -
+     - -2.9 at FF
+     - -
+     - -
+     - -
+     - -
+   * - ``coupling`` bound, layout of 90c2729
+     - pre_top
+     - 49407aa
+     - coupling check, FAIL
+     - -204.8
+     - -
+     - -79.8 at FF
+     - -
+     - -
+     - -
+     - -
+   * - ``coupling`` bound, layout of 90c2729
+     - pre_top flat
+     - 49407aa
+     - coupling check, FAIL
+     - -204.8
+     - -
+     - -86.1 at FF
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -445,3 +478,4 @@ Records
    power
    outline
    eco_scaled
+   coupling
