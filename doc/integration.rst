@@ -474,6 +474,77 @@ and at FF with +237.5 ps and +6.6 ps (release 1.2: +31.1, +22.6,
 +237.6 and +6.8 ps). Its parts run side by side; the check took 51 s in
 the run of release 1.2 and was not timed in that of release 1.3.
 
+Crosstalk
+---------
+
+The handed SPEF files hold the extraction's coupling capacitances, and
+sign-off grounds each at its own value, as if every neighbour were quiet.
+The coupling check (``make coupling-timing-qr_tile``,
+``coupling-timing-pre_top`` and ``coupling-timing-flat``, part of
+``make signoff``) bounds what a switching neighbour can do. It times the
+tile, the engine on the tile's views and the flat engine with its tiles,
+each from its sign-off SPEF, with every coupling capacitance at twice its
+value on late paths and at none on early paths. Setup at SS then sees the
+launch clock and the data slowed and the capture clock sped up, and hold
+at FF the reverse; clock reconvergence pessimism removal credits the
+common part of the two clock paths back, so that only the unshared
+branches, whole tile trees among them, take opposite factors. Setup is
+timed in ``func`` and hold in ``func`` and ``shift``. The check fails on
+any negative slack, the broadcast and stall paths included, as well as on
+an unconstrained endpoint or a loaded net without parasitics. It leaves
+out timing windows, so every neighbour switches at the worst moment, and
+glitches on quiet nets.
+
+On the layout of release 1.3 (runs record "Timing with coupling") only the
+tile's setup meets the bound. Slack in ps, with the coupling once and
+under the bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS, once
+     - Setup, bound
+     - Hold at FF, once
+     - Hold, bound
+   * - ``qr_tile``
+     - +63.6
+     - +20.2
+     - +9.9
+     - -2.9
+   * - ``pre_top`` on the tile's views
+     - +41.1
+     - -204.8
+     - +14.3
+     - -79.8
+   * - flat, all
+     - +41.1
+     - -204.8
+     - +6.0
+     - -86.1
+   * - flat, broadcast into the tiles
+     - +198.4
+     - -92.4
+     - +94.5
+     - +52.3
+   * - flat, stall into the tiles
+     - +258.7
+     - +42.1
+     - +172.5
+     - +112.8
+
+Hold in ``shift`` equals hold in ``func`` at every level. Coupling makes
+up 46 to 81% of the capacitance of the long nets examined on the failing
+paths. Setup fails
+on long nets behind weak drivers: the reset of the power rebalancer's 32
+new flags, over 120 to 170 um of M6 and M7 and an ECO gate (NOR2x1) at
+each flag, and the broadcast repeaters between the hub and the tiles.
+Hold fails at the engine's scan and load-stream inputs, whose input
+buffers drive about 90 um beside the neighbouring scan inputs, at the
+write data of an SRAM, and at the tile's inputs, where the margins with
+the coupling once are 10 to 47 ps. This check replaces the geometry
+survey of release 1.0.1 as the evidence on crosstalk.
+
 Estimates
 ---------
 
@@ -512,19 +583,12 @@ under ``build/handoff`` are those of this run. Open for the integrator:
   port figures of sign-off and of the handed budgets are the ones that
   hold, and flat timing is the check of the paths between the top and
   the tiles.
-* No check analyses crosstalk at either level. The router's noise repair
-  is off for both, and neither sign-off nor flat timing times the delay
-  that a switching neighbour adds or a glitch on a quiet net. The chip
-  flow's signal-integrity analysis must cover both blocks from the
-  handed SPEF, which holds the coupling capacitances.
-* What the layout offers instead is geometry (runs record "Crosstalk
-  survey of the routed layout"), surveyed on the layout of release
-  1.0.1 with the 79.92 um tile and not repeated for releases 1.2 and
-  1.3. The top
-  crosses the tiles on M7 alone, at right angles to the tiles' M6. The
-  longest side-by-side runs of two nets, about a tile's side, lay in the
-  channels between the tiles, on M7 across the tiles and on M6 over the
-  SRAMs. Those in the hub-to-arm channel reached 68.5 um.
+* Release 1.3 does not meet the coupling bound (section Crosstalk): setup
+  misses by 204.8 ps at the engine and 92.4 ps on the broadcast, hold by
+  86.1 ps flat and 2.9 ps in the tile. The router's noise repair is off
+  at both levels. The chip flow's signal-integrity analysis, with timing
+  windows, must clear those paths from the handed SPEF, and it must also
+  judge glitches on quiet nets, which no check of the project times.
 * The bump sites are assumed until the chip's bump map is known.
 * The SRAM timing is typical only, so every path through an SRAM is an
   estimate.
@@ -539,8 +603,7 @@ under ``build/handoff`` are those of this run. Open for the integrator:
   registers with the handed means, the early arrival with an ideal edge
   at the clock port and the models' output slack under the SDC's derates
   (all release 1.0.1), the untimed endpoints of OpenSTA in ``shift``
-  (release 1.0.1), the long input nets (release 1.0) and the crosstalk
-  survey (release 1.0.1).
+  (release 1.0.1) and the long input nets (release 1.0).
 
 Changes from release 1.2
 ------------------------

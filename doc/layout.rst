@@ -413,11 +413,11 @@ for sharper edges, is off at both levels: the global-placement hook
 (``tools/hooks/3_global_place.tcl``) sets ``set_signoff_parts
 -noise_cures 0``, and the database keeps the setting for every later
 stage (Timing repair above). No sign-off check analyses crosstalk at
-either level, nor does flat timing. The timing reads extracted
-parasitics with no crosstalk analysis, so neither the delay a switching
-neighbour adds or takes away nor a glitch on a quiet net is timed. How
-each timer folds the coupling capacitance into the load was not
-examined. The SPEF handed over holds the coupling
+either level, nor does flat timing: both ground each coupling
+capacitance at its own value, so neither the delay a switching neighbour
+adds or takes away nor a glitch on a quiet net is timed. The project's
+coupling check bounds that delay on the routed levels (Integration
+chapter, section Crosstalk). The SPEF handed over holds the coupling
 capacitances for a chip flow that does analyse crosstalk.
 
 What the layout offers instead is its geometry, surveyed by
