@@ -81,6 +81,14 @@ timer apart, and that the SDC's 5% derates still apply:
 A read without ``-min`` or ``-max`` puts both sides back to the single
 count (152.6 and 127.9 ps again).
 
+Between the hub and a tile the credit is exactly the common path's
+difference. In the flat run at SS, the broadcast path from
+``u_hub.u_bc.q[24]`` into ``u_tile_0`` shares the clock tree down to
+``clkbuf_2_1_0_clk_root``, which the late launch reaches at 244.6 ps and
+the early capture at 167.0 ps; the reconvergence credit on that path is
+77.7 ps. Beyond it, the hub's branch (343.4 ps) is timed late and the
+tile's branch (218.4 ps) early.
+
 How a run goes
 --------------
 
