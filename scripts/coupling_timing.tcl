@@ -25,7 +25,7 @@ proc input_file {name} {
 }
 
 # run
-set run "?"
+set run "(no run)"
 set level [setting COUPLING_LEVEL]
 set mode [setting COUPLING_MODE]
 set corner [setting COUPLING_CORNER]
@@ -351,6 +351,7 @@ line "constraints $sdc"
 line "instances [llength [get_cells -hierarchical -filter !is_hierarchical *]]"
 line "parasitics missing at $unannotated drivers and in part at $partial, of which $missing drive a load (limit $unannotated_limit)"
 line "coupling capacitance: late paths twice, early paths none, common clock path credited back"
+line "left out: timing windows (every neighbour switches at the worst moment), glitches on quiet nets"
 line ""
 
 line [format "%-10s %12s %12s  %s" paths "$check once" bound "endpoint under the bound"]
