@@ -431,7 +431,7 @@ did not reach that stage.
      - 6,967.8
    * - ``coupling`` bound, layout of 90c2729
      - qr_tile
-     - 49407aa
+     - 8d2f665
      - coupling check, FAIL (hold)
      - +20.2
      - -
@@ -442,7 +442,7 @@ did not reach that stage.
      - -
    * - ``coupling`` bound, layout of 90c2729
      - pre_top
-     - 49407aa
+     - 8d2f665
      - coupling check, FAIL
      - -204.8
      - -
@@ -453,7 +453,7 @@ did not reach that stage.
      - -
    * - ``coupling`` bound, layout of 90c2729
      - pre_top flat
-     - 49407aa
+     - 8d2f665
      - coupling check, FAIL
      - -204.8
      - -

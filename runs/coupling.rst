@@ -136,7 +136,7 @@ What it leaves out
 What was run
 ------------
 
-The check of commit 49407aa on the sign-off results of release 1.3
+The check of commit 8d2f665 on the sign-off results of release 1.3
 (``make signoff`` of 90c2729), from the project's root, two sessions at
 a time with four threads each::
 
@@ -145,7 +145,8 @@ a time with four threads each::
        COUPLING_VIEWS=/var/cache/rel13c/main/build/qr_tile/views
 
 Release 1.3's top is the ECO's run folder ``pre_top_eco``; from release
-1.4 on it is ``pre_top``, the default. The whole set took 75 s.
+1.4 on it is ``pre_top``, the default. The whole set took 58 s; a run of
+the same check at 49407aa gave the same figures in 75 s.
 
 .. list-table::
    :header-rows: 1
@@ -156,16 +157,16 @@ Release 1.3's top is the ECO's run folder ``pre_top_eco``; from release
      - Memory
    * - ``qr_tile``
      - 26,904
-     - 3 to 4 s
-     - 525 MB
+     - 2 to 3 s
+     - 523 MB
    * - ``pre_top``, tiles as views
      - 42,346
-     - 5 s
-     - 772 MB
+     - 3 to 4 s
+     - 774 MB
    * - flat
      - 257,570
-     - 29 to 35 s
-     - 3,452 MB
+     - 24 to 26 s
+     - 3,448 MB
 
 Every loaded net had parasitics and no endpoint was unconstrained in any
 session.
