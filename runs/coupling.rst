@@ -127,9 +127,9 @@ What it leaves out
   on a slow victim can give.
 * Coupling inside the tile when the top is timed alone, since the views
   were written with the coupling once; the flat run covers it.
-* Common-path credit for port paths. OpenSTA gives none where a port
-  delay counts from a reference register (as at sign-off), so the
-  reference register's clock takes the launch factor over its whole tree.
+* Common-path credit for port paths. The timer gives none where a port
+  delay counts from a reference register, so the reference register's
+  clock takes the launch factor over its whole tree.
   For the worst hold path of the top alone this makes up 31.7 ps of its
   change.
 
@@ -137,8 +137,8 @@ What was run
 ------------
 
 The check of commit 8d2f665 on the sign-off results of release 1.3
-(``make signoff`` of 90c2729), from the project's root, two sessions at
-a time with four threads each::
+(90c2729), from the project's root, two sessions at a time with four
+threads each::
 
    make -k -j 2 coupling-timing-qr_tile coupling-timing-pre_top coupling-timing-flat check-coupling-fault \
        COUPLING_SIGNOFF=/var/cache/rel13c/main/build/signoff COUPLING_TOP_RUN=pre_top_eco \
