@@ -20,10 +20,10 @@ COUPLING_TOP_SPEF_FF ?= $(COUPLING_SIGNOFF)/$(COUPLING_TOP_RUN)/parasitics/FF.sp
 coupling_sdc = constraints/$(if $(filter qr_tile,$(1)),qr_tile,pre_top)_$(2).sdc
 coupling_view = $(COUPLING_VIEWS)/qr_tile_$(if $(filter shift,$(1)),shift_)$(2).lib
 
-# $(call coupling_timing,LEVEL,MODE,CORNER,FOLDER[,TILE SPEF]) runs one session, whose exit status is the verdict
+# $(call coupling_timing,LEVEL,MODE,CORNER,FOLDER[,TILE SPEF,TILE NETLIST]) runs one session, whose exit status is the verdict
 coupling_timing = COUPLING_LEVEL=$(1) COUPLING_MODE=$(2) COUPLING_CORNER=$(3) COUPLING_OUT=$(4) \
   COUPLING_SDC=$(call coupling_sdc,$(1),$(2)) COUPLING_TILE_VIEW=$(call coupling_view,$(2),$(3)) \
-  COUPLING_TILE_NETLIST=$(COUPLING_TILE_NETLIST) COUPLING_TOP_NETLIST=$(COUPLING_TOP_NETLIST) \
+  COUPLING_TILE_NETLIST=$(or $(6),$(COUPLING_TILE_NETLIST)) COUPLING_TOP_NETLIST=$(COUPLING_TOP_NETLIST) \
   COUPLING_TILE_SPEF=$(or $(5),$(COUPLING_TILE_SPEF_$(3))) COUPLING_TOP_SPEF=$(COUPLING_TOP_SPEF_$(3)) \
   COUPLING_PATHS=$(COUPLING_PATHS) COUPLING_UNANNOTATED_LIMIT=$(COUPLING_UNANNOTATED_LIMIT) \
   $(LAYOUT_TOOL) -threads $(COUPLING_THREADS) -no_splash -exit -log $(4)/coupling.log scripts/coupling_timing.tcl > /dev/null
@@ -53,8 +53,7 @@ check-coupling-fault:
 	  section && NF == 4 { $$4 = 2 * $$4; doubled++ } { print } END { print doubled > "/dev/stderr" }' \
 	  $(COUPLING_FAULT_SPEF) > $(COUPLING)/fault/qr_tile.spef 2> $(COUPLING)/fault/doubled.txt
 	test $$(cat $(COUPLING)/fault/doubled.txt) -gt 1000
-	! COUPLING_TILE_NETLIST=$(COUPLING_FAULT_NETLIST) \
-	  $(call coupling_timing,qr_tile,func,SS,$(COUPLING)/fault,$(COUPLING)/fault/qr_tile.spef)
+	! $(call coupling_timing,qr_tile,func,SS,$(COUPLING)/fault,$(COUPLING)/fault/qr_tile.spef,$(COUPLING_FAULT_NETLIST))
 	grep -q "^FAIL setup: slack -" $(COUPLING)/fault/coupling.rpt
 	grep "^COUPLING TIMING FAIL" $(COUPLING)/fault/coupling.rpt
 	@echo "timing with coupling fails on a tile with doubled coupling, as it must"
