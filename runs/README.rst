@@ -429,6 +429,39 @@ did not reach that stage.
      - clean
      - 42,328 placed
      - 6,967.8
+   * - ``coupling`` bound, layout of 90c2729
+     - qr_tile
+     - 8d2f665
+     - coupling check, FAIL (hold)
+     - +20.2
+     - -
+     - -2.9 at FF
+     - -
+     - -
+     - -
+     - -
+   * - ``coupling`` bound, layout of 90c2729
+     - pre_top
+     - 8d2f665
+     - coupling check, FAIL
+     - -204.8
+     - -
+     - -79.8 at FF
+     - -
+     - -
+     - -
+     - -
+   * - ``coupling`` bound, layout of 90c2729
+     - pre_top flat
+     - 8d2f665
+     - coupling check, FAIL
+     - -204.8
+     - -
+     - -86.1 at FF
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -446,3 +479,4 @@ Records
    outline
    eco_scaled
    handoff_1_4
+   coupling
