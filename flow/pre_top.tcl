@@ -85,3 +85,9 @@ set scan_order_skew 6
 # the top's cells are few and far between, so the detailed router needs a smaller share of each
 # layer kept back than in the tile; the share held back only pushed the channel's wires into detours
 set route_adjustment 0.15
+
+# clock routing rule: nets above the leaves at twice the spacing on the clock layers, at the layers' own
+# width, and the leaves on the default rule (layout chapter, section Clock routing rule)
+set clock_rule_width 1
+set clock_rule_spacing 2
+set clock_leaf_rule default

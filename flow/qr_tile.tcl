@@ -48,3 +48,9 @@ set scan_order_skew 6
 
 # routing and finish
 set route_adjustment 0.25
+
+# clock routing rule: nets above the leaves at twice the spacing on the clock layers, at the layers' own
+# width, and the leaves on the default rule (layout chapter, section Clock routing rule)
+set clock_rule_width 1
+set clock_rule_spacing 2
+set clock_leaf_rule default

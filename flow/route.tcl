@@ -6,6 +6,39 @@ run_hook 6_route
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_wire_rc -clock -layer M5
 
+# clock routing rule
+# it is given only now, on the built and repaired tree, since repair after the tree has stopped on
+# ruled clock nets (ODB-0445, GRT-0183); it replaces the tree's own rule, whose double spacing on
+# M1 to M3 as well crowded the top's hub at global route
+source $flow_dir/clock_nets.tcl
+set tech [ord::get_db_tech]
+lassign [split $clock_routing_layers -] bottom_layer top_layer
+set clock_bottom [[$tech findLayer $bottom_layer] getRoutingLevel]
+set clock_top [[$tech findLayer $top_layer] getRoutingLevel]
+set rule_widths {}
+set rule_spacings {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set level [$layer getRoutingLevel]
+  set clock_layer [expr {$level >= $clock_bottom && $level <= $clock_top}]
+  lappend rule_widths [$layer getName] *[expr {$clock_layer ? $clock_rule_width : 1}]
+  lappend rule_spacings [$layer getName] *[expr {$clock_layer ? $clock_rule_spacing : 1}]
+}
+create_ndr -name clock_tree -width $rule_widths -spacing $rule_spacings
+
+lassign [clock_tree_nets [clock_ports]] clock_upper clock_leaves
+foreach net $clock_upper {
+  assign_ndr -ndr clock_tree -net [$net getName]
+}
+foreach net $clock_leaves {
+  if {$clock_leaf_rule eq "default"} {
+    $net setNonDefaultRule NULL
+  } else {
+    assign_ndr -ndr $clock_leaf_rule -net [$net getName]
+  }
+}
+puts "clock rule: [llength $clock_upper] nets above the leaves on clock_tree, [llength $clock_leaves] leaves on $clock_leaf_rule"
+
 # global route, with a share of each layer kept back for the detailed router
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
 global_route -congestion_report_file $stage_dir/logs/6_congestion.rpt
