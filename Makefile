@@ -9,7 +9,7 @@ export NUM_THREADS PLATFORM_DIR
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all signoff own-checks check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-early check-floorplan-fault check-start-fault clean
+.PHONY: all signoff own-checks check-tools FORCE tile top clock-report-qr_tile clock-report-pre_top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-early check-floorplan-fault check-start-fault clean
 
 all: tile top
 
@@ -243,6 +243,16 @@ $(TOP)/views/pre_top_SS.lib: $(TOP)/sums/views.sum
 $(TOP)/views/pre_top.lef $(TOP)/views/pre_top_TT.lib $(TOP)/views/pre_top_FF.lib $(foreach corner,SS TT FF,$(TOP)/views/pre_top_shift_$(corner).lib): $(TOP)/views/pre_top_SS.lib
 
 views-pre_top: $(TOP)/views/pre_top_SS.lib
+
+# clock trees of a routed level: skew, insertion delay and slew at the sinks, and the coupling on the
+# nets above the leaves and at the leaves, from a new extraction of the stage's database
+CLOCK_STAGE ?= 8_eco
+clock-report-qr_tile:
+	CLOCK_STAGE=$(CLOCK_STAGE) $(TILE_ENV) $(call layout,qr_tile,scripts/clock_report.tcl,clock_report)
+	sed '/^class/,$$d' $(TILE)/logs/clock_report_$(CLOCK_STAGE).txt
+clock-report-pre_top:
+	CLOCK_STAGE=$(CLOCK_STAGE) $(TOP_ENV) $(call layout,pre_top,scripts/clock_report.tcl,clock_report)
+	sed '/^class/,$$d' $(TOP)/logs/clock_report_$(CLOCK_STAGE).txt
 
 # pictures of the placed and routed levels, named as the runs record keeps them
 PICTURES := $(TILE)/qr_tile_placed.png $(TOP)/pre_top_placed.png $(TILE)/qr_tile_routed.png $(TOP)/pre_top_routed.png
