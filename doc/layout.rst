@@ -251,6 +251,66 @@ Behind the tree the constraints are read again with the tree marked built,
 so that each port's budget follows the mean clock arrival at the
 registers.
 
+Clock routing rule
+------------------
+
+Every net of the ``clk`` and ``hclk`` trees above the leaves is routed
+on the non-default rule ``clock_tree``, which doubles the spacing on the
+clock layers (M4 to M6 in the tile, M4 to M7 at the top) and keeps each
+layer's own width. Below the clock layers, where the nets reach their
+pins, the rule keeps the default spacing.
+
+A net lies above the leaves when it drives a cell of the tree: a
+buffer, an inverter or a clock gate. Among these are the net from each
+clock port, the top's root net and every clock gate output that feeds a
+subtree. Every other clock net is a leaf and drives only sinks:
+registers, SRAM clock pins and, at the top, the tiles' clock pins. The
+route stage finds both sets on the database, from each clock's port
+down (``flow/clock_nets.tcl``), and gives the rule after the tree and
+its repairs, just before global routing. A rule on the tree's nets
+during repair has stopped it elsewhere (ODB-0445, and GRT-0183 on a
+clock net). The rule replaces the tree builder's own, which doubled the
+spacing on every layer but reached only part of the tree. The repairs
+of the routed stages keep it, and the ECO stage's databases still have
+it on every net above the leaves.
+
+.. list-table:: Clock nets of release 1.3's trees (runs record "Clock routing rule")
+   :header-rows: 1
+
+   * - Level
+     - Above the leaves
+     - Leaves
+     - Sinks
+   * - ``qr_tile``
+     - 185
+     - 338
+     - 4,426
+   * - ``pre_top``
+     - 532
+     - 925
+     - 9,783
+
+The width stays single, since double width made the wires overlap more
+of the wires that cross them. At the top that raised the coupling of
+the nets above the leaves by 60%, and the mean insertion delay by 6 ps
+(runs record "Clock routing rule").
+
+The leaves stay on the default rule. In the tile global routing has no
+overflow, and at the top it overflows only in the hub along the middle
+slot's east side, where the leaves of the hub's registers run. With
+the rule on the leaves as well, the top's first global route overflowed
+in 138 gcells there against 20 without it. Leaves carry 5 to 6% of
+their capacitance as coupling, and with the rule their total
+capacitance rose at both levels (by 57 fF in the tile and 54 fF at the
+top), although their coupling fell (runs record "Clock routing rule").
+
+``make clock-report-qr_tile`` and ``make clock-report-pre_top`` extract
+a routed stage again (``CLOCK_STAGE``, by default ``8_eco``) and write
+``logs/clock_report_STAGE.txt`` in the level's build folder. It holds
+each clock's skew, the insertion delay and slew at its sinks, and the
+total and coupling capacitance of the nets above the leaves and of the
+leaves, with a line for each net.
+
 Scan chains
 -----------
 
@@ -434,8 +494,9 @@ figures):
 * the longest side-by-side runs of two nets on neighbouring tracks lie
   in the channels between the tiles, across a tile on M7 and on M6 over
   the SRAMs; those in the hub-to-arm channel are shorter;
-* most of the clock tree's nets above the leaves are routed with a
-  double-spacing rule, which keeps a free track either side of them.
+* every clock net above the leaves is routed at twice the spacing on
+  the clock layers, which keeps a free track either side of it
+  (section Clock routing rule).
 
 These are lengths and directions, not capacitances or noise figures:
 they say where a crosstalk analysis would look first, not whether any
