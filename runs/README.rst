@@ -429,6 +429,28 @@ did not reach that stage.
      - clean
      - 42,328 placed
      - 6,967.8
+   * - ``clock_rule``
+     - qr_tile
+     - 15540a6
+     - ECO stage, from release 1.3's tree
+     - +50.3
+     - 0
+     - +10.1
+     - 0
+     - clean
+     - -
+     - -
+   * - ``clock_rule``
+     - pre_top
+     - 15540a6
+     - ECO stage, from release 1.3's tree
+     - +26.4
+     - 0
+     - +16.1
+     - 20 gcells at the first global route
+     - clean
+     - -
+     - -
 
 Records
 -------
@@ -445,3 +467,4 @@ Records
    power
    outline
    eco_scaled
+   clock_rule
