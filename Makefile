@@ -88,7 +88,7 @@ $(TILE)/5_cts.odb: $(TILE)/sums/5_cts.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/cts.tcl,5_cts)
 
 $(TILE)/sums/6_route.sum: $(TILE)/5_cts.odb FORCE
-	@$(call sum,$@,$(TILE_FLOW) $(call hook,6_route) flow/route.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,6_route) flow/route.tcl flow/clock_nets.tcl $<)
 $(TILE)/6_route.odb: $(TILE)/sums/6_route.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/route.tcl,6_route)
 
@@ -201,7 +201,7 @@ $(TOP)/5_cts.odb: $(TOP)/sums/5_cts.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/cts.tcl,5_cts)
 
 $(TOP)/sums/6_route.sum: $(TOP)/5_cts.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(call hook,6_route) flow/route.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,6_route) flow/route.tcl flow/clock_nets.tcl $<)
 $(TOP)/6_route.odb: $(TOP)/sums/6_route.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/route.tcl,6_route)
 
