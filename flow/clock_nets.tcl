@@ -3,6 +3,16 @@
 # tile clock pins)
 set clock_tree_masters {BUF* INV* ICG* HB*}
 
+proc clock_tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  foreach pattern $::clock_tree_masters {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_tree_nets {ports} {
   set block [ord::get_db_block]
   set upper {}
@@ -23,14 +33,7 @@ proc clock_tree_nets {ports} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set tree_cell 0
-      foreach pattern $::clock_tree_masters {
-        if {[string match $pattern $master]} {
-          set tree_cell 1
-        }
-      }
-      if {!$tree_cell} continue
+      if {![clock_tree_cell $inst]} continue
       foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
           lappend below [$pin getNet]

@@ -31,15 +31,7 @@ foreach net $leaves {
 set sinks {}
 foreach net [concat $upper $leaves] {
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    set tree_cell 0
-    foreach pattern $clock_tree_masters {
-      if {[string match $pattern $master]} {
-        set tree_cell 1
-      }
-    }
-    if {!$tree_cell} {
+    if {[$iterm isInputSignal] && ![clock_tree_cell [$iterm getInst]]} {
       lappend sinks [get_pins [$iterm getName /]]
     }
   }
