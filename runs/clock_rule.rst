@@ -35,7 +35,11 @@ derates (setup at SS, hold at FF). Insertion delay is the rising edge's
 arrival at every sink, late at SS and early at FF. The top's minimum
 for ``clk`` is at the tiles' clock pins, whose own trees come after it.
 Capacitance is from the SPEF of the extraction (``rcx_patterns.rules``),
-summed over each net's section: the net's total and its couplings.
+summed over each net's section: the net's total and its couplings. The
+SPEF lists each coupling under both of its nets, so a net's sum holds
+all of its coupling. The report of release 1.3's own ECO databases,
+copied from the release build, equals the before column line for line,
+so the before runs reproduce the release.
 
 .. list-table:: Clock trees before and after the rule, ECO stage (ps, fF)
    :header-rows: 1
