@@ -267,12 +267,15 @@ subtree. Every other clock net is a leaf and drives only sinks:
 registers, SRAM clock pins and, at the top, the tiles' clock pins. The
 route stage finds both sets on the database, from each clock's port
 down (``flow/clock_nets.tcl``), and gives the rule after the tree and
-its repairs, just before global routing. A rule on the tree's nets
-during repair has stopped it elsewhere (ODB-0445, and GRT-0183 on a
+its repairs, just before global routing, because repair after the tree
+can stop on clock nets that carry a rule (ODB-0445, and GRT-0183 on a
 clock net). The rule replaces the tree builder's own, which doubled the
-spacing on every layer but reached only part of the tree. The repairs
-of the routed stages keep it, and the ECO stage's databases still have
-it on every net above the leaves.
+spacing on every layer. That rule reached only 30 of the tile's 185
+nets above the leaves, and at the top its double spacing on M1 to M3
+crowded the hub, where the first global route overflowed in 241 gcells
+against 20 with ``clock_tree``. The repairs of the routed stages keep
+the rule, and the ECO stage's databases still have it on every net
+above the leaves.
 
 .. list-table:: Clock nets of release 1.3's trees (runs record "Clock routing rule")
    :header-rows: 1
