@@ -193,6 +193,12 @@ measured at ``6_route``.
      - 183.0 / 2,864.5
      - 515.0
      - 20
+   * - double spacing on every layer
+     - ``pre_top``
+     - 416.6 / 2,120.0
+     - 184.0 / 2,867.1
+     - 512.9
+     - 281
    * - double spacing, leaves too
      - ``qr_tile``
      - 68.0 / 502.0
@@ -217,6 +223,12 @@ spacing routed as double spacing did, within 5 fF. On M4 to M7 a
 default wire at twice the spacing already keeps the next track on each
 side free, and a wire two tracks away stands at exactly three times the
 layer's spacing, so a third spacing frees no further track. All variants ended detailed routing with no violation.
+
+Double spacing on every layer, M1 to M3 included, as the tree's own
+rule has it, took the top's first global route back to 281 gcells over
+capacity (450 after the repair), with no gain in coupling. The
+crowding of release 1.3's hub came from those lower layers, where the
+hub's clock nets reach their pins.
 
 The rule on the leaves took 22 fF of coupling off them in the tile and
 61 fF at the top. Their detours added 57 and 54 fF of capacitance, so the
