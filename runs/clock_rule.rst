@@ -19,7 +19,8 @@ run 90c2729, whose route, finish and ECO scripts are those of 35abd54) were
 copied into ``build/clock_rule``, with the tile's views and the SRAM's
 fast view that the top reads. The route stage was run on each copy, once
 from the scripts of 35abd54 (before) and once from those of 15540a6
-(after), and then the finish and ECO stages of the same commit, at
+(after; de6b45d routes the tile to the same DEF), and then the finish
+and ECO stages of the same commit, at
 4 threads. Each route stage took well under a minute in the tile and
 about a minute at the top. ``make clock-report-qr_tile`` and
 ``clock-report-pre_top`` (bf454e0) extracted each routed database again
