@@ -460,6 +460,26 @@ did not reach that stage.
      - -86.1 at FF
      - -
      - -
+   * - ``clock_rule``
+     - qr_tile
+     - 15540a6
+     - ECO stage, from release 1.3's tree
+     - +50.3
+     - 0
+     - +10.1
+     - 0
+     - clean
+     - -
+     - -
+   * - ``clock_rule``
+     - pre_top
+     - 15540a6
+     - ECO stage, from release 1.3's tree
+     - +26.4
+     - 0
+     - +16.1
+     - 20 gcells at the first global route
+     - clean
      - -
      - -
 
@@ -480,3 +500,4 @@ Records
    eco_scaled
    handoff_1_4
    coupling
+   clock_rule
