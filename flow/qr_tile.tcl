@@ -31,15 +31,16 @@ set clock_routing_layers M4-M6
 set macro_views {}
 
 # clock tree: LVT buffers, hold repaired at the fast corner; the setup margin covers what the tile
-# loses in flat timing under the top's tree (27.5 ps); the hold margin keeps the 5 ps that the top keeps
-# at sign-off, and 5 ps for a loss in flat timing, of which none was seen at FF under the top's tree
+# loses in flat timing under the top's tree (27.5 ps); the hold margin is the 10 ps of release 1.3 (5 ps
+# that the top keeps at sign-off, 5 ps for a loss in flat timing) and 6 ps more, since under the coupling
+# bound the tile's input paths lost up to 12.8 ps of hold (runs record "Timing with coupling")
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 30
 set cts_max_skew 30
 set cts_options {}
-set hold_margin 10
+set hold_margin 16
 set timing_corners {SS FF}
 
 # the chains are ordered again on the built tree, leaf by leaf; a link may run into a clock up to this
