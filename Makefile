@@ -60,7 +60,7 @@ TILE_ENV = DESIGN=qr_tile STAGE_DIR=$(CURDIR)/$(TILE) FLOW_SDC=constraints/qr_ti
 TILE_FLOW := $(FLOW_COMMON) flow/qr_tile.tcl constraints/qr_tile_func.sdc
 
 $(TILE)/sums/1_floorplan.sum: $(TILE)/synth/synth.v FORCE
-	@$(call sum,$@,$(TILE_FLOW) $(call hook,1_floorplan) flow/tile_floorplan.tcl flow/scan_swap.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,1_floorplan) flow/tile_floorplan.tcl flow/scan_swap.tcl flow/spares.tcl $<)
 $(TILE)/1_floorplan.odb: $(TILE)/sums/1_floorplan.sum | $(TILE)/logs
 	$(TILE_ENV) $(call layout,qr_tile,flow/tile_floorplan.tcl,1_floorplan)
 
@@ -70,7 +70,7 @@ $(TILE)/2_power_grid.odb: $(TILE)/sums/2_power_grid.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/tile_power.tcl,2_power_grid)
 
 $(TILE)/sums/3_global_place.sum: $(TILE)/2_power_grid.odb FORCE
-	@$(call sum,$@,$(TILE_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/scan_stitch.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/spare_place.tcl flow/scan_stitch.tcl $<)
 $(TILE)/3_global_place.odb: $(TILE)/sums/3_global_place.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/global_place.tcl,3_global_place)
 
@@ -167,7 +167,7 @@ TOP_ENV = DESIGN=pre_top STAGE_DIR=$(CURDIR)/$(TOP) FLOW_SDC=constraints/pre_top
 TOP_FLOW := $(FLOW_COMMON) flow/pre_top.tcl constraints/pre_top_func.sdc $(TILE)/views/qr_tile.lef $(TILE)/views/qr_tile_SS.lib $(TILE)/views/qr_tile_FF.lib
 
 $(TOP)/sums/1_floorplan.sum: $(TOP)/synth/synth.v $(TILE)/views/qr_tile_SS.lib FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(call hook,1_floorplan) flow/top_floorplan.tcl flow/scan_swap.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,1_floorplan) flow/top_floorplan.tcl flow/scan_swap.tcl flow/spares.tcl $<)
 $(TOP)/1_floorplan.odb: $(TOP)/sums/1_floorplan.sum | $(TOP)/logs
 	$(TOP_ENV) $(call layout,pre_top,flow/top_floorplan.tcl,1_floorplan)
 
@@ -177,7 +177,7 @@ $(TOP)/2_power_grid.odb: $(TOP)/sums/2_power_grid.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/top_power.tcl,2_power_grid)
 
 $(TOP)/sums/3_global_place.sum: $(TOP)/2_power_grid.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/scan_stitch.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/spare_place.tcl flow/scan_stitch.tcl $<)
 $(TOP)/3_global_place.odb: $(TOP)/sums/3_global_place.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/global_place.tcl,3_global_place)
 

@@ -63,7 +63,17 @@ proc read_stage {name {corners SS}} {
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
   }
+  spare_gates_open
   source $::platform/setRC.tcl
+}
+
+# the spare clock gates are timed open, as in shift, so that their flops and the chain links through
+# them are timed and repaired; in function both their enables are low and the flops hold
+proc spare_gates_open {} {
+  set pins [get_pins -quiet spare_*_icg_*/SE]
+  if {[llength $pins]} {
+    set_case_analysis 1 $pins
+  }
 }
 
 proc save_stage {name} {

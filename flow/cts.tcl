@@ -25,6 +25,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+spare_gates_open
 
 # scan_en is left free here so that the chains' shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]

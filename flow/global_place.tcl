@@ -33,6 +33,7 @@ puts [format "placement: %.1f um2 of cells fill %.2f%% of the free rows, growth 
 
 # a first placement for the chains, then a timed one with them
 global_placement -density $place_density
+source $flow_dir/spare_place.tcl
 source $flow_dir/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $place_density
 

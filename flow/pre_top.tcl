@@ -55,6 +55,37 @@ set tile_chains 24
 set scan_max_length 250
 set scan_not_last {*stage1*}
 
+# spare islands, one by each unit on its clock; every island holds the cells of a small register
+# change (layout chapter, section Spare cells), 1% of the placed cells in all
+set spare_islands {
+  registers  u_regs.*     hclk
+  crossing   u_cdc.*      clk
+  sequencer  u_seq.*      clk
+  feeder     u_hub.*      clk
+  target     u_rowbuild.* clk
+  rebalancer u_power.*    clk
+  output     u_out.*      clk
+}
+set spare_mix {
+  SDFHx1_ASAP7_75t_R 6
+  ICGx1_ASAP7_75t_R 1
+  TIELOx1_ASAP7_75t_R 1
+  TIEHIx1_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 10
+  NOR2x1_ASAP7_75t_R 8
+  INVx1_ASAP7_75t_R 10
+  AO22x1_ASAP7_75t_R 6
+  AOI21x1_ASAP7_75t_R 4
+  OAI21x1_ASAP7_75t_R 4
+  AOI22x1_ASAP7_75t_R 3
+  BUFx2_ASAP7_75t_R 6
+}
+set spare_reach 30
+
+# the revision byte's tie pairs, kept side by side by the ID register's read multiplexer
+set revision_ties {^u_regs\.g_revision\[([0-9]+)\]\.u_bit\.u_(high|low)$}
+set revision_bits 8
+
 # placement
 # growth of the placed cell area from global placement to the ECO stage in release 1.1; the tile's final
 # fill bounds a bin here too (layout chapter)

@@ -19,6 +19,29 @@ set scan_chains {clk {0 23}}
 set scan_max_length 250
 set scan_not_last {*stage1*}
 
+# spare islands, one by each unit on its clock; every island holds the cells of a small register
+# change (layout chapter, section Spare cells), 0.5% of the placed cells in all
+set spare_islands {
+  control  u_control.*  clk
+  boundary u_boundary.* clk
+  rotator  u_rotator.*  clk
+}
+set spare_mix {
+  SDFHx1_ASAP7_75t_R 4
+  ICGx1_ASAP7_75t_R 1
+  TIELOx1_ASAP7_75t_R 1
+  TIEHIx1_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 8
+  NOR2x1_ASAP7_75t_R 6
+  INVx1_ASAP7_75t_R 8
+  AO22x1_ASAP7_75t_R 4
+  AOI21x1_ASAP7_75t_R 3
+  OAI21x1_ASAP7_75t_R 3
+  AOI22x1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 4
+}
+set spare_reach 12
+
 # placement
 # growth of the placed cell area from global placement to the ECO stage in release 1.1, and the final fill
 # that then routed clean; the density follows from them (layout chapter)

@@ -8,9 +8,10 @@ run_hook 1_floorplan
 
 # scan flops in place of the plain ones, since those are what placement gets
 source $flow_dir/scan_swap.tcl
+source $flow_dir/spares.tcl
 
-# square die: the smallest whole step at which the cells that enter placement, taps included, fill
-# no more than the starting utilization of the core
+# square die: the smallest whole step at which the cells that enter placement, spares and taps
+# included, fill no more than the starting utilization of the core
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 proc cell_area {} {
@@ -35,7 +36,7 @@ while 1 {
   tapcell_ripup
   set die_side [expr {$die_side + $die_step}]
 }
-puts [format "floorplan: cells %.1f um2 with scan flops, %.1f um2 with taps, die %.3f um square, %.2f%% of the core" \
+puts [format "floorplan: cells %.1f um2 with scan flops and spares, %.1f um2 with taps, die %.3f um square, %.2f%% of the core" \
   $logic_area [cell_area] $die_side [expr {100 * $utilization}]]
 
 source $platform/openRoad/make_tracks.tcl

@@ -9,8 +9,12 @@ set middle_y [expr {$margin + 1.5 * $tile_side + [lindex $row_channels 0]}]
 set port_net [[$block findBTerm clk] getNet]
 set root_net [odb::dbNet_create $block clk_root]
 foreach pin [$port_net getITerms] {
+  set inst [$pin getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $pin disconnect
   $pin connect $root_net
+  $inst setDoNotTouch $kept
 }
 set root [odb::dbInst_create $block [$db findMaster $cts_root_buffer] clk_root_buffer]
 [$root findITerm A] connect $port_net

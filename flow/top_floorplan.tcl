@@ -165,5 +165,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source $flow_dir/scan_swap.tcl
+source $flow_dir/spares.tcl
 
 save_stage 1_floorplan
