@@ -9,7 +9,7 @@ export NUM_THREADS PLATFORM_DIR
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all signoff own-checks check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-early check-floorplan-fault check-start-fault clean
+.PHONY: all signoff own-checks check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-early check-floorplan-fault check-start-fault check-spare-fault clean
 
 all: tile top
 
@@ -283,6 +283,18 @@ check-floorplan-fault: $(TILE)/$(CHECK_STAGE).odb
 	grep -q "^FAIL  pin_sides" $(BUILD)/flow/fault/check.log
 	@echo "floorplan check fails on a misplaced pin, as it must"
 	$(MAKE) --no-print-directory check-start-fault
+	$(MAKE) --no-print-directory check-spare-fault
+
+# and on a tile one of whose spare cells has left its island for the south-west corner
+check-spare-fault: $(TILE)/$(CHECK_STAGE).odb
+	mkdir -p $(BUILD)/flow/fault
+	sed '/^    - spare_control_nand2_0 /s/( [0-9]* [0-9]* )/( 2160 2160 )/' $(TILE)/$(CHECK_STAGE).def > $(BUILD)/flow/fault/spare.def
+	! cmp -s $(TILE)/$(CHECK_STAGE).def $(BUILD)/flow/fault/spare.def
+	cp $(TILE)/1_floorplan.def $(BUILD)/flow/fault/1_floorplan.def
+	! PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=qr_tile CHECK_DEF=$(BUILD)/flow/fault/spare.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/flow/fault/spare.log 2>&1
+	grep "^FAIL  spare_islands" $(BUILD)/flow/fault/spare.log
+	@echo "floorplan check fails on a scattered spare island, as it must"
 
 # and on a tile sized the old way, from the synthesized area before the scan swap and without the taps
 FAULT_START := $(BUILD)/flow/fault/start

@@ -33,11 +33,12 @@ set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
-# cells by kind
+# cells by kind; spares are counted apart, by island and kind
 set cell_area 0.0
 set cells 0
 set slvt 0
 set macros {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -50,9 +51,92 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[regexp {^spare_([a-z]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> island kind]} {
+    dict lappend spares $island $inst
+  }
 }
 set slvt_share [expr {100.0 * $slvt / $cells}]
 verdict threshold_mix [expr {$slvt_share <= 28.0}] [format "SLVT %.1f%% of %d cells, at most 28%%" $slvt_share $cells]
+
+# spare islands: each complete, in one box of at most 10 um a side, and within reach of its unit
+set spare_count 0
+dict for {island members} $spares { incr spare_count [llength $members] }
+puts [format "CHECK cells: %d placed cells without the spares, %d spares (%.2f%%)" [expr {$cells - $spare_count}] \
+  $spare_count [expr {100.0 * $spare_count / $cells}]]
+set expected {}
+dict for {master count} $spare_mix {
+  dict set expected [string tolower [regsub {x[0-9p]+(DC)?_ASAP7_75t_.*$} $master {}]] $master $count
+}
+set spare_problems {}
+foreach {island units clock} $spare_islands {
+  set members [expr {[dict exists $spares $island] ? [dict get $spares $island] : {}}]
+  set kinds {}
+  set x0 inf
+  set y0 inf
+  set x1 -inf
+  set y1 -inf
+  foreach inst $members {
+    regexp {^spare_[a-z]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind
+    dict incr kinds $kind
+    if {![dict exists $expected $kind] || [[$inst getMaster] getName] ne [lindex [dict get $expected $kind] 0]} {
+      lappend spare_problems "[$inst getName] is a [[$inst getMaster] getName]"
+    }
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [um [$box xMin]])}]
+    set y0 [expr {min($y0, [um [$box yMin]])}]
+    set x1 [expr {max($x1, [um [$box xMax]])}]
+    set y1 [expr {max($y1, [um [$box yMax]])}]
+  }
+  dict for {kind entry} $expected {
+    set found [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+    if {$found != [lindex $entry 1]} { lappend spare_problems "$island has $found $kind of [lindex $entry 1]" }
+  }
+  set unit_x 0.0
+  set unit_y 0.0
+  set unit_cells 0
+  foreach inst [$block getInsts] {
+    if {![string match $units [$inst getName]]} continue
+    set box [$inst getBBox]
+    set unit_x [expr {$unit_x + [um [expr {[$box xMin] + [$box xMax]}]] / 2}]
+    set unit_y [expr {$unit_y + [um [expr {[$box yMin] + [$box yMax]}]] / 2}]
+    incr unit_cells
+  }
+  if {![llength $members] || !$unit_cells} {
+    lappend spare_problems "$island has [llength $members] spares and $unit_cells cells of $units"
+    continue
+  }
+  set distance [expr {hypot(($x0 + $x1) / 2 - $unit_x / $unit_cells, ($y0 + $y1) / 2 - $unit_y / $unit_cells)}]
+  if {$x1 - $x0 > 10.0 || $y1 - $y0 > 10.0} { lappend spare_problems [format "%s spreads over %.1f by %.1f um" $island [expr {$x1 - $x0}] [expr {$y1 - $y0}]] }
+  if {$distance > $spare_reach} { lappend spare_problems [format "%s lies %.1f um from %s" $island $distance $units] }
+  puts [format "CHECK island %s: %d cells at %.1f %.1f um, %.1f by %.1f um, %.1f um from the centre of %s; %s" $island \
+    [llength $members] $x0 $y0 [expr {$x1 - $x0}] [expr {$y1 - $y0}] $distance $units \
+    [join [lmap {kind count} $kinds {list $kind $count}] {, }]]
+}
+set wanted [expr {[llength $spare_islands] / 3 * [tcl::mathop::+ {*}[dict values $spare_mix]]}]
+verdict spare_islands [expr {$spare_count == $wanted && [llength $spare_problems] == 0}] \
+  "$spare_count spares of $wanted in [dict size $spares] islands; [lrange $spare_problems 0 3]"
+
+# revision tie pairs: both cells of a bit in one row, abutting or one site apart
+if {[info exists revision_ties]} {
+  set site [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[regexp $revision_ties [string map {\\ {}} [$inst getName]] -> bit side]} { dict set ties $bit $side [$inst getBBox] }
+  }
+  set apart {}
+  dict for {bit sides} $ties {
+    if {[dict size $sides] != 2} {
+      lappend apart $bit
+      continue
+    }
+    set low [dict get $sides low]
+    set high [dict get $sides high]
+    set gap [expr {max([um [$low xMin]] - [um [$high xMax]], [um [$high xMin]] - [um [$low xMax]])}]
+    if {[$low yMin] != [$high yMin] || $gap < -$tolerance || $gap > $site + $tolerance} { lappend apart $bit }
+  }
+  verdict revision_pairs [expr {[dict size $ties] == $revision_bits && [llength $apart] == 0}] \
+    "[dict size $ties] pairs of $revision_bits side by side, apart: $apart"
+}
 
 # routing layers and supply pins
 set top_layer [lindex [split $routing_layers -] 1]
@@ -153,7 +237,7 @@ if {$design eq "qr_tile"} {
     set start [expr {$start_area / $row_area}]
     set smaller [expr {$start_area / pow(sqrt($row_area) - $die_step, 2)}]
     verdict start_utilization [expr {$start <= 0.600 && $smaller > 0.600}] \
-      [format "%.1f um2 of cells with scan flops and taps fill %.2f%% of the core at the floorplan, at most 60%%; one die step smaller, %.2f%%" \
+      [format "%.1f um2 of cells with scan flops, spares and taps fill %.2f%% of the core at the floorplan, at most 60%%; one die step smaller, %.2f%%" \
         $start_area [expr {100 * $start}] [expr {100 * $smaller}]]
   } else {
     verdict start_utilization 0 "floorplan stage unreadable: rows $row_area um2, cells $start_area um2, unknown masters [lrange $unknown 0 4]"
