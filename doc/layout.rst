@@ -35,7 +35,11 @@ with the taps) the die is 83.16 um, 77 steps, and the cells fill 59.38%
 of the core at the floorplan, against 61.00% one step smaller. The old
 sizing would have given this netlist a 79.92 um die at 64.4%, and the
 check fails on such a floorplan (``make check-start-fault``). Placed and
-repaired, the cells fill 62.4% of the core at the ECO stage.
+repaired, the cells fill 62.4% of the core at the ECO stage. The spare
+cells (section Spare cells) are made before the die is sized and count
+in its fill. With them the release 1.4 netlist enters placement with
+3,881.0 um2 of cells, 3,911.7 um2 with the taps, and fills 59.62% of the
+83.16 um die's core, against 61.24% one step smaller.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +284,256 @@ then also drive a scan output. Both orderings move the last flop that is
 no first stage to the end of the chain. An earlier rule swapped the last
 two flops, and in the first release run of 1.2 two first stages came
 last together on chain 239, which sign-off's crossings check failed.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for a later change of metal and
+vias alone. Each island lies beside the unit whose logic it would extend,
+so that the change's wires stay short: in the tile beside the control,
+the boundary unit and the rotation unit, and at the top beside each unit
+on the data path from the register port to the output stage. Every spare
+cell is named ``spare_<island>_<kind>_<n>`` (``spare_control_nand2_3``),
+so that a name query finds and counts them.
+
+.. list-table:: Islands, at the tree stage of commit ee4118e
+   :header-rows: 1
+
+   * - Level
+     - Island
+     - Unit
+     - Clock
+     - Lower left corner (um)
+     - Cells
+   * - ``qr_tile``
+     - ``control``
+     - ``u_control``
+     - ``clk``
+     - 64.3, 58.3
+     - 45
+   * - ``qr_tile``
+     - ``boundary``
+     - ``u_boundary``
+     - ``clk``
+     - 54.1, 28.4
+     - 45
+   * - ``qr_tile``
+     - ``rotator``
+     - ``u_rotator``
+     - ``clk``
+     - 26.4, 34.3
+     - 45
+   * - ``pre_top``
+     - ``registers``
+     - ``u_regs``
+     - ``hclk``
+     - 155.2, 141.8
+     - 60
+   * - ``pre_top``
+     - ``crossing``
+     - ``u_cdc``
+     - ``clk``
+     - 186.2, 124.7
+     - 60
+   * - ``pre_top``
+     - ``sequencer``
+     - ``u_seq``
+     - ``clk``
+     - 182.1, 186.0
+     - 60
+   * - ``pre_top``
+     - ``feeder``
+     - ``u_hub``
+     - ``clk``
+     - 320.4, 67.5
+     - 60
+   * - ``pre_top``
+     - ``target``
+     - ``u_rowbuild``
+     - ``clk``
+     - 370.4, 47.0
+     - 60
+   * - ``pre_top``
+     - ``rebalancer``
+     - ``u_power``
+     - ``clk``
+     - 316.3, 86.1
+     - 60
+   * - ``pre_top``
+     - ``output``
+     - ``u_out``
+     - ``clk``
+     - 431.2, 27.8
+     - 60
+
+The mix of an island follows from a small register change: a field of
+four bits with its write enable, its read-back and an interrupt term.
+That takes four flops and a clock gate for the enable, a few NAND and NOR
+gates with inverters to decode the write, one 2:1 multiplexer a bit on
+the read path, and AOI and OAI gates to set, clear and mask the interrupt,
+with buffers for the wires that the change lengthens. The library has no
+2:1 multiplexer, so an AO22 with an inverter on the select stands for
+one. A top island holds six flops, for the field and two status or
+interrupt bits, and more of each gate, since a change at the top reaches
+further.
+
+.. list-table:: Cells of one island
+   :header-rows: 1
+
+   * - Cell
+     - Tile
+     - Top
+     - Use in a change
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 4
+     - 6
+     - register bits
+   * - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - 1
+     - the register's enable
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 8
+     - 10
+     - write decode
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 6
+     - 8
+     - write decode, interrupt merge
+   * - ``INVx1_ASAP7_75t_R``
+     - 8
+     - 10
+     - selects and polarity
+   * - ``AO22x1_ASAP7_75t_R``
+     - 4
+     - 6
+     - read multiplexer, one a bit
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 3
+     - 4
+     - interrupt set and clear
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 3
+     - 4
+     - interrupt mask
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 2
+     - 3
+     - read-back merge
+   * - ``BUFx2_ASAP7_75t_R``
+     - 4
+     - 6
+     - longer wires, hold
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 1
+     - the island's low inputs
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - 1
+     - a high input for the change
+   * - total
+     - 45
+     - 60
+     -
+
+Every input of the gates is tied to the island's own TIELO cell, and every
+output is open. One tie cell serves the whole island (87 pins in the tile,
+119 at the top), since one a pin would take the tile's room. The tie nets
+are ``dont_touch``, or repair would split them. The flops are the scan
+flop of the flow with their data input on the tie net, their scan enable
+on ``scan_en`` and their clock on the island's clock gate. The gate's
+enable is on the tie net and its test enable on ``scan_en``, so the flops
+hold in function and shift with the rest of the chain in test. A change
+then moves only each flop's data input and the gate's enable onto new
+nets. Before the tree is built the gate's clock is the level's clock port
+(``hclk`` for the register port's island, ``clk`` elsewhere), and the tree
+builder hangs it on an ungated leaf of its own.
+
+The gates, buffers, tie cells and clock gates are ``dont_touch``. The flops
+are not, since a ``dont_touch`` flop stops the tree builder (ODB-0370).
+A ``dont_touch`` clock gate does not, but the top's root buffer step, which
+moves every load of the ``clk`` port onto the root buffer's net, lifts the
+flag while it moves the gate's clock pin.
+
+In function both enables of a spare clock gate are low, so the timer finds
+its flops unclocked, and the global placement stage's check stopped at
+their scan inputs and at those of the flops that follow them. Every layout
+stage therefore holds the spare gates' test enables at 1 by case analysis,
+as in shift, and the flops and their chain links are timed and repaired
+like the others.
+
+The spares are made at the floorplan, after the scan swap, so that they
+count in the starting utilization and the tile's die is sized with them.
+Unconnected, they would drift through global placement. After the first
+global placement each island goes into a window of twice its area, with a
+site between cells, and the window is chosen among points within
+``spare_reach`` of the centre of the unit's cells (12 um in the tile, 30 um
+at the top) by the least placed cell area in it plus its distance as a
+share of the reach. Windows over a macro, its halo or a blockage, or
+without whole rows, are skipped. The cells are put in the window's rows
+clear of the taps and locked, so that the timed placement, legalization
+and every later stage leave them in place, and the scan stitch sees the
+flops where they stay.
+
+The spares are counted apart from the logic, whose placed-cell target
+leaves them out:
+
+.. list-table:: Spare share, commit ee4118e
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Placed cells without spares
+     - Spares
+     - Share
+   * - ``qr_tile``
+     - placement
+     - 26,139
+     - 135
+     - 0.51%
+   * - ``qr_tile``
+     - clock tree
+     - 26,894
+     - 135
+     - 0.50%
+   * - ``pre_top``
+     - placement
+     - 40,634
+     - 420
+     - 1.02%
+   * - ``pre_top``
+     - clock tree
+     - 42,799
+     - 420
+     - 0.97%
+
+The spare flops join the chains of their clock at the stitch. The tile's
+24 chains then hold 4,438 flops, at most 185 a chain, and the top's own 40
+chains on ``clk`` and 8 on ``hclk`` at most 216 and 157. Both levels'
+chains shift in ``make check-scan-qr_tile`` and ``check-scan-pre_top``. The
+spare flops reach no output with ``scan_en`` low, and the tile's netlist
+after global placement is still proved equal to the RTL.
+
+The floorplan check (``scripts/check_floorplan.tcl``) counts the spares by
+island and kind and gives the placed cells without them. It fails a level
+whose islands differ from the mix, whose island spreads beyond a 10 um
+square, or whose island lies further than ``spare_reach`` from the centre of
+its unit's cells (``make check-spare-fault``).
+
+Revision tie pairs
+~~~~~~~~~~~~~~~~~~
+
+The ID register's low byte, the revision, comes from eight pairs of tie
+cells in the register port (``u_regs.g_revision[N].u_bit.u_high``, a
+TIEHIx1, and ``u_bit.u_low``, a TIELOx1). One cell of each pair drives the
+read multiplexer and the other is unused, so a change of metal and vias
+alone can move the bit from one to the other. Both cells are ``dont_touch``
+in layout as in synthesis. After the first global placement the pairs go
+into a column beside the read multiplexer's inputs that they drive, one
+pair a row with a site between its two cells, and are locked like the
+islands. The floorplan check fails a pair whose cells are not in one row
+at most one site apart.
 
 Timing repair
 -------------
