@@ -82,6 +82,10 @@ set spare_mix {
 }
 set spare_reach 30
 
+# islands keep out of the channels between the tiles, whose tracks lead to the tiles' pins, and out of
+# the SRAMs' halos
+set spare_clearance {qr_tile 11.88 fakeram_256x128 1.08}
+
 # the revision byte's tie pairs, kept side by side by the ID register's read multiplexer
 set revision_ties {^u_regs\.g_revision\[([0-9]+)\]\.u_bit\.u_(high|low)$}
 set revision_bits 8

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   if {![$inst isFixed]} continue
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
-    set halo [expr {[info exists macro_halo] && [[$inst getMaster] getName] ne "qr_tile" ? round($macro_halo * $dbu) : 0}]
+    set halo [expr {round([dict get $spare_clearance [[$inst getMaster] getName]] * $dbu)}]
     lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     continue
   }
@@ -162,6 +162,7 @@ proc place_cluster {name groups target reach {rows 0}} {
     dict lappend ::fixed_by_row $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
   }
   lassign $best_corner x0 y0
+  lappend ::keep_outs [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $rows * $::row_height}]]
   puts [format "spares: %s at %.2f %.2f um, %.2f by %.2f um, %.1f um from its target" $name \
     [expr {double($x0) / $::dbu}] [expr {double($y0) / $::dbu}] [expr {double($width) / $::dbu}] \
     [expr {double($rows * $::row_height) / $::dbu}] [expr {hypot($x0 + $width / 2 - $tx, $y0 + $rows * $::row_height / 2 - $ty) / $::dbu}]]
