@@ -296,7 +296,7 @@ on the data path from the register port to the output stage. Every spare
 cell is named ``spare_<island>_<kind>_<n>`` (``spare_control_nand2_3``),
 so that a name query finds and counts them.
 
-.. list-table:: Islands, at the tree stage of commit ee4118e
+.. list-table:: Islands, at the tree stage of commit 72ebb69
    :header-rows: 1
 
    * - Level
@@ -333,13 +333,13 @@ so that a name query finds and counts them.
      - ``crossing``
      - ``u_cdc``
      - ``clk``
-     - 186.2, 124.7
+     - 154.2, 126.9
      - 60
    * - ``pre_top``
      - ``sequencer``
      - ``u_seq``
      - ``clk``
-     - 182.1, 186.0
+     - 166.1, 176.0
      - 60
    * - ``pre_top``
      - ``feeder``
@@ -471,7 +471,12 @@ site between cells, and the window is chosen among points within
 ``spare_reach`` of the centre of the unit's cells (12 um in the tile, 30 um
 at the top) by the least placed cell area in it plus its distance as a
 share of the reach. Windows over a macro, its halo or a blockage, or
-without whole rows, are skipped. The cells are put in the window's rows
+without whole rows, are skipped. At the top the tiles count as macros
+with a halo of 11.88 um, the widest channel, since the channels' tracks
+lead to the tiles' pins. The first layout put two islands where the
+channels north and east of the middle slot cross, at the tiles' pin
+corners. A placed island is a keep-out for the next, which would otherwise
+fill the first one's free sites. The cells are put in the window's rows
 clear of the taps and locked, so that the timed placement, legalization
 and every later stage leave them in place, and the scan stitch sees the
 flops where they stay.
@@ -479,7 +484,7 @@ flops where they stay.
 The spares are counted apart from the logic, whose placed-cell target
 leaves them out:
 
-.. list-table:: Spare share, commit ee4118e
+.. list-table:: Spare share, commit 72ebb69
    :header-rows: 1
 
    * - Level
@@ -499,14 +504,14 @@ leaves them out:
      - 0.50%
    * - ``pre_top``
      - placement
-     - 40,634
+     - 40,542
      - 420
-     - 1.02%
+     - 1.03%
    * - ``pre_top``
      - clock tree
-     - 42,799
+     - 42,339
      - 420
-     - 0.97%
+     - 0.98%
 
 The spare flops join the chains of their clock at the stitch. The tile's
 24 chains then hold 4,438 flops, at most 185 a chain, and the top's own 40
