@@ -518,7 +518,13 @@ The spare flops join the chains of their clock at the stitch. The tile's
 chains on ``clk`` and 8 on ``hclk`` at most 216 and 157. Both levels'
 chains shift in ``make check-scan-qr_tile`` and ``check-scan-pre_top``. The
 spare flops reach no output with ``scan_en`` low, and the tile's netlist
-after global placement is still proved equal to the RTL.
+after global placement is still proved equal to the RTL. The tile with its
+spares routes without violations and keeps +55.4 ps of setup and +10.4 ps
+of hold at the ECO stage, against +53.9 ps and +10.1 ps in release 1.3.
+The top's tree stage inserts 809 hold buffers and keeps +9.7 ps of setup,
+against 797 and +3.9 ps for the same netlist without spares. Hold
+buffers sit on 3 of the 50 nets at the spare flops' scan inputs and
+outputs, and the rest of the difference moves with the placement.
 
 The floorplan check (``scripts/check_floorplan.tcl``) counts the spares by
 island and kind and gives the placed cells without them. It fails a level
