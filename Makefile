@@ -9,7 +9,7 @@ export NUM_THREADS PLATFORM_DIR
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all signoff own-checks check-tools FORCE tile top clock-report-qr_tile clock-report-pre_top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-early check-floorplan-fault check-start-fault clean
+.PHONY: all signoff own-checks check-tools FORCE tile top clock-report-qr_tile clock-report-pre_top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-early check-floorplan-fault check-start-fault check-spare-fault clean
 
 all: tile top
 
@@ -60,7 +60,7 @@ TILE_ENV = DESIGN=qr_tile STAGE_DIR=$(CURDIR)/$(TILE) FLOW_SDC=constraints/qr_ti
 TILE_FLOW := $(FLOW_COMMON) flow/qr_tile.tcl constraints/qr_tile_func.sdc
 
 $(TILE)/sums/1_floorplan.sum: $(TILE)/synth/synth.v FORCE
-	@$(call sum,$@,$(TILE_FLOW) $(call hook,1_floorplan) flow/tile_floorplan.tcl flow/scan_swap.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,1_floorplan) flow/tile_floorplan.tcl flow/scan_swap.tcl flow/spares.tcl $<)
 $(TILE)/1_floorplan.odb: $(TILE)/sums/1_floorplan.sum | $(TILE)/logs
 	$(TILE_ENV) $(call layout,qr_tile,flow/tile_floorplan.tcl,1_floorplan)
 
@@ -70,7 +70,7 @@ $(TILE)/2_power_grid.odb: $(TILE)/sums/2_power_grid.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/tile_power.tcl,2_power_grid)
 
 $(TILE)/sums/3_global_place.sum: $(TILE)/2_power_grid.odb FORCE
-	@$(call sum,$@,$(TILE_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/scan_stitch.tcl $<)
+	@$(call sum,$@,$(TILE_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/spare_place.tcl flow/scan_stitch.tcl $<)
 $(TILE)/3_global_place.odb: $(TILE)/sums/3_global_place.sum
 	$(TILE_ENV) $(call layout,qr_tile,flow/global_place.tcl,3_global_place)
 
@@ -167,7 +167,7 @@ TOP_ENV = DESIGN=pre_top STAGE_DIR=$(CURDIR)/$(TOP) FLOW_SDC=constraints/pre_top
 TOP_FLOW := $(FLOW_COMMON) flow/pre_top.tcl constraints/pre_top_func.sdc $(TILE)/views/qr_tile.lef $(TILE)/views/qr_tile_SS.lib $(TILE)/views/qr_tile_FF.lib
 
 $(TOP)/sums/1_floorplan.sum: $(TOP)/synth/synth.v $(TILE)/views/qr_tile_SS.lib FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(call hook,1_floorplan) flow/top_floorplan.tcl flow/scan_swap.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,1_floorplan) flow/top_floorplan.tcl flow/scan_swap.tcl flow/spares.tcl $<)
 $(TOP)/1_floorplan.odb: $(TOP)/sums/1_floorplan.sum | $(TOP)/logs
 	$(TOP_ENV) $(call layout,pre_top,flow/top_floorplan.tcl,1_floorplan)
 
@@ -177,7 +177,7 @@ $(TOP)/2_power_grid.odb: $(TOP)/sums/2_power_grid.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/top_power.tcl,2_power_grid)
 
 $(TOP)/sums/3_global_place.sum: $(TOP)/2_power_grid.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/scan_stitch.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,3_global_place) flow/global_place.tcl flow/spare_place.tcl flow/scan_stitch.tcl $<)
 $(TOP)/3_global_place.odb: $(TOP)/sums/3_global_place.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/global_place.tcl,3_global_place)
 
@@ -293,6 +293,18 @@ check-floorplan-fault: $(TILE)/$(CHECK_STAGE).odb
 	grep -q "^FAIL  pin_sides" $(BUILD)/flow/fault/check.log
 	@echo "floorplan check fails on a misplaced pin, as it must"
 	$(MAKE) --no-print-directory check-start-fault
+	$(MAKE) --no-print-directory check-spare-fault
+
+# and on a tile one of whose spare cells has left its island for the south-west corner
+check-spare-fault: $(TILE)/$(CHECK_STAGE).odb
+	mkdir -p $(BUILD)/flow/fault
+	sed '/^    - spare_control_nand2_0 /s/( [0-9]* [0-9]* )/( 2160 2160 )/' $(TILE)/$(CHECK_STAGE).def > $(BUILD)/flow/fault/spare.def
+	! cmp -s $(TILE)/$(CHECK_STAGE).def $(BUILD)/flow/fault/spare.def
+	cp $(TILE)/1_floorplan.def $(BUILD)/flow/fault/1_floorplan.def
+	! PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=qr_tile CHECK_DEF=$(BUILD)/flow/fault/spare.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/flow/fault/spare.log 2>&1
+	grep "^FAIL  spare_islands" $(BUILD)/flow/fault/spare.log
+	@echo "floorplan check fails on a scattered spare island, as it must"
 
 # and on a tile sized the old way, from the synthesized area before the scan swap and without the taps
 FAULT_START := $(BUILD)/flow/fault/start
