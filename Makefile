@@ -201,7 +201,7 @@ $(TOP)/5_cts.odb: $(TOP)/sums/5_cts.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/cts.tcl,5_cts)
 
 $(TOP)/sums/6_route.sum: $(TOP)/5_cts.odb FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(call hook,6_route) flow/route.tcl $<)
+	@$(call sum,$@,$(TOP_FLOW) $(call hook,6_route) flow/route.tcl flow/data_nets.tcl $<)
 $(TOP)/6_route.odb: $(TOP)/sums/6_route.sum
 	$(TOP_ENV) $(call layout,pre_top,flow/route.tcl,6_route)
 

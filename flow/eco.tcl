@@ -13,6 +13,48 @@ remove_fillers
 # scan_en free, as in the earlier repairs, so that shift paths keep their hold
 unset_case_analysis [get_ports scan_en]
 run_hook 8_eco
+
+# repair under the coupling bound: late paths with every coupling capacitance twice, early paths with
+# none, as the coupling check times them; what the repair touched is routed again
+# a second round repairs on the new routes, which moved slack by up to 17 ps after the first
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+for {set round 1} {$round <= $coupling_repair_rounds} {incr round} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stage_dir/8_coupling.spef
+  read_spef -max -coupling_reduction_factor 2 $stage_dir/8_coupling.spef
+  read_spef -min -coupling_reduction_factor 0 $stage_dir/8_coupling.spef
+
+  set pins_before [net_pins]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $coupling_setup_margin
+  repair_timing -hold -hold_margin $coupling_hold_margin -hold_missed_only
+  detailed_placement
+  set touched 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+  global_route -end_incremental -congestion_report_file $stage_dir/logs/8_congestion_coupling_$round.rpt
+  puts "coupling repair round $round: $touched nets to route again"
+  detailed_route -output_drc $stage_dir/logs/8_route_drc_$round.rpt -verbose 1
+}
+
 set_case_analysis 0 [get_ports scan_en]
 
 filler_placement $fill_cells

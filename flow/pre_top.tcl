@@ -85,3 +85,14 @@ set scan_order_skew 6
 # the top's cells are few and far between, so the detailed router needs a smaller share of each
 # layer kept back than in the tile; the share held back only pushed the channel's wires into detours
 set route_adjustment 0.15
+
+# data routing rule: nets whose pins span more than 80 um, and the input ports' nets, at twice the
+# spacing on M4 to M7 (runs/coupling.rst)
+set data_rule_length 80
+set data_rule_spacing 2
+set data_rule_layers {M4 M5 M6 M7}
+
+# repair in the ECO stage under the coupling bound, in rounds to these margins (runs/coupling.rst)
+set coupling_repair_rounds 2
+set coupling_setup_margin 0
+set coupling_hold_margin 0

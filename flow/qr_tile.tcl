@@ -48,3 +48,7 @@ set scan_order_skew 6
 
 # routing and finish
 set route_adjustment 0.25
+
+# no data routing rule and no repair under the coupling bound
+set data_rule_length 0
+set coupling_repair_rounds 0

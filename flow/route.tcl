@@ -6,6 +6,28 @@ run_hook 6_route
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_wire_rc -clock -layer M5
 
+# data routing rule
+# long nets and the input ports' nets get twice the spacing on the upper layers, since most of their
+# capacitance is to their neighbours and a switching neighbour can double it
+if {$data_rule_length > 0} {
+  source $flow_dir/data_nets.tcl
+  set tech [ord::get_db_tech]
+  set rule_widths {}
+  set rule_spacings {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set ruled [expr {[$layer getName] in $data_rule_layers}]
+    lappend rule_widths [$layer getName] *1
+    lappend rule_spacings [$layer getName] *[expr {$ruled ? $data_rule_spacing : 1}]
+  }
+  create_ndr -name data_spacing -width $rule_widths -spacing $rule_spacings
+  set data_nets [long_data_nets $data_rule_length]
+  foreach net $data_nets {
+    assign_ndr -ndr data_spacing -net [$net getName]
+  }
+  puts "data rule: [llength $data_nets] nets on data_spacing"
+}
+
 # global route, with a share of each layer kept back for the detailed router
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
 global_route -congestion_report_file $stage_dir/logs/6_congestion.rpt
