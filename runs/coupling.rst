@@ -415,11 +415,244 @@ The doubled tile still passes with the coupling once, as sign-off counts
 it, so the fault is one that only this check finds. ``make check`` runs
 the last row, on the ECO stage that it builds, in about 5 s.
 
+Fixes at the top
+----------------
+
+The fixes were tried on the top's routing stages, not on the released
+top. Each run starts from release 1.3's clock tree database
+(``pre_top/5_cts.odb`` of 90c2729) with the release's tile views, runs
+the route, finish and ECO stages of ``flow/`` with the changes that the
+table names, and is timed by the check on the top alone, on the stage's
+netlist and SPEF (the stages extract one SPEF, read at SS and at FF). The route stage
+holds none of the SCALED ECO, so the power unit's reset paths above are
+not in these runs. The reference run ``pre_top_before`` is the route
+stage as released, with no change.
+
+Causes at the route stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``pre_top_before`` the worst setup paths run from ``u_load.wr_data``
+and ``u_wb.wn_data`` to the write data of the far SRAMs (``g_sram[6]``
+to ``[9]``). The route stage's setup repair drives these nets with INVx1
+and INVx2 rebuffers, and the wires are long and closely packed:
+``net2276`` (``rebuffer2276``, INVx2) has 14.0 fF, 62% of it coupled,
+and the bound adds 269.6 ps to the arrival at ``wd_in[72]``::
+
+   -113.0   +159.9   +269.6   +195.3     -3.3  g_sram[9].u_sram.u_macro/wd_in[72] (u_load.wr_data[72]$_DFF_P_/QN); +57.9 rebuffer2276/Y (INVx2_ASAP7_75t_R)
+    -45.1   +178.5   +226.5   +148.8     +2.9  u_tile_6/bc_data[20] (u_hub.u_bc.q[20]$_DFF_P_/QN); +47.8 _38939_/Y (INVx1_ASAP7_75t_R)
+
+Hold fails at the load and scan ports as in the release. The net of
+``ld_data[75]``'s input buffer (``net9265``) has 21.9 fF, 80% coupled.
+Across the route stage's nets, 41% of all capacitance is coupling, and
+56% on the 2,201 nets over 15 fF. The causes are therefore spacing on
+long nets, weak drivers on them, and the hold margin at the ports and
+SRAM inputs.
+
+Fixes
+~~~~~
+
+**Spacing.** The route stage gives a rule of double spacing on M4 to M7
+(``data_spacing``, single width) to every signal net whose pins span
+more than 80 um (half perimeter) and to every net that an input port's
+buffer drives, before the first global route. The threshold lies below
+the 90 um port nets and the 97 to 170 um nets of the failing paths. On
+release 1.3's placement it takes 2,765 nets, and the global router drops
+the rule on 204 of them where it would overflow (GRT-0273). The route
+stage's coupling falls from 41% to 32% of all capacitance, and to 37% on
+the nets over 15 fF; ``net9265`` keeps 19% coupled, ``net2276`` 33%.
+The first global route overflows in 102 gcells, against 241 without the
+rule. The rule is set in
+``flow/pre_top.tcl`` (``data_rule_length``, ``data_rule_spacing``,
+``data_rule_layers``), and nets that already have a rule, such as the
+clock nets, keep it.
+
+**Repair under the bound.** The ECO stage, after the routed repair,
+extracts, reads the SPEF with a coupling factor of 2 for late timing and
+0 for early timing, repairs setup and then hold to a margin of 0 (hold
+only at the ends that miss), and routes again the nets whose pins or
+cells changed. This is done twice (``coupling_repair_rounds``), because
+the first round's new routes moved setup from -0.1 to -17.3 ps. The
+final extraction and reports then count the coupling once, as before.
+The repair resizes 60 cells in the first round, 36 of them up, and
+adds 534 hold buffers over both rounds; 1,025 and then 24 nets are
+routed again, without DRC violations.
+
+Results
+~~~~~~~
+
+Slack in ps, with the coupling once and under the bound; hold is at FF
+in ``func`` (``shift`` gave the same figures in the runs that were
+checked in both). Cells are the instances of the stage's netlist,
+overflow the gcells over capacity in the first global route. Every run
+routed without DRC violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, stage
+     - Change
+     - Setup once
+     - Setup bound
+     - Broadcast bound
+     - Hold once
+     - Hold bound
+     - Hold buffers
+     - Cells
+     - Overflow
+   * - ``pre_top_before``, 7_final
+     - none
+     - +31.1
+     - -113.0
+     - -45.1
+     - +3.5
+     - -55.4
+     - 1,219
+     - 42,034
+     - 241
+   * - ``pre_top_before``, 8_eco
+     - none
+     - +31.1
+     - -113.0
+     - -45.0
+     - +16.1
+     - -54.2
+     - 1,263
+     - 42,078
+     - 241
+   * - ``rule``, 7_final
+     - spacing
+     - +38.6
+     - -46.1
+     - +67.9
+     - +2.3
+     - -44.6
+     - 1,225
+     - 42,390
+     - 102
+   * - ``cut``, 7_final
+     - spacing, wires cut at 100 um
+     - +36.7
+     - -85.2
+     - -0.7
+     - +1.3
+     - -47.5
+     - 1,217
+     - 43,419
+     - 76
+   * - ``rule``, 8_eco
+     - spacing, one round under the bound
+     - +38.6
+     - -17.3
+     - +67.8
+     - +16.1
+     - -14.1
+     - 1,794
+     - 42,959
+     - 102
+   * - ``margin``, 8_eco
+     - as ``rule``, margins of 20 (setup) and 10 ps (hold)
+     - +39.0
+     - -28.5
+     - +68.0
+     - +16.1
+     - -13.0
+     - 2,179
+     - 43,344
+     - 102
+   * - ``rounds``, 8_eco
+     - spacing, two rounds under the bound
+     - +38.6
+     - +0.7
+     - +67.6
+     - +16.1
+     - -14.1
+     - 1,805
+     - 42,970
+     - 102
+   * - ``full``, 7_final
+     - clock rule and spacing
+     - +34.5
+     - -85.1
+     - -29.4
+     - -2.9
+     - -44.6
+     - 1,458
+     - 42,902
+     - 6
+   * - ``full2``, 8_eco
+     - clock rule, spacing, two rounds under the bound
+     - +7.2
+     - -8.8
+     - +49.9
+     - +16.0
+     - -0.6
+     - 2,188
+     - 44,237
+     - 6
+
+``rounds`` is the change in the flow. It meets setup and the broadcast
+paths under the bound, and keeps the slack with the coupling once (setup
++38.6, hold +16.1 ps) and the limits of the top (under 2,000 hold
+buffers, about 43,000 cells).
+
+Two changes were dropped. Cutting wires at 100 um before global route
+(``repair_design -max_wire_length``, run ``cut``) added 853 buffers, and
+the route stage's setup repair then put INVx2 rebuffers on the shorter
+nets, which left fewer nets over the rule's length and setup at -85.2 ps.
+Larger margins in the ECO's repair (run ``margin``) took 2,179 hold
+buffers and cost setup on the hub's nets (-28.5 ps).
+
+What stays failing
+~~~~~~~~~~~~~~~~~~
+
+In ``rounds`` hold fails at two load ports under the bound (FF, both
+modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (startpoint)
+     - Once
+     - Bound
+     - Data
+     - Launch clock
+     - Required
+   * - ``u_load.wr_data[65]/D`` (``ld_data[65]``)
+     - +64.2
+     - -14.1
+     - -39.3
+     - -18.4
+     - +20.6
+   * - ``u_load.wr_data[55]/D`` (``ld_data[55]``)
+     - +64.4
+     - -8.1
+     - -34.2
+     - -18.5
+     - +19.8
+
+Both paths run through an INVx1 rebuffer (``rebuffer960``,
+``rebuffer7260``), and the repair under the bound left them after two
+rounds although setup at these ends has 570 ps. The launch clock is the
+port's reference register, which gets no common-path credit (see above).
+Without that share both would pass. Six scan inputs into the tiles
+(``scan_in[143]``, ``[13]``, ``[133]``, ``[23]``, ``[103]``, ``[123]``)
+miss by 0.4 ps or less, and the SRAM inputs meet the bound.
+
+With the clock routing rule of 15540a6 as well (``full2``), hold is within 0.6 ps
+of the bound, but the top then carries 2,188 hold buffers and 44,237
+cells, and setup with the coupling once falls to +7.2 ps. The route stage
+with the clock rule left more INVx1 and INVx2 drivers on the SRAM write
+data (-85.1 ps at 7_final), and the first round under the bound needed
+605 buffers and 620 hold buffers to mend them. The two rules together
+therefore need a limit on the repair's hold buffers before they go into
+a release. The flat top, the tile and sign-off were not run on these
+layouts.
+
 Open
 ----
 
-Release 1.3 does not meet the bound: only the tile's setup passes. No
-layout change was made for this record. The failing paths, their drivers
-and nets are listed above, and the bound leaves out timing windows, which
-would relieve most of them. The check has not yet run on the layout of
-release 1.4.
+Release 1.3 does not meet the bound: only the tile's setup passes. The
+fixes above were proven on the top's routing stages alone, and the
+release's own layout was not changed. The bound leaves out timing
+windows, which would relieve most of the failing paths. The check has
+not yet run on the layout of release 1.4.
