@@ -126,3 +126,16 @@ set route_adjustment 0.15
 set clock_rule_width 1
 set clock_rule_spacing 2
 set clock_leaf_rule default
+
+# data routing rule: nets whose pins span more than 80 um, and the input ports' nets, at twice the
+# spacing on M4 to M7 (runs/coupling.rst)
+set data_rule_length 80
+set data_rule_spacing 2
+set data_rule_layers {M4 M5 M6 M7}
+
+# repair in the ECO stage under the coupling bound, in rounds to these margins (runs/coupling.rst)
+set coupling_repair_rounds 2
+set coupling_setup_margin 0
+set coupling_hold_margin 0
+# fewer than 2,000 hold buffers at the top, with 50 in hand
+set coupling_hold_buffer_limit 1950

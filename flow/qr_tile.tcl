@@ -78,3 +78,7 @@ set route_adjustment 0.25
 set clock_rule_width 1
 set clock_rule_spacing 2
 set clock_leaf_rule default
+
+# no data routing rule and no repair under the coupling bound
+set data_rule_length 0
+set coupling_repair_rounds 0
