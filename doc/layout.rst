@@ -519,12 +519,22 @@ A ``dont_touch`` clock gate does not, but the top's root buffer step, which
 moves every load of the ``clk`` port onto the root buffer's net, lifts the
 flag while it moves the gate's clock pin.
 
-In function both enables of a spare clock gate are low, so the timer finds
-its flops unclocked, and the global placement stage's check stopped at
-their scan inputs and at those of the flops that follow them. Every layout
-stage therefore holds the spare gates' test enables at 1 by case analysis,
-as in shift, and the flops and their chain links are timed and repaired
-like the others.
+The enable of each spare clock gate is the output of the island's first
+spare flop, whose data input is tied high, so the gate closes itself at the
+first edge after power-up and after every shift. A tie on the enable would
+hold the gate closed as well, but the timer then takes the gate's output as
+constant even in shift, where the test enable is high, and leaves the
+spare flops and the next link of their chain untimed in both modes. A later
+change moves the enable to its own logic by metal and vias. The layout
+stages also hold the spare gates' test enables at 1 by case analysis, as in
+shift, so that the flops and their chain links are timed and repaired like
+the others.
+
+Sign-off compares the routed netlist with the netlist written after the
+first global placement, which already holds the spare islands and the
+stitched chains with ``scan_en`` held low. The synthesized netlist has no
+spare flops to pair with. That netlist is proved equal to the RTL by the
+tile's own equivalence check.
 
 The spares are made at the floorplan, after the scan swap, so that they
 count in the starting utilization and the tile's die is sized with them.

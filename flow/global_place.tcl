@@ -51,4 +51,5 @@ foreach net {VDD VSS} {
 check_macros
 
 save_stage 3_global_place
-write_verilog $stage_dir/3_global_place.v
+# the first netlist with the spare islands: sign-off compares the routed netlist with it
+write_verilog -remove_cells [list $tap_cell] $stage_dir/3_global_place.v

@@ -17,6 +17,7 @@ foreach {island units clock} $spare_islands {
   set low [odb::dbNet_create $block ${prefix}_tie_low]
   set high [odb::dbNet_create $block ${prefix}_tie_high]
   set gated [odb::dbNet_create $block ${prefix}_gated_clock]
+  set enable [odb::dbNet_create $block ${prefix}_gate_enable]
 
   dict for {master count} $spare_mix {
     set cell [$db findMaster $master]
@@ -33,15 +34,23 @@ foreach {island units clock} $spare_islands {
           [$inst findITerm H] connect $high
         }
         ICG* {
-          # enable held low; shift opens the gate, so the flops behind it stay on their chains
-          [$inst findITerm ENA] connect $low
+          # the enable is the first flop's output, which its tied-high data takes low at the first edge,
+          # so the gate closes itself after power-up and after every shift; a tie would hold it too, but
+          # the timer then reads the gate's output as constant even with the test enable high, and leaves
+          # the spare flops and the next link of their chain untimed in both modes
+          [$inst findITerm ENA] connect $enable
           [$inst findITerm SE] connect $scan_enable
           [$inst findITerm CLK] connect $clock_net
           [$inst findITerm GCLK] connect $gated
         }
         SDFH* {
           # the scan input is left to the stitch, the output to the chain
-          [$inst findITerm D] connect $low
+          if {$index == 0} {
+            [$inst findITerm D] connect $high
+            [$inst findITerm QN] connect $enable
+          } else {
+            [$inst findITerm D] connect $low
+          }
           [$inst findITerm SE] connect $scan_enable
           [$inst findITerm CLK] connect $gated
         }

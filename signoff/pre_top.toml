@@ -2,7 +2,9 @@ include = ["signoff/pre_top.limits.toml", "signoff/pre_top.bumps.toml"]
 design = "design.json"
 
 [files]
-synth = "build/pre_top/synth/synth.v"
+# the netlist after the first placement, which the flow gives its spare islands (layout chapter,
+# section Spare cells); equivalence pairs their flops with it
+synth = "build/pre_top/3_global_place.v"
 def = "build/pre_top/8_eco.def"
 gds = "build/pre_top/8_eco.gds"
 
@@ -29,7 +31,7 @@ lib = { slow = "build/qr_tile/views/qr_tile_SS.lib", typical = "build/qr_tile/vi
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the top's chains after the first placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the top's chains after the first placement, and orders them again on the clock tree"
 
 # the ports that the locked limits leave open, at the budgets of the constraints chapter
 [[timing.port]]

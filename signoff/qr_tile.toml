@@ -2,7 +2,9 @@ include = "signoff/qr_tile.limits.toml"
 design = "designs/qr_tile.json"
 
 [files]
-synth = "build/qr_tile/synth/synth.v"
+# the netlist after the first placement, which the flow gives its spare islands (layout chapter,
+# section Spare cells); equivalence pairs their flops with it
+synth = "build/qr_tile/3_global_place.v"
 def = "build/qr_tile/8_eco.def"
 gds = "build/qr_tile/8_eco.gds"
 
@@ -23,7 +25,7 @@ model = ["models/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the chains after the first placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after the first placement, and orders them again on the clock tree"
 
 # port budgets of the tile, derived from the top's broadcast, row-feed and stall paths in the
 # constraints chapter; every port is driven and loaded alike
