@@ -326,8 +326,9 @@ check: check-tools check-design check-xcheck equiv-qr_tile check-early
 	$(MAKE) --no-print-directory check-floorplan-pre_top CHECK_STAGE=4_place
 	$(MAKE) --no-print-directory flat-placed-inputs check-flat-fault FLAT_INPUTS=placed
 
+SIGNOFF_CORES ?= 4
 check-design:
-	signoff run signoff/pre_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/pre_top.check
+	signoff run signoff/pre_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/pre_top.check
 
 check-early: $(TILE)/3_global_place.odb $(TOP)/synth/synth.v
 	signoff run signoff/qr_tile.toml --early $(TILE)/3_global_place.def --out $(BUILD)/signoff/qr_tile.early
