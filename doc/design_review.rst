@@ -116,3 +116,79 @@ Notes that need no fix but bound the design: tile 0's boundary unit starts
 operations in consecutive cycles, so it accepts one every cycle; the
 running target value reaches tile l+4 a few cycles before step 8 needs it;
 and the step latency has no margin beyond 20 cycles.
+
+Releases 1.4 and 1.5
+--------------------
+
+The review of the SCALED ECO (release 1.3) and of the plans for releases
+1.4 and 1.5 gave the findings below. The review's own numbers for them run
+from 13 to 17. DR-13 was already taken by the plan review above, so they
+are listed here as DR-14 to DR-18, in the same order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - The SCALED patches were left in ``eco/`` after the change was merged
+       into ``rtl/`` and ``tb/``. The ECO check then applies them a second
+       time, the patch tool reports them as already applied, and the make
+       target exits with status 1. The next ECO's patches would also sort
+       in beside them.
+     - blocks CI and the next ECO
+     - The 1.3 patches and the 1.3 ECO configuration are removed when the
+       change is merged. Release 1.3 is built from its own commit.
+     - CI's ``make check`` on the 1.4 landing
+   * - DR-15
+     - A spare flop with tied inputs can neither shift nor stay on the
+       clock tree. With its clock tied it stops its scan chain in shift.
+       Kept as dont-touch with a clock, it stops the tree builder. Left off
+       both, it makes the ECO hang a new sink on a routed leaf, which in
+       release 1.3 cost 57 ps of arrival and 113.8 ps of flat skew.
+     - blocks scan shift, the clock tree or skew
+     - The flops of each spare island sit behind the island's spare clock
+       gate, whose enable is inactive and whose test enable is on
+       ``scan_en``. They are placed before the tree is built and stitched
+       into the chains before the chains are ordered. The ECO reconnects
+       only data and enable.
+     - ``make check-scan-qr_tile check-scan-pre_top`` on 1.4, and 1.5's
+       frozen clock wiring
+   * - DR-16
+     - The router re-lays neighbouring nets and clock trunks in an ECO.
+       Release 1.3 changed 387 nets and rerouted 780. In a metal-only ECO
+       the moved clock trunks shift the arrivals, so the skew, hold and
+       coupling figures of 1.4 no longer hold.
+     - blocks the ECO's goals and skew
+     - Every net except the changed ones keeps its wiring, and the goal
+       for rerouted nets is the number of changed nets.
+     - the ``nets_rerouted`` goal of the next ECO and the flat timing of
+       1.5 (``make flat-timing-SS flat-timing-FF``). Both belong to release
+       1.5 and have not been run.
+   * - DR-17
+     - A derate put into the arcs of the timing models would be counted
+       twice, because the 5% derate of the handed SDC already reaches the
+       model's cell in the load check. With a derate in the arcs as well,
+       hold at ``wo_data[1]`` at FF moves from +6.6 ps to about -10 ps, and
+       SS setup goes beyond the pessimism bound of the check.
+     - blocks the load check
+     - The place where the derate is counted is found, the chip counts it
+       exactly once, and the hand-off states where.
+     - the load check, ``make check-handoff``, on the views of 1.4
+   * - DR-18
+     - One coupling factor on both clocks hides the unshared branch. With
+       coupling at zero for hold, the capture clock beyond the common point
+       also speeds up, which eases hold by roughly 5 to 15 ps on paths
+       between tiles (a whole tile tree is unshared), against +6.0 ps of
+       flat hold.
+     - hides hold misses from coupling
+     - The capture clock beyond the common point takes the opposite
+       factor, for example as a derate taken from the measured coupling
+       delays of the clock nets.
+     - the hold figures at FF, flat, of the timing-with-coupling check
+       (runs record, Timing with coupling). That check is not yet in the
+       project and has not been run.
