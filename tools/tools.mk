@@ -101,3 +101,22 @@ check-xcheck:
 	  --threads 2 > $(BUILD)/xcheck/run.log 2>&1 || { tail -20 $(BUILD)/xcheck/run.log; exit 1; }
 	tail -1 $(BUILD)/xcheck/run.log | grep -q "^XCHECK PASS" || { tail -20 $(BUILD)/xcheck/run.log; exit 1; }
 	@echo "four-state check passes"
+
+# rebalancer unit: SCALED under random freezes, then the unit with its flags shifting at a frozen edge,
+# which the unit's assertion must catch
+POWER_UNIT := rtl/tile/qr_schedule_pkg.sv rtl/common/cg_clock_gate.sv rtl/tile/qr_rsqrt_seed.sv rtl/top/pre_power_rsqrt.sv \
+  rtl/top/pre_power_totals.sv
+POWER_SIM = $(SIM_TOOL) sim -f $(1) -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify \
+  --top pre_power_tb --seed 1 --threads 2
+check-power:
+	mkdir -p $(BUILD)/unit/power/fault
+	printf '%s\n' $(POWER_UNIT) rtl/top/pre_power.sv tb/unit/pre_power_tb.sv > $(BUILD)/unit/power/files.f
+	$(call POWER_SIM,$(BUILD)/unit/power/files.f) > $(BUILD)/unit/power/run.log 2>&1 || { tail -20 $(BUILD)/unit/power/run.log; exit 1; }
+	tail -1 $(BUILD)/unit/power/run.log | grep -q "^UNIT PASS" || { tail -20 $(BUILD)/unit/power/run.log; exit 1; }
+	sed 's/(product_valid_q & product_tag_q.scale & ~frozen) | run_start/(product_valid_q \& product_tag_q.scale) | run_start/' \
+	  rtl/top/pre_power.sv > $(BUILD)/unit/power/fault/pre_power.sv
+	! cmp -s rtl/top/pre_power.sv $(BUILD)/unit/power/fault/pre_power.sv
+	printf '%s\n' $(POWER_UNIT) $(BUILD)/unit/power/fault/pre_power.sv tb/unit/pre_power_tb.sv > $(BUILD)/unit/power/fault/files.f
+	! $(call POWER_SIM,$(BUILD)/unit/power/fault/files.f) > $(BUILD)/unit/power/fault/run.log 2>&1
+	grep -q "SCALED flags changed at a frozen edge" $(BUILD)/unit/power/fault/run.log
+	@echo "rebalancer unit passes, and fails with its flags shifting while frozen"
