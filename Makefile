@@ -9,7 +9,7 @@ export NUM_THREADS PLATFORM_DIR
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all signoff own-checks check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-early check-floorplan-fault check-start-fault clean
+.PHONY: all signoff own-checks check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-power check-early check-floorplan-fault check-start-fault clean
 
 all: tile top
 
@@ -319,7 +319,7 @@ own-checks: check-floorplan-qr_tile check-floorplan-pre_top check-scan-qr_tile c
 # the test command: sources and bench, the tile through its ECO stage and the top through global
 # placement on the tile's views, the tile's proof, both levels' constraints, the floorplan checks,
 # the scan shift of both levels, and the faults that the project's own checks must catch
-check: check-tools check-design check-xcheck equiv-qr_tile check-early
+check: check-tools check-design check-xcheck check-power equiv-qr_tile check-early
 	$(MAKE) --no-print-directory check-floorplan-qr_tile check-floorplan-fault CHECK_STAGE=3_global_place
 	$(MAKE) --no-print-directory check-scan-qr_tile check-scan-fault
 	$(MAKE) --no-print-directory check-scan-pre_top
