@@ -276,12 +276,29 @@ Each of these faults in a copy of the patched RTL failed the bench: a
 ``hclk`` cycle late (``+test=scaled``, at the read ending the edge after
 DONE), ``SCALED`` cleared by ``hresetn`` and ``SCALED`` kept through a
 reset of ``clk``. A fifth, the core's flags shifting while the output is
-frozen, passed every run. By the reasoning that follows, and not by a
-proof, it cannot be reached: the freeze needs five words in the output
-FIFO, polarization 0's words have all left before polarization 1's last
-solve ends, and polarization 1's words start only after all of its
-scales. Sign-off's mutants drew none in the new logic, so these faults
-are its only fail-once evidence. The 12 runs took 64 s, 53 s and 74 s
+frozen, passed every run. No run of the engine freezes it over a scale
+write: the freeze needs five words in the output FIFO, polarization 0's
+words have all left before polarization 1's last solve ends, and
+polarization 1's words start only after all of its scales. This is
+argued and not proved. Sign-off's design check refuses an assertion bound
+into the design (``bench/inside``), so no run of the engine checks it
+either.
+
+The rebalancer's unit testbench (``tb/unit/pre_power_tb.sv``, run by
+``make check-power``) decides the fault at the unit. It drives a word
+for each of the 32 ports, with headrooms drawn so that about half of the
+ports are scaled, then both polarizations' scale requests, eight times
+without freezes and eight times with ``frozen`` high in 40% of the
+cycles. Every run must end with ``SCALED`` equal to the flags computed
+from its words and headrooms, and an assertion requires the flags to
+hold at every frozen edge. With seed 1 the freezes meet 173 frozen cycles
+at a scale write, and the bench fails if they meet none. ``make
+check-power`` also builds a copy of ``pre_power`` without ``~frozen`` in
+the flags' clock gate enable, on which the assertion fires from the first
+frozen scale write (at 3,007.5 ns) and the run ends with ``SCALED``
+0x1d80f7fc against 0x363bc4b7. The target fails unless that copy fails.
+Sign-off's mutants drew none in the new logic, so these faults and the
+unit testbench are its only fail-once evidence. The 12 runs took 64 s, 53 s and 74 s
 in sign-off's bench check of the three release runs of 1.3 (35649d7,
 d372599 and 90c2729), and the 11 runs of release 1.2 took 64 s in its
 release run. The time follows the machine's load, and the aim of 40 s is
