@@ -59,3 +59,10 @@ output_ns = [0.0, 4.0]
 what = "unread_input"
 names = ["bc_tag[0]", "bc_tag[1]", "bc_tag[2]", "bc_tag[3]", "bc_tag[4]", "bc_tag[5]", "bc_tag[6]", "bc_tag[7]", "bc_tag[8]", "rf_tag[0]", "rf_tag[1]", "rf_tag[2]", "rf_tag[3]"]
 reason = "tag bits read only by the tile's assertions, which compare the stream with the static schedule"
+
+# tile 0 alone, on its ports' recorded traffic in the edge run; every beat's tag is compared, which
+# the engine's bench cannot see
+[[extra_bench]]
+top = "qr_tile_replay_tb"
+files = ["tb/qr_tile_replay_tb.sv"]
+plusargs = ["+vectors=tests/tile/edge_tile0.hex"]

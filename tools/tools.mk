@@ -120,3 +120,16 @@ check-power:
 	! $(call POWER_SIM,$(BUILD)/unit/power/fault/files.f) > $(BUILD)/unit/power/fault/run.log 2>&1
 	grep -q "SCALED flags changed at a frozen edge" $(BUILD)/unit/power/fault/run.log
 	@echo "rebalancer unit passes, and fails with its flags shifting while frozen"
+
+# tile 0's port traffic in the engine's edge run, the vectors of the tile's replay bench; the whole engine
+# runs in two states from one random start, since the hub's data registers have no reset
+STDCELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+tile-vectors:
+	mkdir -p $(BUILD)/unit/replay
+	printf '%s\n' $(RTL_TOP) models/fakeram_256x128.sv tb/pre_top_tb.sv tb/unit/qr_tile_recorder.sv > $(BUILD)/unit/replay/record.f
+	$(SIM_TOOL) sim -f $(BUILD)/unit/replay/record.f $(foreach cells,$(STDCELLS),-v $(cells)) -nospecify --top pre_top_tb \
+	  --timescale 1ns/1ps --seed 1 --threads 2 --two-state=random:1 +test=edge +period_ns=1 \
+	  +record=$(BUILD)/unit/replay/edge_tile0.hex > $(BUILD)/unit/replay/record.log 2>&1 || { tail -20 $(BUILD)/unit/replay/record.log; exit 1; }
+	grep "^BENCH" $(BUILD)/unit/replay/record.log | tail -1 | grep -q "^BENCH PASS" || { tail -20 $(BUILD)/unit/replay/record.log; exit 1; }
+	test $$(wc -l < $(BUILD)/unit/replay/edge_tile0.hex) -gt 1000
+	cp $(BUILD)/unit/replay/edge_tile0.hex tests/tile/edge_tile0.hex
