@@ -9,7 +9,7 @@ export NUM_THREADS PLATFORM_DIR
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all signoff own-checks check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-power check-early check-floorplan-fault check-start-fault clean
+.PHONY: all signoff own-checks check-tools FORCE tile top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-power tile-vectors check-early check-floorplan-fault check-start-fault clean
 
 all: tile top
 
