@@ -553,9 +553,40 @@ tile, the extremes, scales, loads, regs and resets runs.
      - Weight captures from the lanes exist in tiles 0 to 3 only.
 
 The table facts come from decoding ``back_entry`` of
-``rtl/tile/qr_schedule_pkg.sv`` for ``ROT_NMUL`` 5. A bench of the tile
-alone could compare ``po_tag`` and would see mutant 14, but the sign-off
-bench of the tile is the engine's.
+``rtl/tile/qr_schedule_pkg.sv`` for ``ROT_NMUL`` 5.
+
+Tile replay bench
+^^^^^^^^^^^^^^^^^
+
+The mutants of the tile stand in every tile of the engine and carry no
+assertions. A mutant that changes only the low tag bits of a beat is
+then seen by no run of the engine, because the receiving tiles take the
+row and column from their own tables and read those bits only in their
+assertions. In the draw of the merged source (``signoff run
+signoff/qr_tile.toml --only mutants``, release 1.4) mutant 28 is such a
+mutant: bit 2 of the back-substitution table's row-feed column inverted
+in ``snd_column`` of ``qr_control``, so every factor entry that a tile
+sends on the row feed names the wrong column in its tag. Mutant 12 (bit 2
+of the boundary's row number stuck at 1) is of the same kind.
+
+The tile's configuration (``signoff/qr_tile.toml``) therefore has an extra
+bench, ``tb/qr_tile_replay_tb.sv``, with the tile alone as ``dut``. It
+replays the ports of tile 0 as they were recorded in the engine's
+``+test=edge`` run (``tests/tile/edge_tile0.hex``, one line for each
+cycle in which a port changes, 3,789 lines over 7,829 cycles) and
+compares ``po_valid`` in every cycle and ``po_tag`` and ``po_data`` of
+every beat, with 30 factor entries among them. A file of fewer than 1,000
+lines fails the bench. ``make tile-vectors`` records the file again from
+the locked testbench and the RTL, in two states from one random start,
+since the hub's data registers have no reset. The vectors hold only as
+long as the tile's RTL and the edge case do, so they are recorded again
+with any change to either.
+
+On a copy of ``qr_control`` with mutant 28 applied, the replay fails at
+7,694 ns with tag 0x2a6b against 0x2a6f (column 11 against 15). The
+replay takes 0.2 s. Sign-off counts an extra bench for its mutants and
+coverage checks but not at a release, where mutant 28 is again a
+survivor.
 
 Four-state check
 ----------------
