@@ -147,7 +147,7 @@ Runs
        must exceed 4,000, which shows that a solve was frozen. A second run
        on the weights written back by the first follows, with the boundary
        refusals and polarization 1's pattern only.
-     - requirement 6, DR-2, DR-3, DR-4, DR-10, DR-13
+     - requirement 6, DR-2, DR-3, DR-4, DR-10, PR-1
    * - ``+test=resets`` and ``+test=resets +seed=2``
      - ``reload`` (NSB 1)
      - ``rst_n`` alone is applied during the solves (STATUS shows BUSY and
@@ -276,12 +276,29 @@ Each of these faults in a copy of the patched RTL failed the bench: a
 ``hclk`` cycle late (``+test=scaled``, at the read ending the edge after
 DONE), ``SCALED`` cleared by ``hresetn`` and ``SCALED`` kept through a
 reset of ``clk``. A fifth, the core's flags shifting while the output is
-frozen, passed every run. By the reasoning that follows, and not by a
-proof, it cannot be reached: the freeze needs five words in the output
-FIFO, polarization 0's words have all left before polarization 1's last
-solve ends, and polarization 1's words start only after all of its
-scales. Sign-off's mutants drew none in the new logic, so these faults
-are its only fail-once evidence. The 12 runs took 64 s, 53 s and 74 s
+frozen, passed every run. No run of the engine freezes it over a scale
+write: the freeze needs five words in the output FIFO, polarization 0's
+words have all left before polarization 1's last solve ends, and
+polarization 1's words start only after all of its scales. This is
+argued and not proved. Sign-off's design check refuses an assertion bound
+into the design (``bench/inside``), so no run of the engine checks it
+either.
+
+The rebalancer's unit testbench (``tb/unit/pre_power_tb.sv``, run by
+``make check-power``) decides the fault at the unit. It drives a word
+for each of the 32 ports, with headrooms drawn so that about half of the
+ports are scaled, then both polarizations' scale requests, eight times
+without freezes and eight times with ``frozen`` high in 40% of the
+cycles. Every run must end with ``SCALED`` equal to the flags computed
+from its words and headrooms, and an assertion requires the flags to
+hold at every frozen edge. With seed 1 the freezes meet 173 frozen cycles
+at a scale write, and the bench fails if they meet none. ``make
+check-power`` also builds a copy of ``pre_power`` without ``~frozen`` in
+the flags' clock gate enable, on which the assertion fires from the first
+frozen scale write (at 3,007.5 ns) and the run ends with ``SCALED``
+0x1d80f7fc against 0x363bc4b7. The target fails unless that copy fails.
+Sign-off's mutants drew none in the new logic, so these faults and the
+unit testbench are its only fail-once evidence. The 12 runs took 64 s, 53 s and 74 s
 in sign-off's bench check of the three release runs of 1.3 (35649d7,
 d372599 and 90c2729), and the 11 runs of release 1.2 took 64 s in its
 release run. The time follows the machine's load, and the aim of 40 s is
@@ -536,9 +553,40 @@ tile, the extremes, scales, loads, regs and resets runs.
      - Weight captures from the lanes exist in tiles 0 to 3 only.
 
 The table facts come from decoding ``back_entry`` of
-``rtl/tile/qr_schedule_pkg.sv`` for ``ROT_NMUL`` 5. A bench of the tile
-alone could compare ``po_tag`` and would see mutant 14, but the sign-off
-bench of the tile is the engine's.
+``rtl/tile/qr_schedule_pkg.sv`` for ``ROT_NMUL`` 5.
+
+Tile replay bench
+^^^^^^^^^^^^^^^^^
+
+The mutants of the tile stand in every tile of the engine and carry no
+assertions. A mutant that changes only the low tag bits of a beat is
+then seen by no run of the engine, because the receiving tiles take the
+row and column from their own tables and read those bits only in their
+assertions. In the draw of the merged source (``signoff run
+signoff/qr_tile.toml --only mutants``, release 1.4) mutant 28 is such a
+mutant: bit 2 of the back-substitution table's row-feed column inverted
+in ``snd_column`` of ``qr_control``, so every factor entry that a tile
+sends on the row feed names the wrong column in its tag. Mutant 12 (bit 2
+of the boundary's row number stuck at 1) is of the same kind.
+
+The tile's configuration (``signoff/qr_tile.toml``) therefore has an extra
+bench, ``tb/qr_tile_replay_tb.sv``, with the tile alone as ``dut``. It
+replays the ports of tile 0 as they were recorded in the engine's
+``+test=edge`` run (``tests/cases/tile_replay/edge_tile0.hex``, one line for each
+cycle in which a port changes, 3,789 lines over 7,829 cycles) and
+compares ``po_valid`` in every cycle and ``po_tag`` and ``po_data`` of
+every beat, with 30 factor entries among them. A file of fewer than 1,000
+lines fails the bench. ``make tile-vectors`` records the file again from
+the locked testbench and the RTL, in two states from one random start,
+since the hub's data registers have no reset. The vectors hold only as
+long as the tile's RTL and the edge case do, so they are recorded again
+with any change to either.
+
+On a copy of ``qr_control`` with mutant 28 applied, the replay fails at
+7,694 ns with tag 0x2a6b against 0x2a6f (column 11 against 15). The
+replay takes 0.2 s. Sign-off counts an extra bench for its mutants and
+coverage checks but not at a release, where mutant 28 is again a
+survivor.
 
 Four-state check
 ----------------
