@@ -219,18 +219,16 @@ The top's bench (``design.json``) has every run of the table but
 testbench on the whole engine, with ``+test=workload``, ``+test=small`` and
 ``+test=edge``.
 
-SCALED (release 1.3)
-^^^^^^^^^^^^^^^^^^^^
+SCALED
+^^^^^^
 
-The ``SCALED`` register is added by an ECO, and so is its testbench change,
-a patch in ``eco/`` that make applies to a copy of ``tb/`` under
-``build/pre_top_eco/src``. The ECO's bench (``designs/pre_top_eco.json``)
-runs the patched testbench on the patched RTL with every run of the top's
-bench and one more, ``+test=scaled``, which makes 12 runs, the most that
-sign-off's bench check takes. ``make check`` runs it with ``signoff run
-signoff/pre_top_eco.toml --only lock,design,bench``.
+The ``SCALED`` register came in release 1.3 as an ECO, with its testbench
+change as a patch. Since release 1.4 both are in the source: ``rtl/`` and
+``tb/`` hold them, and the top's bench (``design.json``) runs every run of
+the table and ``+test=scaled``, which makes 12 runs, the most that
+sign-off's bench check takes.
 
-After every run that ends with DONE the patched bench reads ``SCALED`` and
+After every run that ends with DONE the bench reads ``SCALED`` and
 compares it with the bits of the ports whose total in the case's
 ``power.txt`` exceeds 64 times the configured ``HEADROOM`` (64-bit
 arithmetic). The stalls runs check a scaled run under back-pressure, and
@@ -271,7 +269,7 @@ resets to 0, ignores a write and reads 0 after a reset of ``clk``.
      - A LOAD's DONE after a normal run leaves ``SCALED`` and the counters
        as they were.
 
-Each of these faults in a copy of the patched RTL failed the bench: a
+Each of these faults in a copy of the RTL failed the bench: a
 ``SCALED`` bit inverted at the capture (every run), the capture one
 ``hclk`` cycle late (``+test=scaled``, at the read ending the edge after
 DONE), ``SCALED`` cleared by ``hresetn`` and ``SCALED`` kept through a
