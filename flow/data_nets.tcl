@@ -42,13 +42,25 @@ proc port_buffer_nets {} {
   return $nets
 }
 
+# a chain link feeds scan inputs alone and shifts at 100 MHz; at the top such links were routed round
+# the spaced nets into 470 ps of slew
+proc scan_link {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] ne "SI"} { return 0 }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
 proc long_data_nets {length} {
   set chosen [dict create]
   foreach net [port_buffer_nets] {
     dict set chosen [$net getName] $net
   }
   foreach net [[ord::get_db_block] getNets] {
-    if {[pin_span $net] > $length} {
+    if {[pin_span $net] > $length && ![scan_link $net]} {
       dict set chosen [$net getName] $net
     }
   }
