@@ -35,13 +35,21 @@ coupling-timing-qr_tile: $(filter coupling-qr_tile-%,$(COUPLING_RUNS))
 coupling-timing-pre_top: $(filter coupling-pre_top-%,$(COUPLING_RUNS))
 coupling-timing-flat: $(filter coupling-flat-%,$(COUPLING_RUNS))
 
-# one analysis: coupling-LEVEL-MODE-CORNER
+# one analysis: coupling-LEVEL-MODE-CORNER; a measured miss whose key stands in signoff/pending is open
+# and lets the target pass, and a pending key whose analysis passes fails it, so that its row goes
 $(COUPLING_RUNS): coupling-%:
 	rm -rf $(COUPLING)/$* && mkdir -p $(COUPLING)/$*
-	$(call coupling_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)),$(COUPLING)/$*) \
-	  || { grep -E "^(FAIL|COUPLING TIMING)" $(COUPLING)/$*/coupling.log || tail -20 $(COUPLING)/$*/coupling.log; exit 1; }
-	grep -q "^COUPLING TIMING PASS" $(COUPLING)/$*/coupling.rpt
-	tail -1 $(COUPLING)/$*/coupling.rpt
+	if $(call coupling_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)),$(COUPLING)/$*); then \
+	  grep -q "^COUPLING TIMING PASS" $(COUPLING)/$*/coupling.rpt || exit 1; \
+	  tail -1 $(COUPLING)/$*/coupling.rpt; \
+	  ! grep -q "^coupling-$*[[:space:]]" signoff/pending || { echo "coupling-$* passes: remove its row from signoff/pending"; exit 1; }; \
+	else \
+	  grep -E "^(FAIL|COUPLING TIMING)" $(COUPLING)/$*/coupling.log || tail -20 $(COUPLING)/$*/coupling.log; \
+	  grep -q "^COUPLING TIMING FAIL" $(COUPLING)/$*/coupling.rpt || exit 1; \
+	  ! grep "^FAIL" $(COUPLING)/$*/coupling.rpt | grep -v -q "^FAIL [a-z ]*: slack -" || exit 1; \
+	  grep -q "^coupling-$*[[:space:]]" signoff/pending || exit 1; \
+	  echo "OPEN coupling-$*: measured and on the pending list"; \
+	fi
 
 # the check must fail on a tile whose coupling capacitances are doubled, as if every neighbour were
 # at half its spacing, and for its slack; counted once, as at sign-off, the same tile still meets setup
