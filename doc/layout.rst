@@ -745,37 +745,36 @@ sign-off configuration.
 Crosstalk
 ---------
 
-Nothing in the flow or in sign-off guards against crosstalk. The
-router's noise repair, which would buffer nets into and over the tiles
-for sharper edges, is off at both levels: the global-placement hook
+Sign-off grounds each coupling capacitance at its own value, so the delay
+that a switching neighbour adds or takes away is not timed there. The
+project's coupling check bounds it on the routed levels (Integration
+chapter, section Crosstalk). The layout answers the bound in three ways.
+
+* Every clock net above the leaves is routed at twice the spacing on the
+  clock layers (section Clock routing rule).
+* At the top, every data net whose pins lie more than 80 um apart, and
+  every net that an input port's buffer drives, is routed at twice the
+  spacing on M4 to M7 (``data_spacing``, set in ``flow/route.tcl`` just
+  after the clock rule). Most of a long net's capacitance is to its
+  neighbours: on release 1.3's layout 46 to 81% on the nets of the worst
+  paths. Chain links, which feed scan inputs alone, are left out, since
+  two of them were routed round the spaced nets into 455 to 475 ps of
+  slew. In the build of 10d2539 the rule took 2,647 nets.
+* The top's ECO stage repairs twice under the bound itself. It extracts,
+  reads the SPEF with every coupling capacitance doubled for late paths
+  and dropped for early ones, repairs setup and then hold, and routes
+  again what the repair touched. Hold repair there stops at 1,950 hold
+  buffers, below the top's limit of 2,000. The tile keeps 16 ps of hold
+  margin, 6 ps more than before, for the 12.8 ps that its input paths lost
+  under the bound on release 1.3's layout.
+
+The repair reads the layout tool's own extraction, which gives less
+coupling than sign-off's OpenROAD extraction. On the build of 10d2539
+the top met the bound to -5.3 ps of setup and -30.0 ps of hold on its own
+extraction, and the tile passed, while on sign-off's the misses are
+those of the pending list (runs record "Timing with coupling"). The
+router's noise repair stays off at both levels: the global-placement hook
 (``tools/hooks/3_global_place.tcl``) sets ``set_signoff_parts
--noise_cures 0``, and the database keeps the setting for every later
-stage (Timing repair above). No sign-off check analyses crosstalk at
-either level, nor does flat timing: both ground each coupling
-capacitance at its own value, so neither the delay a switching neighbour
-adds or takes away nor a glitch on a quiet net is timed. The project's
-coupling check bounds that delay on the routed levels (Integration
-chapter, section Crosstalk). The SPEF handed over holds the coupling
-capacitances for a chip flow that does analyse crosstalk.
-
-What the layout offers instead is its geometry, surveyed by
-``scripts/coupling_survey.py`` from the routed DEFs of the ECO stage
-(runs record "Crosstalk survey of the routed layout", which gives the
-figures):
-
-* every routing layer of both levels carries its wires in its preferred
-  direction only, so wires on adjacent layers cross at right angles;
-* the tiles' abstracts take M1 to M6, so the top's wires cross a tile
-  on M7 alone, north-south, at right angles to the tile's top signal
-  layer M6; the tile's M5 wires run parallel to them two layers down,
-  with M6 between;
-* the longest side-by-side runs of two nets on neighbouring tracks lie
-  in the channels between the tiles, across a tile on M7 and on M6 over
-  the SRAMs; those in the hub-to-arm channel are shorter;
-* every clock net above the leaves is routed at twice the spacing on
-  the clock layers, which keeps a free track either side of it
-  (section Clock routing rule).
-
-These are lengths and directions, not capacitances or noise figures:
-they say where a crosstalk analysis would look first, not whether any
-path or net fails it.
+-noise_cures 0``, since at the top it added 15,960 buffers (Timing repair
+above). The SPEF handed over holds the coupling capacitances for a chip
+flow that analyses crosstalk with timing windows.
