@@ -648,11 +648,83 @@ therefore need a limit on the repair's hold buffers before they go into
 a release. The flat top, the tile and sign-off were not run on these
 layouts.
 
+Release 1.4
+-----------
+
+Release 1.4 takes the clock routing rule, the data routing rule without
+chain links, the two repair rounds under the bound with hold repair
+stopped at 1,950 hold buffers at the top, and 16 ps of hold margin in the
+tile. Four attempts were judged by the check, each on sign-off's
+extraction (the build of 217dc60 with the layout's netlists and sign-off's
+SPEF, since its sign-off run was stopped after the parasitics). Slack in
+ps under the bound, setup at SS and hold at FF in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Tile setup
+     - Tile hold
+     - Top setup
+     - Top hold
+     - Flat setup
+     - Flat hold
+   * - none, release 1.3 (90c2729)
+     - +20.2
+     - -2.9
+     - -204.8
+     - -79.8
+     - -204.8
+     - -86.1
+   * - rules and two rounds, scan links spaced (217dc60)
+     - +24.1
+     - -3.6
+     - -62.9
+     - -42.5
+     - -106.6
+     - -60.7
+   * - the same, scan links left out (10d2539)
+     - +35.7
+     - -7.1
+     - -61.9
+     - -65.6
+     - -120.6
+     - -67.5
+
+The build of 217dc60 kept the spare clock gates' enables tied, and its
+tile left three chain links unconstrained, so its tile rows are a
+reading of timing, not a pass. On the layout tool's own extraction the
+build of 10d2539 met the bound in the tile (+56.4 ps of setup, +4.9 ps of
+hold) and came to -5.3 ps of setup and -30.0 ps of hold at the top. The
+repair rounds and the tile's margin work on that extraction, which puts
+34% of the top's capacitance into coupling (44.0 pF of coupling against
+85.6 pF to ground, summed over the SPEF's nets), where sign-off's OpenROAD
+extraction puts 51% (61.2 pF against 58.1 pF). The misses that remain
+on sign-off's extraction are:
+
+* setup at the top: tile outputs (``po_*``) into the hub's registers and
+  the row feed, through INVx1 and INVx2 rebuffers on long channel wires,
+  each stage 45 to 60 ps later under the bound;
+* hold at the top and flat: the load stream's inputs into
+  ``u_load.wr_data``, where the repair's hold buffers ran out at the
+  limit and the port's reference register takes the launch factor
+  without common-path credit;
+* hold in the tile: scan links into the factor store, 7.1 ps short of a
+  bound that the tile's 16 ps margin met on the layout's extraction.
+
+Each miss stands in ``signoff/pending`` under the key of its analysis
+(``coupling-LEVEL-MODE-CORNER``). A measured miss whose key is listed
+lets ``make signoff`` pass, a listed key whose analysis passes fails it,
+and a session that cannot run fails whatever the list says. Removing the
+row of ``coupling-qr_tile-func-FF`` failed the target, and so did a row
+added for the passing ``coupling-qr_tile-func-SS``.
+
 Open
 ----
 
-Release 1.3 does not meet the bound: only the tile's setup passes. The
-fixes above were proven on the top's routing stages alone, and the
-release's own layout was not changed. The bound leaves out timing
-windows, which would relieve most of the failing paths. The check has
-not yet run on the layout of release 1.4.
+The bound is not met on sign-off's extraction at either level or flat.
+The next step is to repair under the bound on sign-off's own extraction
+(an OpenROAD extraction of the routed DEF, read back by the repair
+rounds), with a hold-buffer budget that covers the input ports, and to
+give the top's tile-output paths stronger drivers. The bound leaves out
+timing windows, which would relieve most of the failing paths.
