@@ -460,6 +460,8 @@ did not reach that stage.
      - -86.1 at FF
      - -
      - -
+     - -
+     - -
    * - ``clock_rule``
      - qr_tile
      - 15540a6

@@ -1,5 +1,5 @@
 First full pass: both levels to GDS and sign-off
-===============================================
+================================================
 
 Both levels were taken from synthesis through clock tree, routing,
 fillers, extraction and the ECO stage to GDS, and the sign-off command was
