@@ -715,6 +715,65 @@ under ``build/handoff`` are those of this run. Open for the integrator:
   (all release 1.0.1), the untimed endpoints of OpenSTA in ``shift``
   (release 1.0.1) and the long input nets (release 1.0).
 
+Changes from release 1.3
+------------------------
+
+Release 1.4 is a full rebuild of both levels from the source, which now
+holds the ``SCALED`` register of release 1.3. The outlines of both
+levels, the pin edges and the bump sites stay as they were, but the
+pins move along their edges: the placement that the pin placer follows
+changed with the spare islands and the routing rules, so 195 of the
+tile's 218 pins and 424 of the engine's 747 take new places, and the
+chip floorplan must take the new LEFs. The register map is that of
+release 1.3, and ID reads 0x50524531 as before, now with its low byte
+made of tie cells that a metal-only change can set (Interface chapter,
+section Register map). The figures are those of the release runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - LEF ``SIZE``, tile and engine
+     - 83.16 by 83.16 um; 559.44 by 279.72 um
+     - the same
+   * - pins that moved along their edge, tile and engine
+     - none (LEFs of release 1.2)
+     - 195 of 218; 424 of 747
+   * - engine's placed cells
+     - 42,328
+     - 44,361 and 420 spare cells
+   * - ``clk`` mean arrival at SS, sign-off
+     - 488.8 ps
+     - 454.4 ps
+   * - ``hclk`` mean arrival at SS, sign-off
+     - 220.6 ps
+     - 263.5 ps
+   * - ``clk`` skew across the hierarchy, flat timing at SS
+     - 69.0 ps
+     - 45.3 ps
+   * - smallest port setup margin, handed budgets at SS
+     - +31.1 ps
+     - +19.8 ps
+   * - smallest port hold margin, handed budgets at FF
+     - +6.6 ps (``wo_data[1]``)
+     - +8.1 ps
+   * - longest scan chain, flops shifted
+     - 246, 45,237
+     - 216, 45,375 (spare flops included)
+   * - power at TT, engine (eight tiles included)
+     - 89.2 mW
+     - 89.6 mW
+
+Both trees were built anew, and the engine's mean arrival moved by 34 ps
+earlier at ``clk`` and 43 ps later at ``hclk``. The cause of each move was
+not traced. The handed SDC resolves its budgets at the new mean arrivals. The
+coupling bound is not met at either level (section Crosstalk), so the
+chip's signal-integrity analysis, with timing windows, must clear the
+engine's paths from the handed SPEF, which holds the coupling
+capacitances.
+
 Changes from release 1.2
 ------------------------
 

@@ -451,14 +451,16 @@ RTL is frozen.
      - Control
      - Run
    * - ``qr_tile``
-     - 26 of 30 (86.7%)
-     - 18 of 20 (90%)
-     - ``--only design,bench,mutants`` at e818368 (``+test=small`` and
-       ``+test=edge`` in the bench)
+     - 28 of 30 (93.3%), 2 more proved equivalent
+     - 18 of 20 (90%), 2 more proved equivalent
+     - release run of release 1.4, with the tile's replay bench
    * - ``pre_top``
-     - 26 of 30 (86.7%)
-     - 19 of 20 (95%)
-     - ``--only design,bench,mutants`` at e818368, 11 runs
+     - 27 of 30 (90%), 1 more proved equivalent, 1 set aside
+     - 19 of 20 (95%), 1 more proved equivalent
+     - release run of release 1.4, 12 runs
+
+The numbers below are those of the release 1.4 draw. A survivor of an
+earlier draw under another number is named with that number too.
 
 The whole sign-off runs of both levels at 0e6a606, with the pending rows
 of the mutants taken out, gave the same counts and passed.
@@ -485,9 +487,8 @@ Two survivors of the first full pass are caught by the new cases.
        more.
 
 The other survivors change no output under any legal input, for the
-reasons below. The top's survivors pass all eleven runs of its bench. The
-tile's pass its three runs and also, simulated apart with the same mutated
-tile, the extremes, scales, loads, regs and resets runs.
+reasons below. The top's survivors pass all twelve runs of its bench. The
+tile's pass its three runs and the replay bench.
 
 .. list-table::
    :header-rows: 1
@@ -495,11 +496,11 @@ tile, the extremes, scales, loads, regs and resets runs.
    * - Level, number
      - Mutant
      - Reason
-   * - ``qr_tile`` 3
+   * - ``qr_tile`` 4 (earlier 3)
      - ``increment`` stuck at 1 in ``at_max && increment`` of the rotator's
        weight rounding
-     - Equivalent. With the quotient at its largest value, adding an
-       increment of 0 gives the same largest value.
+     - Equivalent, as sign-off proves. With the quotient at its largest
+       value, adding an increment of 0 gives the same largest value.
    * - ``qr_tile`` 7, 102 (control)
      - the reset term lost from the clock gate of factor entry 13, and of
        own reciprocal 1
@@ -508,20 +509,27 @@ tile, the extremes, scales, loads, regs and resets runs.
        place of the stored entries and writes all of them, and the
        reciprocals are written in the last row before they are sent (array
        chapter), so the kept value is never read.
-   * - ``qr_tile`` 14
-     - bit 2 of the boundary's row number stuck at 1
-     - It changes only the low tag bits of a rotation beat, the row number
-       mod 16, which reach the other tiles' input registers and are read
-       only by the tile's assertions. No port of the engine shows them.
-   * - ``qr_tile`` 29
+   * - ``qr_tile`` 12, 28 (earlier 14)
+     - bit 2 of the boundary's row number stuck at 1, and bit 2 of the
+       row-feed column of the back-substitution table inverted
+     - Caught by the replay bench (below). They change only the low tag
+       bits of a beat, which no port of the engine shows.
+   * - ``qr_tile`` 25 (earlier 29)
      - ``bc_kind[1]`` stuck at 1 in the enable of rotation register 2
      - The enable then also takes a broadcast beat of kind 1 (start). Start
        beats travel only on the row feed, and the broadcast lane carries
        only the kinds 3 to 7 that tiles send.
-   * - ``qr_tile`` 103 (control)
-     - the write flag stuck at 1 in the enable of accumulator 2
-     - The back-substitution table names accumulator 0 whenever its write
-       flag is clear, so accumulator 2 is never named without it.
+   * - ``qr_tile`` 107 (control)
+     - ``advance`` stuck at 1 in the enable of the rotator's product
+       registers
+     - The product registers then load during a freeze too. Their inputs
+       are the operand registers, which the freeze holds, so they load the
+       value that they already hold.
+   * - ``qr_tile`` 13, 103 (control), 110 (control)
+     - a bit of the back table stuck at 0 in the row-feed lane decode, the
+       write flag stuck at 1 in the enable of accumulator 2, and bit 0 of
+       the rotator's phase stuck at 1 in its increment
+     - Equivalent, as sign-off proves.
    * - ``pre_top`` 5
      - bit 17 of weight register 6 of tile 7 inverted
      - Tiles 4 to 7 write and read weight registers 0 to 2 only, in the
@@ -534,21 +542,25 @@ tile, the extremes, scales, loads, regs and resets runs.
        cycles or more, and no freeze can come before the first row, since
        the output FIFO is empty until polarization 0's weights leave.
        SOLVE_CYCLES, the longest solve, never changes.
-   * - ``pre_top`` 25
+   * - ``pre_top`` 24 (earlier 25)
      - the row builder's SRAM select stuck at 1 for S4
      - Every read of the row builder also reads S4 at the same address.
        The row builder never writes, and a reader takes an SRAM's data only
        in the cycle after its own read, so the extra reads reach no
-       output. Sign-off sets such reads aside by rule, but its analysis
-       does not finish on the top.
-   * - ``pre_top`` 31
-     - the lane select of tile 7's back-substitution stuck at 0
-     - The table never sets the lane flag for tiles 4 to 7, whose factor
-       entries and reciprocals come on the broadcast lane.
+       output.
    * - ``pre_top`` 101 (control)
      - the register compare of the weight capture of register 2 in tile 6
        stuck at 0
      - Weight captures from the lanes exist in tiles 0 to 3 only.
+   * - ``pre_top`` 11
+     - the test enable of a tile's clock gate stuck at 0
+     - Set aside by sign-off. Every functional run holds the test enable
+       at 0, so the mutant changes nothing there, and the shift
+       simulation of both levels covers scan.
+   * - ``pre_top`` 12, 109 (control)
+     - a quotient bit in the boundary unit's range test, and a term of the
+       crossing's handshake gate enable
+     - Equivalent, as sign-off proves.
 
 The table facts come from decoding ``back_entry`` of
 ``rtl/tile/qr_schedule_pkg.sv`` for ``ROT_NMUL`` 5.

@@ -485,6 +485,63 @@ did not reach that stage.
      - -
      - -
 
+   * - ``release`` 1.4, first build
+     - qr_tile
+     - 16269c7
+     - sign-off FAIL: equiv (3 spare flops undecided), constrained (3 chain links)
+     - +69.3
+     - 0
+     - +15.4
+     - -
+     - clean
+     - 27,502 placed
+     - -
+   * - ``release`` 1.4, build with the data rule
+     - pre_top
+     - 7cd8bf4
+     - finish stage, stopped on slew (455 to 475 ps on three spaced nets)
+     - +3.0 (layout's estimate)
+     - -
+     - -6.0 (layout's estimate)
+     - -
+     - -
+     - -
+     - -
+   * - ``release`` 1.4, coupling misses not listed
+     - pre_top
+     - 10d2539
+     - sign-off PASS both levels; coupling check FAIL, exit 2
+     - +27.4
+     - 0
+     - +15.1
+     - -
+     - clean
+     - 44,781 placed
+     - -
+   * - ``release`` 1.4
+     - qr_tile
+     - c4681b2
+     - sign-off PASS, exit 0; coupling hold -7.1 at FF, open
+     - +69.3
+     - 0
+     - +15.4
+     - -
+     - clean
+     - 27,502 placed
+     - -
+   * - ``release`` 1.4
+     - pre_top
+     - c4681b2
+     - sign-off PASS, exit 0; flat, scan, floorplan, hand-off PASS; coupling
+       setup -61.9 and hold -65.6, open
+     - +27.4
+     - 0
+     - +15.1
+     - -
+     - clean
+     - 44,781 placed
+     - -
+
 Records
 -------
 

@@ -683,7 +683,8 @@ ps under the bound, setup at SS and hold at FF in ``func``:
      - -42.5
      - -106.6
      - -60.7
-   * - the same, scan links left out (10d2539)
+   * - the same, scan links left out (10d2539, and the release run of
+       c4681b2, whose flow is the same)
      - +35.7
      - -7.1
      - -61.9
