@@ -10,14 +10,13 @@ views are handed because the engine's netlist instantiates the tile.
 
 Figures in this chapter come from the signed-off run of release 1.3
 (runs record "Releases", section Release 1.3), whose views ``make handoff``
-wrote with the rules described here, or from the files named with them.
-Release 1.3 is release 1.2 with a functional ECO on the routed top (the
-register ``SCALED``), so the engine's views are written from the ECO's
-database, and the tile's are those of release 1.2. That run signs off the
-tile and the ECO's top, and its flat timing, scan shift, floorplan checks
-and load check pass. A figure that was not measured again for release 1.3
-names the release that gave it. Section Changes from release 1.2 lists
-what the ECO changed in the hand-off.
+wrote with the rules described here, or from the files named with them,
+unless they name release 1.4. Release 1.4 rebuilt both levels, and its
+figures stand in the sections Crosstalk and Changes from release 1.3 and
+in the runs record (section Release 1.4). The rules that write and check
+the views are the same in both releases, and the load check passed on
+release 1.4's views (95 checks). A figure that was not measured again
+names the release that gave it.
 
 Views
 -----
@@ -573,9 +572,9 @@ an unconstrained endpoint or a loaded net without parasitics. It leaves
 out timing windows, so every neighbour switches at the worst moment, and
 glitches on quiet nets.
 
-On the layout of release 1.3 (runs record "Timing with coupling") only the
-tile's setup meets the bound. Slack in ps, with the coupling once and
-under the bound:
+On the layout of release 1.4 (runs record "Timing with coupling", the
+release run of c4681b2) only the tile's setup meets the bound. Slack in
+ps, with the coupling once and under the bound:
 
 .. list-table::
    :header-rows: 1
@@ -586,41 +585,41 @@ under the bound:
      - Hold at FF, once
      - Hold, bound
    * - ``qr_tile``
-     - +63.6
-     - +20.2
-     - +9.9
-     - -2.9
+     - +69.3
+     - +35.7
+     - +15.4
+     - -7.1
    * - ``pre_top`` on the tile's views
-     - +41.1
-     - -204.8
-     - +14.3
-     - -79.8
+     - +27.1
+     - -61.9
+     - +15.1
+     - -65.6
    * - flat, all
-     - +41.1
-     - -204.8
-     - +6.0
-     - -86.1
-   * - flat, broadcast into the tiles
-     - +198.4
-     - -92.4
-     - +94.5
-     - +52.3
-   * - flat, stall into the tiles
-     - +258.7
-     - +42.1
-     - +172.5
-     - +112.8
+     - +27.1
+     - -120.6
+     - +15.1
+     - -67.5
+   * - flat, broadcast
+     - +233.7
+     - -15.0
+     - +74.8
+     - +28.8
+   * - flat, stall
+     - +318.3
+     - +170.9
+     - +134.7
+     - +94.8
 
-Hold in ``shift`` equals hold in ``func`` at every level. Coupling makes
-up 46 to 81% of the capacitance of the long nets examined on the failing
-paths. Setup fails
-on long nets behind weak drivers: the reset of the power rebalancer's 32
-new flags, over 120 to 170 um of M6 and M7 and an ECO gate (NOR2x1) at
-each flag, and the broadcast repeaters between the hub and the tiles.
-Hold fails at the engine's scan and load-stream inputs, whose input
-buffers drive about 90 um beside the neighbouring scan inputs, at the
-write data of an SRAM, and at the tile's inputs, where the margins with
-the coupling once are 10 to 47 ps. This check replaces the geometry
+Hold in ``shift`` equals hold in ``func`` at every level. The layout
+routes the clock nets above the leaves and the engine's long data nets at
+double spacing and repairs the engine twice under the bound (Layout
+chapter, section Crosstalk), which took the engine from -204.8 ps of
+setup and -79.8 ps of hold in release 1.3. Setup still fails on the
+tiles' output paths into the hub's registers, through INVx1 and INVx2
+repeaters on long channel wires. Hold fails at the load-stream inputs,
+where the repair stopped at the engine's hold-buffer limit, and on scan
+links in the tile. The repair reads the layout tool's own extraction,
+which gives 28% less coupling capacitance than sign-off's. This check replaces the geometry
 survey of release 1.0.1 as the evidence on crosstalk.
 
 Estimates
@@ -692,12 +691,13 @@ under ``build/handoff`` are those of this run. Open for the integrator:
   from one extraction that matches sign-off's before they can agree with
   sign-off's figures. That needs a change of the layout's extraction, or
   of the views rule, and a new build of the views.
-* Release 1.3 does not meet the coupling bound (section Crosstalk): setup
-  misses by 204.8 ps at the engine and 92.4 ps on the broadcast, hold by
-  86.1 ps flat and 2.9 ps in the tile. The router's noise repair is off
-  at both levels. The chip flow's signal-integrity analysis, with timing
-  windows, must clear those paths from the handed SPEF, and it must also
-  judge glitches on quiet nets, which no check of the project times.
+* Release 1.4 does not meet the coupling bound (section Crosstalk): setup
+  misses by 61.9 ps at the engine and 120.6 ps flat, hold by 65.6 ps at
+  the engine, 67.5 ps flat and 7.1 ps in the tile. The router's noise
+  repair is off at both levels. The chip flow's signal-integrity
+  analysis, with timing windows, must clear those paths from the handed
+  SPEF, and it must also judge glitches on quiet nets, which no check of
+  the project times.
 * The bump sites are assumed until the chip's bump map is known.
 * The SRAM timing is typical only, so every path through an SRAM is an
   estimate.

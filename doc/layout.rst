@@ -759,8 +759,8 @@ chapter, section Crosstalk). The layout answers the bound in three ways.
   neighbours: on release 1.3's layout 46 to 81% on the nets of the worst
   paths. Chain links, which feed scan inputs alone, are left out, since
   two of them were routed round the spaced nets into 455 to 475 ps of
-  slew. In the release build of release 1.4 (c4681b2) the rule took 2,647
-nets.
+  slew. In the release build of release 1.4 (c4681b2) the rule took
+  2,647 nets.
 * The top's ECO stage repairs twice under the bound itself. It extracts,
   reads the SPEF with every coupling capacitance doubled for late paths
   and dropped for early ones, repairs setup and then hold, and routes
