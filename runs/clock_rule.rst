@@ -248,3 +248,44 @@ at SS, since the kit has one set of extraction rules. The clock report
 stops with ``FLOW ERROR: no database ...`` when the stage named has no
 database, and on the unrouted clock tree stage it stops at the
 extraction (``RCX-0577``), since no clock net has wires there.
+
+Release 1.4
+-----------
+
+``make clock-report-qr_tile clock-report-pre_top`` on the ECO databases of
+the release run of c4681b2, whose trees were built anew with the spare
+islands on them. Every net above the leaves carries the rule, and every
+leaf the default rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``qr_tile``
+     - ``pre_top``
+   * - nets above the leaves, leaf nets
+     - 187, 386
+     - 544, 967
+   * - ``clk`` skew, setup at SS / hold at FF
+     - 153.9 / 41.0 ps
+     - 253.8 / -148.7 ps
+   * - ``hclk`` skew, setup at SS / hold at FF
+     - -
+     - 136.7 / 37.0 ps
+   * - ``clk`` insertion delay at SS, min / mean / max
+     - 197.0 / 211.4 / 222.5 ps
+     - 286.3 / 482.5 / 504.5 ps
+   * - ``clk`` sink slew at SS, mean / max
+     - 28.4 / 38.5 ps
+     - 25.4 / 34.1 ps
+   * - above the leaves: coupling / total
+     - 136.1 / 751.4 fF (18.1%)
+     - 419.6 / 2,368.2 fF (17.7%)
+   * - leaves: coupling / total
+     - 57.4 / 1,195.3 fF (4.8%)
+     - 276.5 / 3,114.0 fF (8.9%)
+
+The skew figures are the report's, with the constraints' uncertainty and
+derates, as in the table above. These trees differ from release 1.3's, so
+the columns of the two tables are not a comparison of the rule alone;
+the comparison is the one above, on release 1.3's tree.
