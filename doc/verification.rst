@@ -451,9 +451,12 @@ RTL is frozen.
      - Control
      - Run
    * - ``qr_tile``
-     - 28 of 30 (93.3%), 2 more proved equivalent
+     - 28 of 30 (93.3%), 2 more proved equivalent; 26 of 30 (86.7%) under
+       ``--release``, which leaves the replay bench out, so 12 and 28
+       survive there
      - 18 of 20 (90%), 2 more proved equivalent
-     - release run of release 1.4, with the tile's replay bench
+     - release run of release 1.4, with the tile's replay bench, and
+       ``signoff run --release`` in the same clone
    * - ``pre_top``
      - 27 of 30 (90%), 1 more proved equivalent, 1 set aside
      - 19 of 20 (95%), 1 more proved equivalent
