@@ -619,6 +619,26 @@ it:
         coupling-pre_top-shift-FF, coupling-flat-func-SS, coupling-flat-func-FF, coupling-flat-shift-FF: measured and on the pending list
    timing with coupling fails on a tile with doubled coupling, as it must
 
+Then, in the same clone, each level ran under the release bars, each
+with its own folder:
+
+.. code-block:: text
+
+   signoff run signoff/qr_tile.toml --release --out build/signoff/qr_tile.release
+   PASS  mutants      2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS qr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+   signoff run signoff/pre_top.toml --release --out build/signoff/pre_top.release
+   PASS  mutants      2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS pre_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The release bars leave the tile's replay bench out of the mutants, so
+tile mutants 12 and 28 survive there (26 of 30), as the Verification
+chapter says. The clone had no locked folder beside it, so ``lock`` was
+not applicable in these runs; CI compares the lock.
+
 The coupling check passed the tile's setup (+35.7 ps under the bound).
 Its misses are those of ``signoff/pending``, and equal to the figures of
 10d2539's run to the tenth of a picosecond, as the flow is the same. The
