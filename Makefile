@@ -9,7 +9,7 @@ export NUM_THREADS PLATFORM_DIR
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all signoff own-checks check-tools FORCE tile top clock-report-qr_tile clock-report-pre_top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-power tile-vectors check-early check-floorplan-fault check-start-fault check-spare-fault clean
+.PHONY: eco-src synth-eco all signoff own-checks check-tools FORCE tile top clock-report-qr_tile clock-report-pre_top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-power tile-vectors check-early check-floorplan-fault check-start-fault check-spare-fault clean
 
 all: tile top
 
@@ -243,6 +243,41 @@ $(TOP)/views/pre_top_SS.lib: $(TOP)/sums/views.sum
 $(TOP)/views/pre_top.lef $(TOP)/views/pre_top_TT.lib $(TOP)/views/pre_top_FF.lib $(foreach corner,SS TT FF,$(TOP)/views/pre_top_shift_$(corner).lib): $(TOP)/views/pre_top_SS.lib
 
 views-pre_top: $(TOP)/views/pre_top_SS.lib
+
+# release 1.5: the SCALED interrupt and revision 2, made on metal and vias alone on the routed top of
+# release 1.4, which make builds as before and leaves as the start; the changed sources are a copy of
+# the tree with eco/'s patches
+ECO := $(BUILD)/pre_top_eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_TOP))
+
+$(ECO)/sums/src.sum: FORCE
+	@$(call sum,$@,$(ECO_PATCHES) $(RTL_TOP) $(wildcard model/*.py) $(wildcard tb/*.sv))
+$(ECO_SRC)/patched: $(ECO)/sums/src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+$(ECO_RTL) $(ECO_SRC)/tb/pre_top_tb.sv: $(ECO_SRC)/patched
+
+eco-src: $(ECO_SRC)/patched
+
+# the patched RTL, synthesized as the top, for equivalence with the changed layout
+$(ECO)/sums/synth.sum: $(ECO_SRC)/patched FORCE
+	@$(call sum,$@,tools/synth.tcl constraints/pre_top_func.sdc $(ECO_RTL),$(RTL_TOP) $(NUM_THREADS))
+
+$(ECO)/synth/synth.v: export DESIGN := pre_top
+$(ECO)/synth/synth.v: export SYNTH_DIR := $(CURDIR)/$(ECO)/synth
+$(ECO)/synth/synth.v: export SYNTH_FILES := $(ECO_RTL)
+$(ECO)/synth/synth.v: export SYNTH_SDC := constraints/pre_top_func.sdc
+$(ECO)/synth/synth.v: export SYNTH_MACRO_LIBS := $(SRAM_LIB)
+$(ECO)/synth/synth.v: export SYNTH_BLACKBOXES := qr_tile
+$(ECO)/synth/synth.v: export SYNTH_PARAMETERS :=
+$(ECO)/synth/synth.v: $(ECO)/sums/synth.sum | $(ECO)/synth
+	$(call synthesize,pre_top_eco)
+
+synth-eco: $(ECO)/synth/synth.v
 
 # clock trees of a routed level: skew, insertion delay and slew at the sinks, and the coupling on the
 # nets above the leaves and at the leaves, from a new extraction of the stage's database

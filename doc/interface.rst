@@ -185,7 +185,7 @@ read-only registers are ignored, and ``COMMAND`` reads as zero.
      - ``ID``
      - RO
      - 31:0
-     - 0x50524531
+     - 0x50524532
      - identifies the engine, bits 7:0 the revision
    * - 0x004
      - ``COMMAND``
@@ -238,13 +238,15 @@ read-only registers are ignored, and ``COMMAND`` reads as zero.
    * - 0x024
      - ``IRQ_STATUS``
      - RW1C
-     - 1:0
+     - 2:0
      - 0
-     - bit 0 DONE (a command completed), bit 1 REFUSED (a command or write was refused)
+     - bit 0 DONE (a command completed), bit 1 REFUSED (a command or write
+       was refused), bit 2 SCALED (a run completed with ``SCALED`` not zero;
+       release 1.5 on)
    * - 0x028
      - ``IRQ_ENABLE``
      - RW
-     - 1:0
+     - 2:0
      - 0
      - ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
    * - 0x02C
@@ -280,7 +282,8 @@ read-only registers are ignored, and ``COMMAND`` reads as zero.
      - PA headroom of port p mod 16 of polarization p div 16, Q8.24
 
 ``ID`` reads 0x505245 in bits 31:8 and the revision in bits 7:0. The
-revision is 1 (0x31, ASCII "1") in release 1.4. Each revision bit is
+revision is 2 (0x32, ASCII "2") from release 1.5 on, and was 1 (0x31) in
+release 1.4. Each revision bit is
 driven by one of a pair of tie cells that stand side by side in the register
 port (``u_regs.g_revision[N].u_bit``, a TIEHI ``u_high`` and a TIELO
 ``u_low``). The bit's net joins the cell that gives its value, and the
@@ -382,6 +385,40 @@ sees the request, then raises ``ld_ready`` (LOAD) or starts the solves
 (START). When the command completes, the core acknowledges, BUSY falls and
 DONE is set in STATUS and ``IRQ_STATUS``. A LOAD completes when its last
 word has been written; a START when the last output word has been accepted.
+
+Interrupts
+----------
+
+Each bit of ``IRQ_STATUS`` is set by its event at an ``hclk`` edge and
+cleared by writing 1 to it. Writing 0 leaves a bit as it is. ``irq`` is a
+register. It changes at the same edge as ``IRQ_STATUS`` and ``IRQ_ENABLE``,
+so it is high from the edge at which a bit is set in both until the edge at
+which the bit or its enable is cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set at the ``hclk`` edge at which
+   * - 0
+     - DONE
+     - DONE is set in STATUS, by a START or a LOAD
+   * - 1
+     - REFUSED
+     - a command or a configuration write is refused
+   * - 2
+     - SCALED
+     - DONE is set by a START and the ``SCALED`` value written at that edge
+       is not zero (release 1.5 on)
+
+SCALED is set together with DONE, so a read of ``IRQ_STATUS`` that returns
+DONE set by a run also returns SCALED as that run left it. A LOAD's DONE
+never sets SCALED, even where it writes the ``SCALED`` value of a run that
+ended without DONE after a reset of ``hclk`` alone. A run that ends without
+DONE sets neither bit. A reset of ``hclk`` clears ``IRQ_STATUS``,
+``IRQ_ENABLE`` and ``irq``. A reset of ``clk`` alone leaves them as they
+are.
 
 Weight-load stream
 ------------------
@@ -491,7 +528,13 @@ Requests that meet
    * - output reads of W0 and W1 and the solves of polarization 1
      - cannot meet: the solves use W2 and W3
    * - a write of ``IRQ_STATUS`` and a new interrupt in the same cycle
-     - the new interrupt is kept
+     - the new interrupt is kept, and the other bits that the write clears
+       are cleared
+   * - a write of ``IRQ_ENABLE`` and a new interrupt in the same cycle
+     - ``irq`` follows both at that edge
+   * - a LOAD's DONE that writes the ``SCALED`` value of a run that ended
+       without DONE
+     - ``IRQ_STATUS`` bit 2 stays as it was
    * - a reset of one clock and a command in flight
      - the command ends without DONE
    * - a read of STATUS, a cycle counter or ``SCALED`` in the cycle in
