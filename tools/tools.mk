@@ -42,9 +42,9 @@ LAYOUT_ALLOW_views_FF := STA-1122 LPN-0006
 LAYOUT_ALLOW_views_shift_SS := LPN-0006
 LAYOUT_ALLOW_views_shift_TT := LPN-0006
 LAYOUT_ALLOW_views_shift_FF := STA-1122 LPN-0006
-# the ECO moves a new clock gate's clock and new cells' scan enables onto nets whose start parasitics lack
-# them; those nets are routed and extracted again (STA-3192)
-LAYOUT_ALLOW_9_scaled := STA-1122 STA-1556 DRT-9890 ANT-9700 STA-3192
+# the metal ECO moves pins onto nets whose start parasitics lack them; those nets are routed and extracted
+# again (STA-3192)
+LAYOUT_ALLOW_9_irq := STA-1122 STA-1556 DRT-9890 STA-3192
 LAYOUT_ALLOW_clock_report := STA-1122 STA-1556
 # the tiles' timing views cannot see that the top ties tile_id
 LAYOUT_ALLOW_pre_top := STA-3793
