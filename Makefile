@@ -9,7 +9,7 @@ export NUM_THREADS PLATFORM_DIR
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: eco-src synth-eco all signoff own-checks check-tools FORCE tile top clock-report-qr_tile clock-report-pre_top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-power tile-vectors check-early check-floorplan-fault check-start-fault check-spare-fault clean
+.PHONY: eco-src synth-eco eco-pre_top views-eco check-lef-eco check-floorplan-eco all signoff own-checks check-tools FORCE tile top clock-report-qr_tile clock-report-pre_top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-power tile-vectors check-early check-floorplan-fault check-start-fault check-spare-fault clean
 
 all: tile top
 
@@ -279,6 +279,61 @@ $(ECO)/synth/synth.v: $(ECO)/sums/synth.sum | $(ECO)/synth
 
 synth-eco: $(ECO)/synth/synth.v
 
+# the change on release 1.4's routed top, by its spares and the revision's ties; the changed nets alone
+# are routed
+ECO_ENV = DESIGN=pre_top STAGE_DIR=$(CURDIR)/$(ECO) START_DIR=$(CURDIR)/$(TOP) FLOW_SDC=constraints/pre_top_func.sdc \
+  TILE_VIEWS=$(CURDIR)/$(TILE)/views
+
+$(ECO)/views/fakeram_256x128_FF.lib: $(TOP)/views/fakeram_256x128_FF.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO)/sums/9_irq.sum: $(TOP)/8_eco.odb FORCE
+	@$(call sum,$@,$(TOP_FLOW) flow/irq_eco.tcl $(TOP)/8_eco.odb $(TOP)/8_eco.spef)
+$(ECO)/9_irq.odb: $(ECO)/sums/9_irq.sum $(ECO)/views/fakeram_256x128_FF.lib | $(ECO)/logs
+	$(ECO_ENV) $(call layout,pre_top_eco,flow/irq_eco.tcl,9_irq)
+	cat $(ECO)/9_irq_spares.txt
+	@echo "changed nets: $$(wc -l < $(ECO)/9_irq_nets.txt)"
+$(ECO)/9_irq.def $(ECO)/9_irq.v $(ECO)/9_irq.spef $(ECO)/9_irq_nets.txt $(ECO)/9_irq_spares.txt: $(ECO)/9_irq.odb
+
+$(ECO)/9_irq.gds: $(ECO)/9_irq.odb $(TILE)/8_eco.gds flow/stream_gds.py
+	$(call stream,$(ECO)/9_irq.def,pre_top,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE)/views/qr_tile.lef,$(TILE)/8_eco.gds,fakeram_256x128)
+
+# the reference for equivalence: the patched RTL's netlist with the spares that the change left unused
+$(ECO)/reference.v: $(ECO)/synth/synth.v $(ECO)/9_irq.odb scripts/eco_reference.py
+	python3 scripts/eco_reference.py $(ECO)/synth/synth.v $(ECO)/9_irq.v $(ECO)/9_irq_spares.txt $@ --report $(ECO)/logs/reference.txt
+	head -2 $(ECO)/logs/reference.txt
+
+eco-pre_top: $(ECO)/9_irq.odb $(ECO)/9_irq.gds $(ECO)/reference.v
+
+# the ECO's views, by the flow's view script on the ECO's database
+$(ECO)/views.tcl: flow/views.tcl
+	mkdir -p $(@D)
+	sed -e 's|^source \[file dirname \[info script\]\]/common.tcl|source $(CURDIR)/flow/common.tcl|' -e 's/8_eco/9_irq/g' $< > $@
+	grep -q "9_irq" $@
+
+$(ECO)/sums/views.sum: $(ECO)/9_irq.odb $(ECO)/views.tcl $(TOP)/views/view_func.sdc $(TOP)/views/view_shift.sdc $(TILE)/views/qr_tile_shift_SS.lib FORCE
+	@$(call sum,$@,$(TOP_FLOW) $(ECO)/views.tcl $(ECO)/9_irq.odb $(ECO)/9_irq.spef $(TOP)/views/view_func.sdc $(TOP)/views/view_shift.sdc $(TILE)/views/qr_tile_shift_SS.lib $(TILE)/views/qr_tile_shift_TT.lib $(TILE)/views/qr_tile_shift_FF.lib)
+$(ECO)/views/pre_top_SS.lib: $(ECO)/sums/views.sum
+	VIEW_MODE=func MODE_SDC=constraints/pre_top_func.sdc VIEW_CORNER=SS VIEW_SDC=$(TOP)/views/view_func.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_SS)
+	VIEW_MODE=func MODE_SDC=constraints/pre_top_func.sdc VIEW_CORNER=TT VIEW_SDC=$(TOP)/views/view_func.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_TT)
+	VIEW_MODE=func MODE_SDC=constraints/pre_top_func.sdc VIEW_CORNER=FF VIEW_SDC=$(TOP)/views/view_func.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_FF)
+	VIEW_MODE=shift MODE_SDC=constraints/pre_top_shift.sdc VIEW_CORNER=SS VIEW_SDC=$(TOP)/views/view_shift.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_shift_SS)
+	VIEW_MODE=shift MODE_SDC=constraints/pre_top_shift.sdc VIEW_CORNER=TT VIEW_SDC=$(TOP)/views/view_shift.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_shift_TT)
+	VIEW_MODE=shift MODE_SDC=constraints/pre_top_shift.sdc VIEW_CORNER=FF VIEW_SDC=$(TOP)/views/view_shift.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_shift_FF)
+$(ECO)/views/pre_top.lef $(ECO)/views/pre_top_TT.lib $(ECO)/views/pre_top_FF.lib $(foreach corner,SS TT FF,$(ECO)/views/pre_top_shift_$(corner).lib): $(ECO)/views/pre_top_SS.lib
+
+views-eco: $(ECO)/views/pre_top_SS.lib
+
+# a metal-only change keeps the engine's abstract: its LEF must be release 1.4's, byte for byte
+LEF_BASE := $(BUILD)/handoff_base
+check-lef-eco: handoff-pre_top $(TOP)/views/pre_top_SS.lib scripts/handoff_lef.py
+	rm -rf $(LEF_BASE) && mkdir -p $(LEF_BASE)
+	python3 scripts/handoff_lef.py $(TOP)/views/pre_top.lef $(TOP)/8_eco.def $(LEF_BASE)/pre_top.lef --bumps $(HANDOFF_BUMPS_pre_top)
+	cmp $(TOP)/views/pre_top.lef $(ECO)/views/pre_top.lef
+	cmp $(LEF_BASE)/pre_top.lef $(HANDOFF)/pre_top/pre_top.lef
+	@echo "the ECO's LEF and handed LEF are release 1.4's, byte for byte"
+
 # clock trees of a routed level: skew, insertion delay and slew at the sinks, and the coupling on the
 # nets above the leaves and at the leaves, from a new extraction of the stage's database
 CLOCK_STAGE ?= 8_eco
@@ -356,22 +411,34 @@ check-start-fault: $(TILE)/synth/synth.v
 	grep "^FAIL  start_utilization" $(FAULT_START)/check.log
 	@echo "floorplan check fails on a tile sized the old way, as it must"
 
-# sign-off of every level, from a clean checkout through GDS: the command on each level, the tile first,
-# then the project's own checks on the routed levels; every step runs, and any failure fails the target
+# sign-off of every level, from a clean checkout through GDS: the command on the tile and on the ECO's
+# top, then the project's own checks on the routed levels; every step runs, and any failure fails the
+# target. Since release 1.5 the top is the ECO's, made on release 1.4's routed top, which make builds first
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moves the figures
 SIGNOFF_FLAGS ?=
-signoff: final-qr_tile views-qr_tile final-pre_top views-pre_top pictures handoff
+signoff: final-qr_tile views-qr_tile final-pre_top views-pre_top eco-pre_top views-eco pictures handoff
 	@status=0; \
 	signoff run signoff/qr_tile.toml --out $(BUILD)/signoff/qr_tile $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/pre_top.toml --out $(BUILD)/signoff/pre_top $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pre_top_eco.toml --out $(BUILD)/signoff/pre_top_eco $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k -j 4 own-checks || status=1; \
 	exit $$status
 
 own-checks: CHECK_STAGE := 8_eco
 own-checks: SCAN_NETLIST_qr_tile := $(TILE)/8_eco.v
-own-checks: SCAN_NETLIST_pre_top := $(TOP)/8_eco.v
-own-checks: check-floorplan-qr_tile check-floorplan-pre_top check-scan-qr_tile check-scan-pre_top flat-timing-SS flat-timing-FF \
-  coupling-timing-qr_tile coupling-timing-pre_top coupling-timing-flat check-coupling-fault check-handoff check-handoff-fault
+own-checks: SCAN_NETLIST_pre_top := $(ECO)/9_irq.v
+own-checks: FLAT_TOP_NETLIST := $(BUILD)/signoff/pre_top_eco/layout/final.v
+own-checks: FLAT_TOP_SPEF_SS := $(BUILD)/signoff/pre_top_eco/parasitics/SS.spef
+own-checks: FLAT_TOP_SPEF_FF := $(BUILD)/signoff/pre_top_eco/parasitics/FF.spef
+own-checks: COUPLING_TOP_RUN := pre_top_eco
+own-checks: check-floorplan-qr_tile check-floorplan-eco check-scan-qr_tile check-scan-pre_top flat-timing-SS flat-timing-FF \
+  coupling-timing-qr_tile coupling-timing-pre_top coupling-timing-flat check-coupling-fault check-lef-eco check-handoff check-handoff-fault
+
+# the floorplan targets on the ECO's top
+check-floorplan-eco: $(ECO)/9_irq.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(CURDIR)/$(TILE)/views DESIGN=pre_top CHECK_DEF=$(ECO)/9_irq.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(ECO)/logs/check_floorplan.log 2>&1 \
+	  || { grep -E "^(FAIL|PASS)|CHECK|Error" $(ECO)/logs/check_floorplan.log; exit 1; }
+	grep -E "^FAIL|CHECK" $(ECO)/logs/check_floorplan.log
 
 # the test command: sources and bench, the tile through its ECO stage and the top through global
 # placement on the tile's views, the tile's proof, both levels' constraints, the floorplan checks,

@@ -12,11 +12,11 @@ KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 
-# each level's final database and its views
+# each level's final database and its views; the engine's are the ECO's since release 1.5
 HANDOFF_STAGE_qr_tile := $(BUILD)/qr_tile/8_eco
-HANDOFF_STAGE_pre_top := $(BUILD)/pre_top/8_eco
+HANDOFF_STAGE_pre_top := $(BUILD)/pre_top_eco/9_irq
 HANDOFF_RUN_qr_tile := qr_tile
-HANDOFF_RUN_pre_top := pre_top
+HANDOFF_RUN_pre_top := pre_top_eco
 handoff_views = $(dir $(HANDOFF_STAGE_$(1)))views
 
 handoff-%: $$(HANDOFF_STAGE_$$*).gds $$(HANDOFF_STAGE_$$*).def $$(call handoff_views,$$*)/$$*_SS.lib scripts/handoff_lef.py scripts/handoff_sdc.py \
