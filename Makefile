@@ -9,7 +9,7 @@ export NUM_THREADS PLATFORM_DIR
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: eco-src synth-eco eco-pre_top views-eco check-lef-eco check-floorplan-eco all signoff own-checks check-tools FORCE tile top clock-report-qr_tile clock-report-pre_top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-power tile-vectors check-early check-floorplan-fault check-start-fault check-spare-fault clean
+.PHONY: eco-src synth-eco check-eco-fault eco-pre_top views-eco check-lef-eco check-floorplan-eco all signoff own-checks check-tools FORCE tile top clock-report-qr_tile clock-report-pre_top synth-qr_tile synth-pre_top place-qr_tile place-pre_top cts-qr_tile route-qr_tile final-qr_tile cts-pre_top route-pre_top final-pre_top views-qr_tile views-pre_top handoff pictures equiv-qr_tile check check-design check-power tile-vectors check-early check-floorplan-fault check-start-fault check-spare-fault clean
 
 all: tile top
 
@@ -306,6 +306,28 @@ $(ECO)/reference.v: $(ECO)/synth/synth.v $(ECO)/9_irq.odb scripts/eco_reference.
 
 eco-pre_top: $(ECO)/9_irq.odb $(ECO)/9_irq.gds $(ECO)/reference.v
 
+# the stage must stop when an island lacks a kind of spare that the change asks for, and when the router
+# lays a net outside the change again, as it does once those nets are no longer held
+ECO_FAULT := $(BUILD)/eco_fault
+ECO_FAULT_ENV = DESIGN=pre_top START_DIR=$(CURDIR)/$(TOP) FLOW_SDC=constraints/pre_top_func.sdc TILE_VIEWS=$(CURDIR)/$(TILE)/views
+check-eco-fault: $(TOP)/8_eco.odb $(ECO)/views/fakeram_256x128_FF.lib
+	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)/spare/logs $(ECO_FAULT)/spare/views $(ECO_FAULT)/held/logs $(ECO_FAULT)/held/views
+	cp $(ECO)/views/fakeram_256x128_FF.lib $(ECO_FAULT)/spare/views/
+	cp $(ECO)/views/fakeram_256x128_FF.lib $(ECO_FAULT)/held/views/
+	sed -e 's|^source \[file dirname \[info script\]\]/common.tcl|source $(CURDIR)/flow/common.tcl|' \
+	  -e 's/^  any_next      sequencer ao22 /  any_next      sequencer oai22/' flow/irq_eco.tcl > $(ECO_FAULT)/spare/irq_eco.tcl
+	test $$(diff flow/irq_eco.tcl $(ECO_FAULT)/spare/irq_eco.tcl | grep -c '^>') -eq 2
+	! $(ECO_FAULT_ENV) STAGE_DIR=$(CURDIR)/$(ECO_FAULT)/spare $(LAYOUT_TOOL) -threads $(NUM_THREADS) -no_splash -exit \
+	  -log $(ECO_FAULT)/spare/logs/9_irq.log $(ECO_FAULT)/spare/irq_eco.tcl > /dev/null 2>&1
+	grep "FLOW ERROR: spares missing for any_next (oai22 in sequencer)" $(ECO_FAULT)/spare/logs/9_irq.log
+	sed -e 's|^source \[file dirname \[info script\]\]/common.tcl|source $(CURDIR)/flow/common.tcl|' \
+	  -e '/^  \$$net setSpecial$$/d' flow/irq_eco.tcl > $(ECO_FAULT)/held/irq_eco.tcl
+	test $$(diff flow/irq_eco.tcl $(ECO_FAULT)/held/irq_eco.tcl | grep -c '^[<>]') -eq 3
+	! $(ECO_FAULT_ENV) STAGE_DIR=$(CURDIR)/$(ECO_FAULT)/held $(LAYOUT_TOOL) -threads $(NUM_THREADS) -no_splash -exit \
+	  -log $(ECO_FAULT)/held/logs/9_irq.log $(ECO_FAULT)/held/irq_eco.tcl > /dev/null 2>&1
+	grep "FLOW ERROR: .* nets outside the change lost their start wiring" $(ECO_FAULT)/held/logs/9_irq.log
+	@echo "the ECO stage stops on a missing spare and on a net outside the change laid again, as it must"
+
 # the ECO's views, by the flow's view script on the ECO's database
 $(ECO)/views.tcl: flow/views.tcl
 	mkdir -p $(@D)
@@ -452,8 +474,9 @@ check: check-tools check-design check-xcheck check-power equiv-qr_tile check-ear
 	$(MAKE) --no-print-directory check-coupling-fault COUPLING_FAULT_NETLIST=$(TILE)/8_eco.v COUPLING_FAULT_SPEF=$(TILE)/8_eco.spef
 
 SIGNOFF_CORES ?= 4
-check-design:
+check-design: $(ECO_SRC)/patched
 	signoff run signoff/pre_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/pre_top.check
+	signoff run signoff/pre_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/pre_top_eco.check
 
 check-early: $(TILE)/3_global_place.odb $(TOP)/synth/synth.v
 	signoff run signoff/qr_tile.toml --early $(TILE)/3_global_place.def --out $(BUILD)/signoff/qr_tile.early

@@ -673,74 +673,86 @@ netlist and SPEF of both levels under ``build/handoff``, together with
 an SDC for each mode and corner in which the port budgets hold that
 arrival (Integration chapter, section Port budgets and the models).
 
-Functional ECO
+Metal-only ECO
 --------------
 
-Release 1.3 adds the ``SCALED`` register (Interface chapter, section
-Register map) as an ECO on the routed top of release 1.2, whose RTL,
-testbench, constraints and scripts are left as they are. ``make`` builds
-release 1.2 first and keeps its routed top (``build/pre_top``) as the
-start. The changed RTL, model and testbench are patches in ``eco/``,
-applied to a copy of the tree under ``build/pre_top_eco/src``, and the
-copy's RTL is synthesized with the top's script and constraints.
+Release 1.5 adds bit 2 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (Interface
+chapter, section Interrupts) and revision 2 by a change of metal and vias
+alone on the routed top of release 1.4. Release 1.4's RTL, testbench,
+constraints and scripts are left as they are, so ``make`` builds its
+routed top (``build/pre_top/8_eco``) as the start. The RTL and testbench
+changes are patches in ``eco/``, applied to a copy of the tree under
+``build/pre_top_eco/src``. Release 1.3's functional ECO, which added cells,
+builds from its own release.
 
-``scripts/eco_netlist.py`` then gives that netlist the start's scan
-structure. Every register keeps the cell (size and scan flavour) that it
-has in the routed netlist and its place in its chain, traced through the
-chains' buffers and inverter pairs, and each scan output takes its
-chain's last register. New registers join a chain of their own clock
-ahead of a register that they are to sit beside. The 32 capture
-registers (``u_cdc.scaled``) join chain 239 ahead of
-``u_cdc.reproj_cycles[0]``, beside the counters that share their clock
-gate. The run's 32 flags (``u_power.run_scaled``) are read only by that
-capture, so they join chain 201 ahead of the core's request synchronizer
-(``u_cdc.u_sync_request.stage2``) in the crossing unit rather than stay
-in the power unit, 275 um away. The longest chain then holds 246
-registers. Each output port keeps its port buffer by name, and the
-synthesized gates take the prefix ``eco``, since synthesis numbers its
-gates as the start's were once numbered, and a new gate that took a
-start cell's name hid behind it.
+The new logic is made of release 1.4's spare cells (section Spare cells)
+and the revision's tie pairs. The stage's table (``flow/irq_eco.tcl``)
+gives each new cell its kind, its island and the nets of its pins.
 
-The ECO stage (``flow/scaled_eco.tcl``) reads the start with its
-parasitics, removes the fillers and opens an incremental global route.
-The layout tool's netlist update then brings in the changed cones. It
-pairs registers, blocks and ports by name, keeps every cell whose
-signal is proved equal to one of the new netlist, and adds and removes
-only what differs. Where a new cone reaches an output port it drives the
-port directly, so the start's port buffer is put back by name, on its
-own site. New registers start beside the start register that follows
-them on their chain. Left where the netlist update put them, between
-their data pins, the flags had strung out over 170 um, and sat by their
-clock gate they left 32 wires of 275 um to the capture, on which repair
-put 223 buffers. A new clock gate starts among its registers and takes
-its clock from the nearest start register on an ungated leaf of the
-same clock, and each new scan cell takes the scan enable of the nearest
-start register. New cells are legalized with every start cell locked and
-a site's gap on both sides of each new cell, since the router found no
-access to the pins of a start cell that a new cell abutted. The new
-clock gate's net gets a tree of its own with the flow's tree settings.
-Hung on that leaf, the gate and its tree put its registers 57 ps after
-the start's latest register, and flat timing at SS then read 113.8 ps of
-skew across the hierarchy (limit 100 ps), which sign-off of the level
-does not count. The stage therefore walks up the tree from that leaf and
-hangs the gate on the net whose arrival, with what the gate and its tree
-add, lands nearest the start registers' median clock arrival (runs record
-"The SCALED register ECO"). Only the nets with a new or moved pin are
-routed again. The repair on extracted
-parasitics follows with the start's cells locked, at the top's hold
-margin and a setup margin of 25 ps, since the longer read multiplexer
-kept only 5.8 ps on its path to ``ahb_hrdata`` at the flow's margin of
-5 ps. The read data ports are asked for 100 ps more during the repair,
-and their budget is put back after it. With 25 ps alone, the new word's
-gates, placed in free sites away from the ports, were sized for the
-stage's margin and left ``ahb_hrdata[26]`` 6.8 ps of its handed budget
-at SS, where the start had 511 ps and no port less than 72 ps (runs
-record "The SCALED register ECO"). With the extra margin the repair
-resizes 18 of the new cells and moves 7 of its new buffers, and adds
-nothing. The stage ends with fill, extraction and a record of the cells
-that it added, removed and moved (``9_scaled_cells.txt``), from which
-``scripts/eco_frozen.py`` writes the ``[frozen]`` table of the ECO's
-sign-off configuration.
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Island
+   * - ``IRQ_STATUS`` bit 2, set by the event, cleared by a write of 1 and
+       by ``hresetn``
+     - SDFH, INV, NAND2, AOI21, NOR2
+     - register port
+   * - ``IRQ_ENABLE`` bit 2
+     - SDFH, 2 INV, AOI22, NOR2
+     - register port
+   * - ``irq`` with bit 2
+     - AO22
+     - register port
+   * - bit 2 in the read data of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+     - NAND2, INV, AOI22, NOR2, AO22
+     - register port
+   * - the run's flag that any port was scaled
+     - SDFH, INV, AO22
+     - sequencer
+   * - the event, DONE of a START with the flag set
+     - NAND2, NOR2
+     - sequencer
+
+The flag takes the data and clear of the rebalancer's last scaled-port
+register, and the event the crossing unit's DONE and command kind. The
+sequencer's island lies 12 um from the command kind's register and 54 um
+from the rebalancer's clock gate, while the rebalancer's own island lies
+140 um from the scaled-port registers, so the sequencer's island takes the
+flag. Each spare flop keeps its scan chain and its place on its island's
+clock gate. The island's gate takes the enable of the gate that clocks the
+same register in the RTL (``u_regs.u_irq_gate`` and
+``u_power.u_scaled_gate``), so the new registers see the same edges, and
+the island's unused flops, whose data are tied, are clocked with them.
+Bit 0 of the revision moves to its TIELO and bit 1 to its TIEHI, and the
+other cell of each pair takes the open net.
+
+The stage reads the start with its parasitics and resolves every net of
+the table before any pin moves. A net named in the table must still have
+the driver that the table gives, since the names are those of release
+1.4's synthesis, which ``make`` repeats exactly. The spares and their
+ties are ``dont_touch``, so the flag is lifted around the moves and set
+again. Every net whose pins changed is routed again, 45 in all, two of
+which (the ties' open outputs) carry no wire. Every other routed net is
+marked special while the router runs, since the detailed router takes a
+special net's wires as fixed, and without that it lays neighbours and
+clock trunks again (Design review chapter, DR-15). The stage then
+requires every held net's wiring to equal the start's shape by shape, no
+cell to be added, removed, moved or resized, and no design rule violation
+over the whole top by the router's own check. Fillers and taps are left
+as they are. The stage ends with extraction and timing reports of the
+changed paths; it repairs nothing, and if a spare of a kind is missing in
+an island it stops and names what is missing.
+
+Equivalence compares the changed layout with the patched RTL synthesized
+again. A spare flop that the change leaves unused has no partner there,
+and sign-off's equivalence leaves such a flop undecided (three of them on
+release 1.4's layout), so ``scripts/eco_reference.py`` adds the unused
+spares to that netlist with the layout's names. A pin whose net reaches
+the design takes the reference's net at a register, clock gate or block
+pin of the same name, and a clock or scan enable the port behind its
+buffer tree.
 
 Crosstalk
 ---------
