@@ -12,7 +12,7 @@
             "seconds": 17, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=reproj", "+test=stalls +seed=1", "+test=stalls +seed=2",
                          "+test=resets", "+test=resets +seed=2", "+test=loads", "+test=regs", "+test=extremes", "+test=scales", "+test=edge",
-                         "+test=scaled", "+test=interrupts"]},
+                         "+test=scaled"]},
   "spec": "doc/specification.rst",
   "model": "build/pre_top_eco/src/model/pre_model.py",
   "macros": ["fakeram_256x128", "qr_tile"],

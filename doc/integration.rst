@@ -303,7 +303,7 @@ the release run (rise tables of the clock pins). Their late ends rose by
 about 20 ps on ``clk`` and 11 ps on ``hclk`` against release 1.2, while
 the means moved by less than 2 ps: the ECO's 32 flags on ``clk`` and its
 32 capture registers on ``hclk`` are now the latest sinks of their trees
-(Clocks, below, and the Layout chapter, section Functional ECO).
+(Clocks, below, and the runs record "The SCALED register ECO").
 
 Skew inside the engine is the engine's concern. Across the top and its
 eight tiles, flat timing of the release run gives 69.0 ps of ``clk``
@@ -779,7 +779,7 @@ Changes from release 1.2
 
 Release 1.3 adds the read-only register ``SCALED`` at 0x038 (Interface
 chapter, section Register map) by a functional ECO on the routed top of
-release 1.2 (Layout chapter, section Functional ECO). The abstracts do not
+release 1.2 (runs record "The SCALED register ECO"). The abstracts do not
 change: the hand-off LEFs of both levels are byte for byte those of the
 release 1.2 run, and so are the tile's netlist, Liberty views, SDC files and SPEF;
 its GDS differs only in the date stamps of its records. The engine's
@@ -830,7 +830,7 @@ arrivals below. The figures are those of the two release runs:
 The read data keep over 114 ps of setup margin at SS, down from 325 ps:
 the new word of the register port's read multiplexer lies on their
 paths, and the ECO's repair was asked for 100 ps beyond their budget
-(Layout chapter, section Functional ECO). The pins, the outline, the
+(runs record "The SCALED register ECO"). The pins, the outline, the
 bump sites and the budgets of the Constraints chapter stay as they
 were. Software that read 0x038 and took its ERROR
 response as the end of the register map must be changed.

@@ -337,6 +337,63 @@ The second run of the stalls runs uses the ``workload`` case's
 ``expect2.hex``, the output of the same configuration and steering table on
 ``weights_after.hex``. A missing or short case file fails the run.
 
+SCALED interrupt
+^^^^^^^^^^^^^^^^
+
+Release 1.5 adds bit 2 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` and revision 2
+as an ECO on release 1.4, so its testbench change is a patch
+(``eco/irq_tb.patch``) that ``make eco-src`` applies to a copy of
+``tb/pre_top_tb.sv``, and its bench is that of the ECO's design file
+(``designs/pre_top_eco.json``). Every run expects ID 0x50524532. After a
+run's DONE the bench expects ``IRQ_STATUS`` bit 0, and bit 2 exactly when
+the run's expected ``SCALED`` is not zero, and the writes that clear all
+interrupts write 0x7. ``+test=scaled`` goes on, after both resets, with
+the interrupt test below, since sign-off's bench check takes at most 12
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the interrupt test
+     - Checks
+   * - runs with and without scaling
+     - ``small`` sets bit 0 alone, and ``irq`` stays low with bit 2
+       enabled alone. ``scales_a`` reads STATUS and ``IRQ_STATUS`` back to
+       back around DONE: ``IRQ_STATUS`` reads 0 up to the edge at which
+       DONE is set and 0x5 from it on, and ``irq`` rises at that edge.
+   * - enable and clear
+     - ``irq`` against each value of ``IRQ_ENABLE`` with ``IRQ_STATUS`` at
+       0x7, 0x4 and 0x3; bit 2 clears only on a write of 1 to it.
+   * - writes at the DONE edge
+     - Five runs with a write whose data phase ends at the edge at which
+       DONE is set: ``IRQ_STATUS`` written with 0x4, 0x3 and 0x7 keeps the
+       new bit 2, and ``IRQ_ENABLE`` written 0 to 4 and 4 to 0 gives
+       ``irq`` at that edge or never. The bench asserts that the write
+       ended at the aimed edge, that DONE shows from the read after it, and
+       where ``irq`` rose.
+   * - LOAD
+     - A LOAD's DONE after a scaled run sets bit 0 alone.
+   * - ``hclk`` reset in a run
+     - ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` clear, the run ends
+       without DONE, and the next LOAD writes that run's ``SCALED`` but
+       sets bit 0 alone.
+   * - ``clk`` reset in a run
+     - ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` keep their values, and
+       the aborted run sets no bit 2.
+
+A wrapper around the patched design that changes what its ports show
+failed the test for each of these faults: bit 2 never set, bit 2 also set
+by a LOAD's DONE, a write of 1 winning over the event at the same edge,
+the revision left at 1, and ``irq`` taking an ``IRQ_ENABLE`` write a cycle
+late. The same bench aimed one edge early or late failed on the intact
+design, so the writes at the DONE edge cannot pass by missing it. In the
+enable case from 0 to 4 a write one edge after DONE would look the same,
+so that case rests on the run's length, which the other four runs
+measured at the same edge (3,505 ``hclk`` cycles after START). The
+mutants of the changed modules are drawn by a configuration of their own
+(``signoff/pre_top_eco_changed.toml``), which keeps every other module
+free of mutants.
+
 Crossing sweeps
 ^^^^^^^^^^^^^^^
 

@@ -3,9 +3,10 @@ The SCALED register ECO
 
 Release 1.3 adds the read-only register ``SCALED`` at 0x038 (Interface
 chapter, section Register map) as a functional ECO on the routed top of
-release 1.2. The layout chapter (section Functional ECO) describes the
-stage as it now stands; this record gives the plan, the runs that shaped
-the stage and the figures.
+release 1.2. This record gives the plan, the runs that shaped the stage
+and the figures. The stage (``flow/scaled_eco.tcl``) and its netlist
+scripts build from the commits of release 1.3; release 1.4 merged the
+change into the source.
 
 Plan
 ----
