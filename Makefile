@@ -385,7 +385,15 @@ $(TOP)/pre_top_units.png: $(TOP)/8_eco.odb scripts/unit_map.py
 	  --png $@ \
 	  --lefs $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE)/views/qr_tile.lef > $(TOP)/logs/unit_map.txt
 
-pictures: $(PICTURES) $(TOP)/pre_top_units.png
+# the ECO's changed nets over the top's wiring, from the sequencer's island to the register port's; the
+# highlight needs the viewer's own session
+$(ECO)/pre_top_eco_routed.png: $(ECO)/9_irq.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO)/9_irq.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE)/views/qr_tile.lef" \
+	  PICTURE_NETS=$(ECO)/9_irq_nets.txt PICTURE_AREA="125 125 300 195" \
+	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(ECO)/logs/picture.log 2>&1
+
+pictures: $(PICTURES) $(TOP)/pre_top_units.png $(ECO)/pre_top_eco_routed.png
 
 # floorplan and scan targets of a level, on the placed design by default
 CHECK_STAGE ?= 4_place

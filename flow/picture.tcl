@@ -8,4 +8,17 @@ foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+
+# an ECO's picture: its changed nets highlighted over the other wiring, in a box around them
+set options {}
+if {[info exists ::env(PICTURE_NETS)]} {
+  set handle [open $::env(PICTURE_NETS)]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] > 0} {
+      select -type Net -name [lindex $line 0] -highlight 0
+    }
+  }
+  close $handle
+  lappend options -area $::env(PICTURE_AREA) -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} {*}$options -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
