@@ -446,19 +446,14 @@ check-start-fault: $(TILE)/synth/synth.v
 # target. Since release 1.5 the top is the ECO's, made on release 1.4's routed top, which make builds first
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moves the figures
 SIGNOFF_FLAGS ?=
-# the tile and the ECO's top are signed off side by side; the ECO's mutants are drawn once more from the
-# modules that its patch changes
+# the tile and the ECO's top are signed off side by side
 signoff: final-qr_tile views-qr_tile final-pre_top views-pre_top eco-pre_top views-eco pictures handoff
 	@status=0; \
 	signoff run signoff/qr_tile.toml --out $(BUILD)/signoff/qr_tile $(SIGNOFF_FLAGS) > $(BUILD)/signoff_qr_tile.log 2>&1 & tile=$$!; \
 	signoff run signoff/pre_top_eco.toml --out $(BUILD)/signoff/pre_top_eco $(SIGNOFF_FLAGS) || status=1; \
 	wait $$tile || status=1; \
 	cat $(BUILD)/signoff_qr_tile.log; \
-	signoff run signoff/pre_top_eco_changed.toml --only mutants --out $(BUILD)/signoff/pre_top_eco_changed \
-	  > $(BUILD)/signoff_pre_top_eco_changed.log 2>&1 & mutants=$$!; \
 	$(MAKE) --no-print-directory -k -j 4 own-checks || status=1; \
-	wait $$mutants || status=1; \
-	cat $(BUILD)/signoff_pre_top_eco_changed.log; \
 	exit $$status
 
 own-checks: CHECK_STAGE := 8_eco

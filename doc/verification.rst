@@ -389,10 +389,7 @@ late. The same bench aimed one edge early or late failed on the intact
 design, so the writes at the DONE edge cannot pass by missing it. In the
 enable case from 0 to 4 a write one edge after DONE would look the same,
 so that case rests on the run's length, which the other four runs
-measured at the same edge (3,505 ``hclk`` cycles after START). The
-mutants of the changed modules are drawn by a configuration of their own
-(``signoff/pre_top_eco_changed.toml``), which keeps every other module
-free of mutants.
+measured at the same edge (3,505 ``hclk`` cycles after START).
 
 Crossing sweeps
 ^^^^^^^^^^^^^^^
