@@ -155,8 +155,9 @@ plan review's finding on the SRAM read's skid register, above, is PR-1.
        ``scan_en``. They are placed before the tree is built and stitched
        into the chains before the chains are ordered. The ECO reconnects
        only data and enable.
-     - ``make check-scan-qr_tile check-scan-pre_top`` on 1.4, and 1.5's
-       frozen clock wiring
+     - ``make check-scan-qr_tile check-scan-pre_top`` on 1.4 and on the
+       ECO's netlist of 1.5 (every chain shifts, longest 216), and 1.5's
+       ``clock_tree`` item of the ``[frozen]`` table
    * - DR-15
      - The router re-lays neighbouring nets and clock trunks in an ECO.
        Release 1.3 changed 387 nets and rerouted 780. In a metal-only ECO
@@ -165,9 +166,10 @@ plan review's finding on the SRAM read's skid register, above, is PR-1.
      - blocks the ECO's goals and skew
      - Every net except the changed ones keeps its wiring, and the goal
        for rerouted nets is the number of changed nets.
-     - the ``nets_rerouted`` goal of the next ECO and the flat timing of
-       1.5 (``make flat-timing-SS flat-timing-FF``). Both belong to release
-       1.5 and have not been run.
+     - 1.5's ``nets_rerouted`` goal (43), the ECO stage's check that every
+       other net keeps its wiring, which ``make check-eco-fault`` sees fail
+       with 177 nets laid again when nothing is held, and the flat timing
+       of 1.5 (``make flat-timing-SS flat-timing-FF``)
    * - DR-16
      - A derate put into the arcs of the timing models would be counted
        twice, because the 5% derate of the handed SDC already reaches the
@@ -191,3 +193,11 @@ plan review's finding on the SRAM read's skid register, above, is PR-1.
      - the hold figures at FF, flat, of the timing-with-coupling check
        (runs record "Timing with coupling"), ``make coupling-timing-flat``
        in ``make signoff``
+
+Notes from the same review: a run that the fabric reset interrupts,
+followed by a LOAD whose DONE writes that run's ``SCALED``, needs a
+stated rule for the new interrupt bit, and one tie cell in each island,
+not one for each pin, keeps the tile under 60%. The Interface chapter
+(section Interrupts) states that a LOAD's DONE never sets bit 2, which the
+interrupt test checks after such a run, and each island has one TIEHI and
+one TIELO.
