@@ -446,13 +446,11 @@ check-start-fault: $(TILE)/synth/synth.v
 # target. Since release 1.5 the top is the ECO's, made on release 1.4's routed top, which make builds first
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moves the figures
 SIGNOFF_FLAGS ?=
-# the tile and the ECO's top are signed off side by side
+# the tile first, since the top's check of its levels reads the tile's own verdict
 signoff: final-qr_tile views-qr_tile final-pre_top views-pre_top eco-pre_top views-eco pictures handoff
 	@status=0; \
-	signoff run signoff/qr_tile.toml --out $(BUILD)/signoff/qr_tile $(SIGNOFF_FLAGS) > $(BUILD)/signoff_qr_tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/qr_tile.toml --out $(BUILD)/signoff/qr_tile $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/pre_top_eco.toml --out $(BUILD)/signoff/pre_top_eco $(SIGNOFF_FLAGS) || status=1; \
-	wait $$tile || status=1; \
-	cat $(BUILD)/signoff_qr_tile.log; \
 	$(MAKE) --no-print-directory -k -j 4 own-checks || status=1; \
 	exit $$status
 
