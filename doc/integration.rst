@@ -11,12 +11,14 @@ views are handed because the engine's netlist instantiates the tile.
 Figures in this chapter come from the signed-off run of release 1.3
 (runs record "Releases", section Release 1.3), whose views ``make handoff``
 wrote with the rules described here, or from the files named with them,
-unless they name release 1.4. Release 1.4 rebuilt both levels, and its
+unless they name release 1.4 or 1.5. Release 1.4 rebuilt both levels, and its
 figures stand in the sections Crosstalk and Changes from release 1.3 and
-in the runs record (section Release 1.4). The rules that write and check
-the views are the same in both releases, and the load check passed on
-release 1.4's views (95 checks). A figure that was not measured again
-names the release that gave it.
+in the runs record (section Release 1.4). Release 1.5 changes the
+engine's metal alone, and its figures stand in the section Changes from
+release 1.4. The rules that write and check the views are the same in
+every release, and the load check passed on release 1.5's views (95
+checks). A figure that was not measured again names the release that
+gave it.
 
 Views
 -----
@@ -691,9 +693,10 @@ under ``build/handoff`` are those of this run. Open for the integrator:
   from one extraction that matches sign-off's before they can agree with
   sign-off's figures. That needs a change of the layout's extraction, or
   of the views rule, and a new build of the views.
-* Release 1.4 does not meet the coupling bound (section Crosstalk): setup
-  misses by 61.9 ps at the engine and 120.6 ps flat, hold by 65.6 ps at
-  the engine, 67.5 ps flat and 7.1 ps in the tile. The router's noise
+* Release 1.5 does not meet the coupling bound (section Crosstalk): setup
+  misses by 61.9 ps at the engine and 125.7 ps flat, hold by 64.3 ps at
+  the engine, 68.7 ps flat and 7.1 ps in the tile (release 1.4: 61.9 ps,
+  120.6 ps, 65.6 ps, 67.5 ps and 7.1 ps). The router's noise
   repair is off at both levels. The chip flow's signal-integrity
   analysis, with timing windows, must clear those paths from the handed
   SPEF, and it must also judge glitches on quiet nets, which no check of
@@ -714,6 +717,59 @@ under ``build/handoff`` are those of this run. Open for the integrator:
   at the clock port and the models' output slack under the SDC's derates
   (all release 1.0.1), the untimed endpoints of OpenSTA in ``shift``
   (release 1.0.1) and the long input nets (release 1.0).
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 adds bit 2 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` and revision 2
+(Interface chapter, sections Register map and Interrupts) by a change of
+metal and vias alone on release 1.4's routed engine (Layout chapter,
+section Metal-only ECO). No cell is added, removed, moved or resized, and
+the pins, the outline and the bump sites stay. The hand-off LEFs of both
+levels are release 1.4's, byte for byte, and the tile's views are
+release 1.4's. The engine's netlist, SPEF, GDS, Liberty views and SDC
+files are new. Software can take the new interrupt in place of polling
+``SCALED``, and it tells the release by the ID. The figures are those of
+the release runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - ``ID``
+     - 0x50524531
+     - 0x50524532
+   * - ``IRQ_STATUS``, ``IRQ_ENABLE``
+     - bits 1:0
+     - bits 2:0, bit 2 SCALED
+   * - engine's placed cells, spares among them in use
+     - 44,361 and 420 spares, none in use
+     - the same cells, 21 spares in use
+   * - nets routed again
+     - 
+     - 43; every other net keeps its wiring
+   * - ``clk`` and ``hclk`` registers, mean arrival at SS (sign-off)
+     - 454.4 ps, 263.5 ps
+     - 454.5 ps, 263.5 ps
+   * - ``clk`` skew across the hierarchy, flat timing at SS
+     - 45.3 ps
+     - 47.6 ps
+   * - handed budgets, func: smallest setup at SS, hold at FF
+     - +19.8 ps, +8.1 ps
+     - +19.8 ps, +8.1 ps
+   * - longest scan chain, flops shifted
+     - 216, 45,375
+     - 216, 45,375
+   * - power at TT, engine (eight tiles included)
+     - 89.6 mW
+     - 89.6 mW
+
+The clock wiring is unchanged. The new wires add coupling capacitance to
+nets beside them, clock trunks among them, in sign-off's extraction, and
+the latest ``clk`` register arrives 2.3 ps later (runs record "The SCALED
+interrupt ECO").
 
 Changes from release 1.3
 ------------------------

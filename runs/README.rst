@@ -542,6 +542,51 @@ did not reach that stage.
      - 44,781 placed
      - -
 
+   * - ``eco_irq`` held wiring copied to special wiring
+     - pre_top_eco
+     - draft of b1c945d
+     - ECO stage (layout tool's timing)
+     - +19.8
+     - 0
+     - +16.2
+     - -
+     - 0 after the copies went (578,258 counted with them)
+     - 0 added
+     - -
+   * - ``eco_irq`` nothing held (``check-eco-fault``)
+     - pre_top_eco
+     - 6b68996
+     - ECO stage, stopped: 177 nets outside the change laid again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 added
+     - -
+   * - ``release`` 1.5
+     - qr_tile
+     - 6be8a55
+     - sign-off PASS; coupling hold -7.1 at FF, open
+     - +69.3
+     - 0
+     - +15.4
+     - -
+     - clean
+     - 27,502 placed
+     - -
+   * - ``release`` 1.5
+     - pre_top_eco
+     - 6be8a55
+     - sign-off PASS, exit 0 (second run in the clone); frozen and goals met; flat, scan, floorplan, LEF, hand-off PASS; coupling setup -61.9 and hold -64.3, open
+     - +27.4
+     - 0
+     - +15.1
+     - -
+     - clean
+     - 44,781 placed, 43 nets rerouted
+     - -
+
 Records
 -------
 
@@ -560,3 +605,4 @@ Records
    handoff_1_4
    coupling
    clock_rule
+   eco_irq

@@ -703,3 +703,107 @@ Figures that got worse, each with its reason:
 * The SLVT share rose at both levels (tile 19.8%, top 12.3%), within the
   28% allowed. The tile was repaired to 16 ps of hold and the top under
   the coupling bound; the share of each cause was not measured.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 6be8a55. It adds bit 2 of ``IRQ_STATUS`` (SCALED)
+with its enable, and revision 2, by a metal-only ECO on release 1.4's
+routed top (runs record "The SCALED interrupt ECO"; Layout chapter,
+section Metal-only ECO). Release 1.4's sources are unchanged, so ``make``
+rebuilds its database first: the rebuilt top and tile (``8_eco.def``) had
+the MD5 of the 1.4 release run's.
+
+Two builds led to it, each ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone:
+
+* 0ba9239 signed off the tile and the ECO's top side by side. The top's
+  ``levels`` check found no verdict of the tile on its GDS, since the
+  tile's run had not ended, and failed; every other check of both runs
+  passed (``pre_top_eco`` 29 checks), and so did the project's checks.
+  6be8a55 signs off the tile first again, as earlier releases did.
+* 6be8a55 built release 1.4 and the ECO and signed off the tile (SIGNOFF
+  PASS, 27 checks), but the kernel's out-of-memory killer stopped the
+  ECO's sign-off, which ran beside two release runs of 0ba9239. ``make
+  signoff SIGNOFF_FLAGS=--record`` was then run again in the same clone;
+  it found every stage up to date and ran the sign-off and the project's
+  checks again.
+
+The second run exited 0. It gave SIGNOFF PASS for ``qr_tile`` (27
+checks) and ``pre_top_eco`` (30 checks, ``frozen`` and the goals
+included: 0 cells added, removed, moved or resized, 43 nets rerouted),
+and the project's checks on the ECO's top passed: flat timing at SS and
+FF, the scan shift of both levels (24 chains, longest 185; 240 chains,
+longest 216, 45,375 flops), both floorplan checks, the comparison of the
+ECO's LEF and handed LEF with release 1.4's (byte for byte), and the
+hand-off load check (95 checks) with its faults. The timing check with
+coupling ran at every level and flat, and its misses are the open rows of
+``signoff/pending``.
+
+``signoff run --release``, each with its own ``--out``, gave SIGNOFF PASS
+on ``qr_tile`` (28 checks) and ``pre_top`` (release 1.4's top, 30 checks)
+in the clone of 0ba9239, whose layouts, views and netlists are those of
+6be8a55 byte for byte and whose GDS files differ only in their date
+stamps (the two commits differ in the order of the sign-off runs in
+``make signoff`` and in documents). On ``pre_top_eco`` the bars in that
+clone failed ``record`` alone, since its recorded power came from the run
+whose ``levels`` check had failed and so left the tiles out (59.7 mW
+against 89.6 mW). In the clone of 6be8a55, after its ``make signoff``,
+they gave SIGNOFF PASS (31 checks, record 18 of 18).
+
+A CI dry run of 0ba9239 from a clean clone with an empty HOME passed
+(``.ci/run``, exit 0). It took 106 minutes at low priority beside the
+release builds; the test command now builds and runs the bench twice,
+for ``pre_top`` and for the ECO's configuration, and each build of the
+top's bench takes about 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - ``ID``
+     - 0x50524531
+     - 0x50524532
+   * - cells added, removed, moved, resized by the ECO
+     - 
+     - 0, 0, 0, 0
+   * - nets routed again
+     - 
+     - 43
+   * - top setup SS, hold FF, sign-off
+     - +27.4 ps, +15.1 ps
+     - +27.4 ps, +15.1 ps
+   * - flat SS: setup, hold, skew
+     - +27.1 ps, +31.5 ps, 45.3 ps
+     - +27.1 ps, +31.5 ps, 47.6 ps
+   * - flat FF: setup, hold, skew
+     - +218.9 ps, +15.1 ps, 39.6 ps
+     - +219.2 ps, +15.1 ps, 40.3 ps
+   * - coupling bound: top setup, hold; flat setup, hold
+     - -61.9, -65.6, -120.6, -67.5 ps
+     - -61.9, -64.3, -125.7, -68.7 ps
+   * - power at TT, engine; static drop, top VSS
+     - 89.6 mW; 1.64%
+     - 89.6 mW; 1.64%
+   * - handed budgets, smallest setup at SS and hold at FF
+     - +19.8 ps, +8.1 ps
+     - +19.8 ps, +8.1 ps
+   * - longest chain, flops shifted
+     - 216, 45,375
+     - 216, 45,375
+   * - mutants of the top, all and control
+     - 90%, 95%
+     - 90%, 95%
+   * - LEFs of the tile and the engine
+     - 
+     - those of 1.4, byte for byte
+
+Figures that got worse, each with its reason: the flat ``clk`` skew
+(+2.3 ps at SS, +0.7 ps at FF) and the flat setup under the coupling
+bound (-5.1 ps). The clock wiring is held, but sign-off's extraction sees
+the new wires beside 2,807 other nets, clock trunks among them, and the
+worst flat path runs beside the new branch of the rebalancer's clear
+(runs record "The SCALED interrupt ECO"). Every other figure of 1.4
+holds; the top's hold under the coupling bound improved by 1.3 ps.

@@ -18,19 +18,19 @@ pre_top,wire_length_um,770356
 pre_top_eco,bench_full_reproj_cycles,219720
 pre_top_eco,bench_row_interval,64
 pre_top_eco,bench_solve_cycles,3426
-pre_top_eco,cell_area_um2,6967.78
+pre_top_eco,cell_area_um2,7145.03
 pre_top_eco,core_area_um2,154679
 pre_top_eco,die_area_um2,156487
-pre_top_eco,excepted_endpoints,4776
+pre_top_eco,excepted_endpoints,4784
 pre_top_eco,exceptions,10
-pre_top_eco,hold_slack_ns,0.014268
+pre_top_eco,hold_slack_ns,0.015116
 pre_top_eco,max_delays_ns,11
 pre_top_eco,period_ns,1
-pre_top_eco,power_mw,89.209
-pre_top_eco,setup_slack_ns,0.041323
-pre_top_eco,synth_cells,33325
-pre_top_eco,timed_endpoints,44930
-pre_top_eco,wire_length_um,744309
+pre_top_eco,power_mw,89.5843
+pre_top_eco,setup_slack_ns,0.027364
+pre_top_eco,synth_cells,33822
+pre_top_eco,timed_endpoints,45034
+pre_top_eco,wire_length_um,770990
 qr_tile,bench_row_interval,64
 qr_tile,bench_solve_cycles,3426
 qr_tile,cell_area_um2,4154.92
