@@ -57,7 +57,8 @@ sits behind its own clock gate (``qr_bank``).
    * - ``po_valid``, ``po_tag``, ``po_data``
      - out
      - 1, 14, 42
-     - output register to the hub
+     - output register to the hub; ``po_valid`` is low from the second
+       ``clk`` edge at which ``rst_n`` is sampled low
    * - ``scan_en``
      - in
      - 1
@@ -144,8 +145,9 @@ through two more registers.
 
 The hub gathers the four layers of a port (from tiles 0 to 3, or 4 to 7)
 into ``wn_data`` and raises ``wn_valid`` for one cycle when the word is
-complete. The layers of one port arrive within two cycles and the next port
-follows at least eight cycles later. ``solve_done`` rises with the 16th word
+complete. The four layers of one port arrive in two consecutive cycles, and
+the next port's first layer at least eight cycles after this port's first.
+``solve_done`` rises with the 16th word
 of a solve.
 
 Row schedule

@@ -153,10 +153,10 @@ timing than alone. Under the top's tree of release 1.0.1 it read no worse:
 +14.9 ps at FF inside every tile in flat timing and in the tile's own
 sign-off (run of 5e6b24d), since the top's part of every path inside the
 tile is common to launch and capture. The tile's layout repairs hold with
-10 ps in hand (its ``hold_margin``): the 5 ps that the top keeps at
-sign-off, and 5 ps for a loss in flat timing that a later floorplan of
-the top may bring. The 15 ps of earlier releases left 9 ps beyond that
-loss, which the measurement does not support.
+16 ps in hand (its ``hold_margin``): the 5 ps that the top keeps at
+sign-off, 5 ps for a loss in flat timing that a later floorplan of the top
+may bring, and 6 ps for the hold that the tile's input paths lose under
+the coupling bound (12.8 ps on release 1.3's layout).
 
 The top repairs hold with 16 ps in hand at every stage, the ECO stage
 included, which repairs on the extracted layout. Only ends that miss the

@@ -266,7 +266,8 @@ read-only registers are ignored, and ``COMMAND`` reads as zero.
      - RO
      - 19:0
      - 0
-     - cycles of ``clk`` from the start of the last run to its last output word
+     - cycles of ``clk`` from the core's start of the last run, at most eight
+       ``clk`` cycles after START is accepted, to its last output word
    * - 0x038
      - ``SCALED``
      - RO
@@ -298,7 +299,7 @@ ends without DONE leaves them unchanged. They keep their value through a
 reset of ``hclk`` alone and clear on a reset of ``clk``. A solve's cycles
 run from its first row entering the tiles to the next solve's first row,
 and for the last solve of a run to the end of its write-back. Cycles in which the engine is
-stalled count too.
+stalled count too. Each counter stops at its largest value.
 
 ``SCALED`` holds one bit for each port, bit 16p + q for port q of
 polarization p. The bit is set when the port's power total exceeded its
@@ -353,15 +354,19 @@ STATUS
        next accepted one
    * - 4
      - CORE_RESET
-     - ``rst_n`` is asserted, or was within the last four ``hclk`` cycles
+     - ``rst_n`` is asserted, or was within the last four ``hclk`` cycles;
+       shown in reads that end three or more ``hclk`` cycles after the first
+       ``clk`` edge at which ``rst_n`` is low
    * - 5
      - DONE
      - the last command completed; cleared by the next accepted one
 
 BUSY is set in the cycle in which a command is accepted, so a STATUS read
 right after a START or LOAD write returns BUSY. BUSY falls within six
-``hclk`` cycles of DONE. RUN and LOAD follow the core within four ``hclk``
-cycles.
+``hclk`` cycles of DONE. RUN and LOAD show only with BUSY. They show
+within seven ``hclk`` cycles of the command's acceptance, and clear within
+four ``hclk`` cycles of the core's end, which is the acceptance of the last
+output word or the third ``clk`` cycle after the last load beat.
 
 Commands
 --------
@@ -377,7 +382,8 @@ else.
 A write of ``NSB``, ``MUTE``, ``REG_DIAG``, ``LOAD_TABLE``, ``LOAD_START``,
 ``LOAD_COUNT`` or a ``HEADROOM`` register while BUSY is high is refused in
 the same way: the register keeps its value. ``IRQ_STATUS`` and
-``IRQ_ENABLE`` can be written at any time.
+``IRQ_ENABLE`` can be written at any time. A write is refused exactly when
+a STATUS read ending at the same edge would return BUSY.
 
 An accepted command is passed to the core by a four-phase handshake. The
 core captures the configuration registers into its own registers when it
@@ -385,6 +391,8 @@ sees the request, then raises ``ld_ready`` (LOAD) or starts the solves
 (START). When the command completes, the core acknowledges, BUSY falls and
 DONE is set in STATUS and ``IRQ_STATUS``. A LOAD completes when its last
 word has been written; a START when the last output word has been accepted.
+DONE is set within six ``hclk`` cycles after the last output word is
+accepted or the last load beat is taken.
 
 Interrupts
 ----------
@@ -427,9 +435,9 @@ Weight-load stream
 words have been taken. It is low in either reset, during a run, and after
 the last word. In a reset of ``hclk`` it is low from four ``clk`` cycles
 after the first edge at which ``hresetn`` is low until at most four ``clk``
-cycles after the first edge at which it is high again. Each beat with
-``ld_valid`` and ``ld_ready`` high writes ``ld_data`` to the next word,
-starting at ``LOAD_START``:
+cycles after the first edge at which it is high again. ``ld_valid`` may
+fall before its beat is taken. Each beat with ``ld_valid`` and ``ld_ready``
+high writes ``ld_data`` to the next word, starting at ``LOAD_START``:
 
 .. list-table::
    :header-rows: 1
@@ -501,8 +509,9 @@ together or alone, at any time.
      - the engine is idle after both resets end
 
 No port accepts a transfer while the logic behind it is in reset: during
-``rst_n`` ``ld_ready`` is low and ``wo_valid`` is low; during ``hresetn``
-``ahb_hreadyout`` is high and ``ahb_hresp`` low, and transfers are ignored.
+``rst_n`` ``ld_ready`` is low and ``wo_valid`` is low; from the first
+``hclk`` edge at which ``hresetn`` is sampled low, ``ahb_hreadyout`` is high,
+``ahb_hresp`` low and ``irq`` low, and transfers are ignored.
 A write whose data phase ends at an edge where ``hresetn`` is low has no
 effect. A transfer whose address phase is sampled at the first edge after
 ``hresetn`` rises is taken normally.

@@ -623,7 +623,7 @@ Timing repair
 -------------
 
 Repair runs at the slow corner for setup and at both the slow and the
-fast corner for hold. The tile keeps 40 ps of setup and 10 ps of hold in
+fast corner for hold. The tile keeps 40 ps of setup and 16 ps of hold in
 hand, for what it loses in flat timing under the top's clock, and the top
 16 ps of hold (the constraints chapter derives both). Hold repair mends
 only the ends that miss the margin. The layout tool's repair also pads, by
@@ -777,9 +777,9 @@ chapter, section Crosstalk). The layout answers the bound in three ways.
   reads the SPEF with every coupling capacitance doubled for late paths
   and dropped for early ones, repairs setup and then hold, and routes
   again what the repair touched. Hold repair there stops at 1,950 hold
-  buffers, below the top's limit of 2,000. The tile keeps 16 ps of hold
-  margin, 6 ps more than before, for the 12.8 ps that its input paths lost
-  under the bound on release 1.3's layout.
+  buffers, below the top's limit of 2,000. The tile's hold margin covers
+  part of what its input paths lose under the bound (Constraints chapter,
+  section The tile's clock and margins).
 
 The repair reads the layout tool's own extraction, which gives less
 coupling than sign-off's OpenROAD extraction. On the release build
