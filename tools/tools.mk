@@ -45,6 +45,7 @@ LAYOUT_ALLOW_views_shift_FF := STA-1122 LPN-0006
 # the metal ECO moves pins onto nets whose start parasitics lack them; those nets are routed and extracted
 # again (STA-3192)
 LAYOUT_ALLOW_9_irq := STA-1122 STA-1556 DRT-9890 STA-3192
+LAYOUT_ALLOW_10_count := STA-1122 STA-1556 DRT-9890 STA-3192
 LAYOUT_ALLOW_clock_report := STA-1122 STA-1556
 # the tiles' timing views cannot see that the top ties tile_id
 LAYOUT_ALLOW_pre_top := STA-3793
