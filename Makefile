@@ -249,7 +249,7 @@ views-pre_top: $(TOP)/views/pre_top_SS.lib
 # the tree with eco/'s patches
 ECO := $(BUILD)/pre_top_eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/irq.patch eco/irq_tb.patch eco/count.patch
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_TOP))
 
 $(ECO)/sums/src.sum: FORCE
@@ -283,6 +283,8 @@ synth-eco: $(ECO)/synth/synth.v
 # are routed
 ECO_ENV = DESIGN=pre_top STAGE_DIR=$(CURDIR)/$(ECO) START_DIR=$(CURDIR)/$(TOP) FLOW_SDC=constraints/pre_top_func.sdc \
   TILE_VIEWS=$(CURDIR)/$(TILE)/views
+ECO_ENV_COUNT = DESIGN=pre_top STAGE_DIR=$(CURDIR)/$(ECO) START_DIR=$(CURDIR)/$(ECO) FLOW_SDC=constraints/pre_top_func.sdc \
+  TILE_VIEWS=$(CURDIR)/$(TILE)/views
 
 $(ECO)/views/fakeram_256x128_FF.lib: $(TOP)/views/fakeram_256x128_FF.lib
 	mkdir -p $(@D)
@@ -296,21 +298,34 @@ $(ECO)/9_irq.odb: $(ECO)/sums/9_irq.sum $(ECO)/views/fakeram_256x128_FF.lib | $(
 	@echo "changed nets: $$(wc -l < $(ECO)/9_irq_nets.txt)"
 $(ECO)/9_irq.def $(ECO)/9_irq.v $(ECO)/9_irq.spef $(ECO)/9_irq_nets.txt $(ECO)/9_irq_spares.txt: $(ECO)/9_irq.odb
 
-$(ECO)/9_irq.gds: $(ECO)/9_irq.odb $(TILE)/8_eco.gds flow/stream_gds.py
-	$(call stream,$(ECO)/9_irq.def,pre_top,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE)/views/qr_tile.lef,$(TILE)/8_eco.gds,fakeram_256x128)
+# the counters' capture with DONE, on release 1.5's routed top by one spare; the changed nets alone are
+# routed
+$(ECO)/sums/10_count.sum: $(ECO)/9_irq.odb FORCE
+	@$(call sum,$@,$(TOP_FLOW) flow/count_eco.tcl $(ECO)/9_irq.odb $(ECO)/9_irq.spef)
+$(ECO)/10_count.odb: $(ECO)/sums/10_count.sum
+	$(ECO_ENV_COUNT) $(call layout,pre_top_eco,flow/count_eco.tcl,10_count)
+	cat $(ECO)/10_count_spares.txt
+	@echo "changed nets: $$(wc -l < $(ECO)/10_count_nets.txt)"
+$(ECO)/10_count.def $(ECO)/10_count.v $(ECO)/10_count.spef $(ECO)/10_count_nets.txt $(ECO)/10_count_spares.txt: $(ECO)/10_count.odb
 
-# the reference for equivalence: the patched RTL's netlist with the spares that the change left unused
-$(ECO)/reference.v: $(ECO)/synth/synth.v $(ECO)/9_irq.odb scripts/eco_reference.py
-	python3 scripts/eco_reference.py $(ECO)/synth/synth.v $(ECO)/9_irq.v $(ECO)/9_irq_spares.txt $@ --report $(ECO)/logs/reference.txt
+$(ECO)/10_count.gds: $(ECO)/10_count.odb $(TILE)/8_eco.gds flow/stream_gds.py
+	$(call stream,$(ECO)/10_count.def,pre_top,$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE)/views/qr_tile.lef,$(TILE)/8_eco.gds,fakeram_256x128)
+
+# the reference for equivalence: the patched RTL's netlist with the spares that both changes left unused
+$(ECO)/spares_used.txt: $(ECO)/9_irq_spares.txt $(ECO)/10_count_spares.txt
+	cat $^ > $@
+$(ECO)/reference.v: $(ECO)/synth/synth.v $(ECO)/10_count.odb $(ECO)/spares_used.txt scripts/eco_reference.py
+	python3 scripts/eco_reference.py $(ECO)/synth/synth.v $(ECO)/10_count.v $(ECO)/spares_used.txt $@ --report $(ECO)/logs/reference.txt
 	head -2 $(ECO)/logs/reference.txt
 
-eco-pre_top: $(ECO)/9_irq.odb $(ECO)/9_irq.gds $(ECO)/reference.v
+eco-pre_top: $(ECO)/10_count.odb $(ECO)/10_count.gds $(ECO)/reference.v
 
-# the stage must stop when an island lacks a kind of spare that the change asks for, and when the router
-# lays a net outside the change again, as it does once those nets are no longer held
+# the stages must stop when an island lacks a kind of spare that the change asks for, when the router
+# lays a net outside the change again, as it does once those nets are no longer held, and when a start
+# net named in a change has another driver
 ECO_FAULT := $(BUILD)/eco_fault
 ECO_FAULT_ENV = DESIGN=pre_top START_DIR=$(CURDIR)/$(TOP) FLOW_SDC=constraints/pre_top_func.sdc TILE_VIEWS=$(CURDIR)/$(TILE)/views
-check-eco-fault: $(TOP)/8_eco.odb $(ECO)/views/fakeram_256x128_FF.lib
+check-eco-fault: $(TOP)/8_eco.odb $(ECO)/9_irq.odb $(ECO)/views/fakeram_256x128_FF.lib
 	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)/spare/logs $(ECO_FAULT)/spare/views $(ECO_FAULT)/held/logs $(ECO_FAULT)/held/views
 	cp $(ECO)/views/fakeram_256x128_FF.lib $(ECO_FAULT)/spare/views/
 	cp $(ECO)/views/fakeram_256x128_FF.lib $(ECO_FAULT)/held/views/
@@ -326,16 +341,24 @@ check-eco-fault: $(TOP)/8_eco.odb $(ECO)/views/fakeram_256x128_FF.lib
 	! $(ECO_FAULT_ENV) STAGE_DIR=$(CURDIR)/$(ECO_FAULT)/held $(LAYOUT_TOOL) -threads $(NUM_THREADS) -no_splash -exit \
 	  -log $(ECO_FAULT)/held/logs/9_irq.log $(ECO_FAULT)/held/irq_eco.tcl > /dev/null 2>&1
 	grep "FLOW ERROR: .* nets outside the change lost their start wiring" $(ECO_FAULT)/held/logs/9_irq.log
-	@echo "the ECO stage stops on a missing spare and on a net outside the change laid again, as it must"
+	mkdir -p $(ECO_FAULT)/driver/logs $(ECO_FAULT)/driver/views
+	cp $(ECO)/views/fakeram_256x128_FF.lib $(ECO_FAULT)/driver/views/
+	sed -e 's|^source \[file dirname \[info script\]\]/common.tcl|source $(CURDIR)/flow/common.tcl|' \
+	  -e 's/^  net1046  INVx4_ASAP7_75t_R /  net1046  INVx2_ASAP7_75t_R /' flow/count_eco.tcl > $(ECO_FAULT)/driver/count_eco.tcl
+	test $$(diff flow/count_eco.tcl $(ECO_FAULT)/driver/count_eco.tcl | grep -c '^>') -eq 2
+	! $(ECO_FAULT_ENV) START_DIR=$(CURDIR)/$(ECO) STAGE_DIR=$(CURDIR)/$(ECO_FAULT)/driver $(LAYOUT_TOOL) -threads $(NUM_THREADS) -no_splash \
+	  -exit -log $(ECO_FAULT)/driver/logs/10_count.log $(ECO_FAULT)/driver/count_eco.tcl > /dev/null 2>&1
+	grep "FLOW ERROR: net net1046 is driven by INVx4_ASAP7_75t_R in the start" $(ECO_FAULT)/driver/logs/10_count.log
+	@echo "the ECO stages stop on a missing spare, on a net outside the change laid again and on a start net with another driver, as they must"
 
 # the ECO's views, by the flow's view script on the ECO's database
 $(ECO)/views.tcl: flow/views.tcl
 	mkdir -p $(@D)
-	sed -e 's|^source \[file dirname \[info script\]\]/common.tcl|source $(CURDIR)/flow/common.tcl|' -e 's/8_eco/9_irq/g' $< > $@
-	grep -q "9_irq" $@
+	sed -e 's|^source \[file dirname \[info script\]\]/common.tcl|source $(CURDIR)/flow/common.tcl|' -e 's/8_eco/10_count/g' $< > $@
+	grep -q "10_count" $@
 
-$(ECO)/sums/views.sum: $(ECO)/9_irq.odb $(ECO)/views.tcl $(TOP)/views/view_func.sdc $(TOP)/views/view_shift.sdc $(TILE)/views/qr_tile_shift_SS.lib FORCE
-	@$(call sum,$@,$(TOP_FLOW) $(ECO)/views.tcl $(ECO)/9_irq.odb $(ECO)/9_irq.spef $(TOP)/views/view_func.sdc $(TOP)/views/view_shift.sdc $(TILE)/views/qr_tile_shift_SS.lib $(TILE)/views/qr_tile_shift_TT.lib $(TILE)/views/qr_tile_shift_FF.lib)
+$(ECO)/sums/views.sum: $(ECO)/10_count.odb $(ECO)/views.tcl $(TOP)/views/view_func.sdc $(TOP)/views/view_shift.sdc $(TILE)/views/qr_tile_shift_SS.lib FORCE
+	@$(call sum,$@,$(TOP_FLOW) $(ECO)/views.tcl $(ECO)/10_count.odb $(ECO)/10_count.spef $(TOP)/views/view_func.sdc $(TOP)/views/view_shift.sdc $(TILE)/views/qr_tile_shift_SS.lib $(TILE)/views/qr_tile_shift_TT.lib $(TILE)/views/qr_tile_shift_FF.lib)
 $(ECO)/views/pre_top_SS.lib: $(ECO)/sums/views.sum
 	VIEW_MODE=func MODE_SDC=constraints/pre_top_func.sdc VIEW_CORNER=SS VIEW_SDC=$(TOP)/views/view_func.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_SS)
 	VIEW_MODE=func MODE_SDC=constraints/pre_top_func.sdc VIEW_CORNER=TT VIEW_SDC=$(TOP)/views/view_func.sdc $(ECO_ENV) $(call layout,pre_top_eco,$(ECO)/views.tcl,views_TT)
@@ -393,7 +416,14 @@ $(ECO)/pre_top_eco_routed.png: $(ECO)/9_irq.odb flow/picture.tcl
 	  PICTURE_NETS=$(ECO)/9_irq_nets.txt PICTURE_AREA="125 125 300 195" \
 	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(ECO)/logs/picture.log 2>&1
 
-pictures: $(PICTURES) $(TOP)/pre_top_units.png $(ECO)/pre_top_eco_routed.png
+# the counters' capture ECO: its changed nets beside the sequencer's island
+$(ECO)/pre_top_eco_count.png: $(ECO)/10_count.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO)/10_count.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.04 \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE)/views/qr_tile.lef" \
+	  PICTURE_NETS=$(ECO)/10_count_nets.txt PICTURE_AREA="135 155 200 195" \
+	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(ECO)/logs/picture_count.log 2>&1
+
+pictures: $(PICTURES) $(TOP)/pre_top_units.png $(ECO)/pre_top_eco_routed.png $(ECO)/pre_top_eco_count.png
 
 # floorplan and scan targets of a level, on the placed design by default
 CHECK_STAGE ?= 4_place
@@ -456,7 +486,7 @@ signoff: final-qr_tile views-qr_tile final-pre_top views-pre_top eco-pre_top vie
 
 own-checks: CHECK_STAGE := 8_eco
 own-checks: SCAN_NETLIST_qr_tile := $(TILE)/8_eco.v
-own-checks: SCAN_NETLIST_pre_top := $(ECO)/9_irq.v
+own-checks: SCAN_NETLIST_pre_top := $(ECO)/10_count.v
 own-checks: FLAT_TOP_NETLIST := $(BUILD)/signoff/pre_top_eco/layout/final.v
 own-checks: FLAT_TOP_SPEF_SS := $(BUILD)/signoff/pre_top_eco/parasitics/SS.spef
 own-checks: FLAT_TOP_SPEF_FF := $(BUILD)/signoff/pre_top_eco/parasitics/FF.spef
@@ -465,8 +495,8 @@ own-checks: check-floorplan-qr_tile check-floorplan-eco check-scan-qr_tile check
   coupling-timing-qr_tile coupling-timing-pre_top coupling-timing-flat check-coupling-fault check-lef-eco check-handoff check-handoff-fault
 
 # the floorplan targets on the ECO's top
-check-floorplan-eco: $(ECO)/9_irq.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(CURDIR)/$(TILE)/views DESIGN=pre_top CHECK_DEF=$(ECO)/9_irq.def \
+check-floorplan-eco: $(ECO)/10_count.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(CURDIR)/$(TILE)/views DESIGN=pre_top CHECK_DEF=$(ECO)/10_count.def \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(ECO)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E "^(FAIL|PASS)|CHECK|Error" $(ECO)/logs/check_floorplan.log; exit 1; }
 	grep -E "^FAIL|CHECK" $(ECO)/logs/check_floorplan.log

@@ -728,13 +728,26 @@ the island's unused flops, whose data are tied, are clocked with them.
 Bit 0 of the revision moves to its TIELO and bit 1 to its TIEHI, and the
 other cell of each pair takes the open net.
 
-The stage reads the start with its parasitics and resolves every net of
+Release 1.6 takes the cycle counters and ``SCALED`` into the register port
+only in the cycle in which DONE is set (Interface chapter, section Register
+map), by a second change of metal and vias on release 1.5's routed top
+(``build/pre_top_eco/9_irq``), in the stage ``flow/count_eco.tcl``
+(``10_count``). The enable of the counters' clock gate
+(``u_cdc.u_count_gate``) becomes ``(done & hresetn) | core_reset`` in
+place of the synchronized acknowledge or the core's reset. One spare OAI21
+of the sequencer's island, 6 um from the gate, forms it from nets that
+release 1.5 already carries: DONE inverted, ``hresetn`` inverted and the
+inverted output of the core reset's synchronizer. The gate's old enable
+net keeps its two other loads.
+
+Each stage reads its start with its parasitics and resolves every net of
 the table before any pin moves. A net named in the table must still have
 the driver that the table gives, since the names are those of release
 1.4's synthesis, which ``make`` repeats exactly. The spares and their
 ties are ``dont_touch``, so the flag is lifted around the moves and set
-again. Every net whose pins changed is routed again, 45 in all, two of
-which (the ties' open outputs) carry no wire. Every other routed net is
+again. Every net whose pins changed is routed again: 45 in release 1.5,
+two of which (the ties' open outputs) carry no wire, and 6 in release 1.6,
+the island's tie net among them. Every other routed net is
 marked special while the router runs, since the detailed router takes a
 special net's wires as fixed, and without that it lays neighbours and
 clock trunks again (Design review chapter, DR-15). The stage then
@@ -746,7 +759,7 @@ changed paths; it repairs nothing, and if a spare of a kind is missing in
 an island it stops and names what is missing.
 
 Equivalence compares the changed layout with the patched RTL synthesized
-again. A spare flop that the change leaves unused has no partner there,
+again. A spare flop that the changes leave unused has no partner there,
 and sign-off's equivalence leaves such a flop undecided (three of them on
 release 1.4's layout), so ``scripts/eco_reference.py`` adds the unused
 spares to that netlist with the layout's names. A pin whose net reaches

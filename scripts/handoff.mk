@@ -14,7 +14,7 @@ VIEW_MODES := func shift
 
 # each level's final database and its views; the engine's are the ECO's since release 1.5
 HANDOFF_STAGE_qr_tile := $(BUILD)/qr_tile/8_eco
-HANDOFF_STAGE_pre_top := $(BUILD)/pre_top_eco/9_irq
+HANDOFF_STAGE_pre_top := $(BUILD)/pre_top_eco/10_count
 HANDOFF_RUN_qr_tile := qr_tile
 HANDOFF_RUN_pre_top := pre_top_eco
 handoff_views = $(dir $(HANDOFF_STAGE_$(1)))views

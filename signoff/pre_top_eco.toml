@@ -1,4 +1,5 @@
-# release 1.5: the SCALED interrupt and revision 2, a metal-only ECO on the routed top of release 1.4
+# release 1.6: the counters and SCALED taken with DONE alone, a metal-only ECO on the routed top of
+# release 1.5, which is release 1.4's with the SCALED interrupt and revision 2 by a metal-only ECO
 include = ["signoff/pre_top.limits.toml", "signoff/pre_top.bumps.toml"]
 design = "designs/pre_top_eco.json"
 
@@ -6,12 +7,12 @@ design = "designs/pre_top_eco.json"
 # the patched RTL, synthesized again, with the spare cells that the change leaves unused: equivalence
 # leaves a spare flop undecided where the reference has none to pair it with
 synth = "build/pre_top_eco/reference.v"
-def = "build/pre_top_eco/9_irq.def"
-gds = "build/pre_top_eco/9_irq.gds"
+def = "build/pre_top_eco/10_count.def"
+gds = "build/pre_top_eco/10_count.gds"
 
-# the start is the routed top of release 1.4; the change is made on metal and vias alone
+# the start is the routed top of release 1.5; the change is made on metal and vias alone
 [frozen]
-start = "build/pre_top/8_eco.def"
+start = "build/pre_top_eco/9_irq.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
@@ -86,7 +87,7 @@ reason = "configuration held in the register port while a command's request is p
 [[crossing]]
 scheme = "qualified"
 from = ["u_seq.cnt_solve", "u_seq.cnt_row", "u_seq.cnt_reproj", "u_power.run_scaled"]
-reason = "cycle counters and the run's scaled ports, held by the core once it acknowledges; the register port captures them through a clock gate enabled by the synchronized acknowledge"
+reason = "cycle counters and the run's scaled ports, held by the core once it acknowledges; the register port captures them through a clock gate enabled with DONE, which the synchronized acknowledge gives"
 
 # the run's any-port-scaled flag, on a spare flop of the sequencer's island
 [[crossing]]
@@ -101,9 +102,9 @@ what = "unread_input"
 names = ["ahb_hmastlock", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
 reason = "AHB-Lite inputs that a register slave with single, zero-wait transfers does not need; HTRANS[1] alone tells an active transfer from IDLE and BUSY"
 
-# the change's own targets, from the ECO plan (runs record "The SCALED interrupt ECO"): no cell of the
+# the change's own targets, from the ECO plan (runs record "The counters' capture ECO"): no cell of the
 # start is added, removed, moved or resized, and only the nets whose connections change are routed;
-# 45 nets change their pins, and two of them, the revision's open tie outputs, have one pin and no wire
+# 6 nets change their pins, the spare's tie net among them
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -122,4 +123,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 43
+max = 6
