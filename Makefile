@@ -249,7 +249,7 @@ views-pre_top: $(TOP)/views/pre_top_SS.lib
 # the tree with eco/'s patches
 ECO := $(BUILD)/pre_top_eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/irq.patch eco/irq_tb.patch eco/count.patch
+ECO_PATCHES := eco/irq.patch eco/irq_tb.patch eco/count.patch eco/count_tb.patch
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_TOP))
 
 $(ECO)/sums/src.sum: FORCE
