@@ -718,6 +718,26 @@ under ``build/handoff`` are those of this run. Open for the integrator:
   (all release 1.0.1), the untimed endpoints of OpenSTA in ``shift``
   (release 1.0.1) and the long input nets (release 1.0).
 
+Changes from release 1.5
+------------------------
+
+Release 1.6 writes the cycle counters and ``SCALED`` only in the cycle in
+which DONE is set (Interface chapter, section Register map), by a change
+of metal and vias alone on release 1.5's routed engine (Layout chapter,
+section Metal-only ECO). After a reset of ``hclk`` whose first low edge
+came up to about five ``hclk`` edges before a run's DONE, release 1.5 read
+that run's figures although the run ended without DONE. Software that reads
+the counters or ``SCALED`` after such a reset now gets those of the last
+run that set DONE, and the next LOAD's DONE writes the unfinished run's.
+The register map, the ID (0x50524532) and every port are release 1.5's,
+so software cannot tell the two releases apart by the ID.
+No cell is added, removed, moved or resized, one more spare is in use,
+and 6 nets are routed again. The LEFs of both levels and the tile's
+views are release 1.4's, byte for byte. The engine's netlist, SPEF, GDS,
+Liberty views and SDC files are new, and their timing figures are
+release 1.5's to the tenth of a picosecond (runs record "Releases",
+section Release 1.6).
+
 Changes from release 1.4
 ------------------------
 

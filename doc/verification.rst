@@ -391,6 +391,37 @@ enable case from 0 to 4 a write one edge after DONE would look the same,
 so that case rests on the run's length, which the other four runs
 measured at the same edge (3,505 ``hclk`` cycles after START).
 
+Counters across an ``hclk`` reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.6 takes the cycle counters and ``SCALED`` into the register port
+only with DONE, so a reset of ``hclk`` as a run ends leaves them as they
+were. Its testbench change is a patch too (``eco/count_tb.patch``), and
+``+test=scaled`` goes on with its test after both resets, before the
+interrupt test. The test makes two runs at NSB 1 whose figures differ in
+``SCALED`` and all three counters: ``extremes_sat`` with ``wo_ready`` held
+low for 300 cycles after its 32nd word, so that the solve stalls, and
+``scales_a`` with ``wo_ready`` high throughout, so that it ends at the same
+``hclk`` edge every time. A first ``scales_a`` run measures the edge of its
+DONE after the last word.
+
+The sweep then repeats the pair for every first low edge of ``hresetn``
+from 15 edges before to 7 edges after the last word of ``scales_a``, each
+reset held for exactly 16 edges. ``IRQ_ENABLE`` has DONE alone, so ``irq``
+tells whether DONE was set before the reset. After the reset, with no
+command written, STATUS must read 0 when idle and ``IRQ_STATUS`` 0, and
+``SCALED`` and the counters must be those of ``scales_a`` if DONE came
+first and those of ``extremes_sat`` otherwise. A LOAD then sets DONE alone
+in ``IRQ_STATUS`` and writes the figures of ``scales_a``. The test fails
+if the reset did not come at the aimed edge, if ``irq`` disagrees with the
+measured DONE edge, or if the sweep missed any of the three cases. It met
+them at 3 offsets with DONE before the reset, 16 with DONE due in it and
+4 with DONE due after it.
+
+The test adds about 370 us of simulated time. It fails on release 1.5's
+RTL and on two faults of the mended RTL (runs record "The counters'
+capture ECO").
+
 Crossing sweeps
 ^^^^^^^^^^^^^^^
 

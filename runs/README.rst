@@ -586,6 +586,39 @@ did not reach that stage.
      - clean
      - 44,781 placed, 43 nets rerouted
      - -
+   * - ``eco_count``
+     - pre_top_eco
+     - 59b2c9b
+     - ECO stage (layout tool's timing); sign-off ``--only``: equiv, rtl, frozen, crossings and the timing, layout and decks groups PASS
+     - +19.8
+     - 0
+     - +16.2
+     - -
+     - 0
+     - 0 added, 6 nets rerouted
+     - -
+   * - ``release`` 1.6
+     - qr_tile
+     - e49e4c8
+     - sign-off PASS; ``--release`` PASS; coupling hold -7.1 at FF, open
+     - +69.3
+     - 0
+     - +15.4
+     - -
+     - clean
+     - 27,502 placed
+     - -
+   * - ``release`` 1.6
+     - pre_top_eco
+     - e49e4c8
+     - sign-off PASS, exit 0; ``--release`` PASS; frozen and goals met; flat, scan, floorplan, LEF, hand-off PASS; coupling setup -61.9 and hold -64.3, open
+     - +27.4
+     - 0
+     - +15.1
+     - -
+     - clean
+     - 44,781 placed, 6 nets rerouted
+     - -
 
 Records
 -------
@@ -606,3 +639,4 @@ Records
    coupling
    clock_rule
    eco_irq
+   eco_count

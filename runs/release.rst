@@ -807,3 +807,79 @@ the new wires beside 2,807 other nets, clock trunks among them, and the
 worst flat path runs beside the new branch of the rebalancer's clear
 (runs record "The SCALED interrupt ECO"). Every other figure of 1.4
 holds; the top's hold under the coupling bound improved by 1.3 ps.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit e49e4c8. It takes the cycle counters and ``SCALED``
+into the register port only in the cycle in which DONE is set, so that a
+reset of ``hclk`` as a run ends no longer writes the run's figures
+without DONE, by a metal-only ECO on release 1.5's routed top (runs
+record "The counters' capture ECO"; Layout chapter, section Metal-only
+ECO). ``make`` builds release 1.4's layout, release 1.5's ECO on it and
+then this one on release 1.5's. The tile and the LEFs of both levels are
+release 1.4's, and the ID stays 0x50524532.
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of e49e4c8,
+with ``build`` on an empty folder, exited 0 after 108 min 26 s, with a
+sign-off trial and a CI dry run beside it. It gave SIGNOFF PASS for
+``qr_tile`` (27 checks) and ``pre_top_eco`` (30 checks, ``frozen`` and
+the goals included: 0 cells added, removed, moved or resized, 6 nets
+rerouted), and the project's checks on the ECO's top passed: flat timing
+at SS and FF, the scan shift of both levels (24 chains, longest 185; 240
+chains, longest 216, 45,375 flops), both floorplan checks, the
+comparison of the ECO's LEF and handed LEF with release 1.4's (byte for
+byte), and the hand-off load check (95 checks) with its faults. The
+timing check with coupling ran at every level and flat, and its misses
+are the open rows of ``signoff/pending``, with release 1.5's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - counters and ``SCALED`` after an ``hclk`` reset whose first low
+       edge comes up to about five edges before a run's DONE
+     - the run's, without DONE
+     - the last DONE's
+   * - spares in use, nets routed again by the release's ECO
+     - 21, 43
+     - 22, 6
+   * - top setup SS, hold FF, sign-off
+     - +27.4 ps, +15.1 ps
+     - +27.4 ps, +15.1 ps
+   * - flat SS: setup, hold, skew
+     - +27.1 ps, +31.5 ps, 47.6 ps
+     - +27.1 ps, +31.5 ps, 47.6 ps
+   * - flat FF: setup, hold, skew
+     - +219.2 ps, +15.1 ps, 40.3 ps
+     - +219.2 ps, +15.1 ps, 40.3 ps
+   * - coupling bound: top setup, hold; flat setup, hold
+     - -61.9, -64.3, -125.7, -68.7 ps
+     - -61.9, -64.3, -125.7, -68.7 ps
+   * - power at TT, engine; static drop, top VSS
+     - 89.6 mW; 1.64%
+     - 89.6 mW; 1.64%
+   * - handed budgets, smallest setup at SS and hold at FF
+     - +19.8 ps, +8.1 ps
+     - +19.8 ps, +8.1 ps
+   * - longest chain, flops shifted
+     - 216, 45,375
+     - 216, 45,375
+   * - mutants of the top, all and control
+     - 90%, 95%
+     - 90%, 95%
+   * - LEFs of the tile and the engine
+     - those of 1.4, byte for byte
+     - those of 1.4, byte for byte
+
+``signoff run --release`` in the same clone, each with its own
+``--out``, gave SIGNOFF PASS on ``qr_tile`` (28 checks) and
+``pre_top_eco`` (31 checks, record 18 of 18). Release 1.4's top
+(``pre_top``) is not handed over and was not run again. A CI dry run of
+e49e4c8 from a clean clone with an empty HOME passed (``.ci/run``, exit
+0) in 88 minutes at low priority beside the release runs.
+
+No figure got worse. The bench's runs took 87 s in sign-off's note, over
+its 40 s aim, with the new test inside ``+test=scaled``.

@@ -28,9 +28,9 @@ pre_top_eco,max_delays_ns,11
 pre_top_eco,period_ns,1
 pre_top_eco,power_mw,89.5843
 pre_top_eco,setup_slack_ns,0.027364
-pre_top_eco,synth_cells,33822
+pre_top_eco,synth_cells,33869
 pre_top_eco,timed_endpoints,45034
-pre_top_eco,wire_length_um,770990
+pre_top_eco,wire_length_um,771011
 qr_tile,bench_row_interval,64
 qr_tile,bench_solve_cycles,3426
 qr_tile,cell_area_um2,4154.92
